@@ -1,0 +1,203 @@
+// ------------------------------------------------------------------
+// lce_merge.sv   sixteen-line merge buffer for partial stores
+// ------------------------------------------------------------------
+module lce_merge #(
+  parameter int TAG_W = 40
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // address match and allocation for dispatch
+  input  logic [32:0]       match_addr,
+  output logic              match_join,
+  output logic              match_busy,
+  output logic [3:0]        join_entry,
+  output logic              free_valid,
+  output logic [3:0]        free_entry,
+  input  logic              alloc,
+  input  logic [1:0]        alloc_buffer,
+
+  // old code from the state update buffer
+  output logic [1:0]        query_buffer,
+  output logic [3:0]        query_line,
+  input  logic              query_known,
+  input  logic [3:0]        query_code,
+
+  // old line fetch
+  output logic              fetch_valid,
+  output logic [32:0]       fetch_addr,
+  output logic [3:0]        fetch_code,
+  output logic [3:0]        fetch_entry,
+  input  logic              fetch_ready,
+
+  // partial line drain
+  input  logic              drain_valid,
+  input  logic [3:0]        drain_entry,
+  input  logic [1:0]        drain_beat,
+  input  logic              drain_join,
+  input  logic [255:0]      drain_data,
+  input  logic [31:0]       drain_mask,
+
+  // old line from the decompressor
+  input  logic              return_valid,
+  input  logic [3:0]        return_entry,
+  input  logic [1023:0]     return_data,
+  output logic              return_ready,
+
+  // full line from the assembly buffer
+  input  logic              store_valid,
+  input  logic [32:0]       store_addr,
+  input  logic [1023:0]     store_line,
+  input  logic [3:0]        store_order,
+  input  logic [1:0]        store_buffer,
+
+  // compressor input
+  output logic              comp_valid,
+  input  logic              comp_ready,
+  output logic [1023:0]     comp_line,
+  output logic [TAG_W-1:0]  comp_tag,
+
+  // write issued east
+  input  logic              commit_valid,
+  input  logic [TAG_W-1:0]  commit_tag,
+
+  // merge buffer macros
+  output logic [3:0]        data_wen,
+  output logic [5:0]        data_waddr,
+  output logic [255:0]      data_wdata,
+  output logic [255:0]      data_wmask,
+  output logic [3:0]        data_ren,
+  output logic [5:0]        data_raddr,
+  input  logic [255:0]      data_rdata,
+  output logic              flag_wen,
+  output logic [5:0]        flag_waddr,
+  output logic [63:0]       flag_wdata,
+  output logic [63:0]       flag_wmask,
+  output logic              flag_ren,
+  output logic [5:0]        flag_raddr,
+  input  logic [63:0]       flag_rdata,
+
+  output logic              idle
+);
+
+  // Compressor tag: {index, merged, update buffer, line address}, where the
+  // index is the merge entry of a merged line or the order table entry of
+  // a full store.
+  logic [TAG_W-1:0]  store_tag;
+  logic              commit_merged;
+  logic [3:0]        commit_entry;
+
+  assign store_tag = {store_order, 1'b0, store_buffer, store_addr};
+  assign commit_merged = commit_valid && commit_tag[35];
+  assign commit_entry = commit_tag[39:36];
+
+  logic         direct_valid;
+  logic [3:0]   direct_entry;
+  logic         full_update;
+  logic [3:0]   full_entry;
+  logic [1:0]   full_beat;
+  logic         full_value;
+  logic         load;
+  logic [3:0]   load_entry;
+  logic         handoff;
+  logic [3:0]   handoff_entry;
+  logic [32:0]  tag_addr;
+  logic [1:0]   tag_buffer;
+  logic         table_idle;
+  logic         line_idle;
+
+  lce_merge_table u_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .match_addr    (match_addr),
+    .match_join    (match_join),
+    .match_busy    (match_busy),
+    .join_entry    (join_entry),
+    .free_valid    (free_valid),
+    .free_entry    (free_entry),
+    .alloc         (alloc),
+    .alloc_addr    (match_addr),
+    .alloc_buffer  (alloc_buffer),
+    .query_buffer  (query_buffer),
+    .query_line    (query_line),
+    .query_known   (query_known),
+    .query_code    (query_code),
+    .fetch_valid   (fetch_valid),
+    .fetch_addr    (fetch_addr),
+    .fetch_code    (fetch_code),
+    .fetch_entry   (fetch_entry),
+    .fetch_ready   (fetch_ready),
+    .direct_valid  (direct_valid),
+    .direct_entry  (direct_entry),
+    .full_update   (full_update),
+    .full_entry    (full_entry),
+    .full_beat     (full_beat),
+    .full_value    (full_value),
+    .load          (load),
+    .load_entry    (load_entry),
+    .handoff       (handoff),
+    .handoff_entry (handoff_entry),
+    .tag_entry     (handoff_entry),
+    .tag_addr      (tag_addr),
+    .tag_buffer    (tag_buffer),
+    .commit        (commit_merged),
+    .commit_entry  (commit_entry),
+    .idle          (table_idle)
+  );
+
+  lce_merge_line #(
+    .TAG_W (TAG_W)
+  ) u_line (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .drain_valid   (drain_valid),
+    .drain_entry   (drain_entry),
+    .drain_beat    (drain_beat),
+    .drain_join    (drain_join),
+    .drain_data    (drain_data),
+    .drain_mask    (drain_mask),
+    .return_valid  (return_valid),
+    .return_entry  (return_entry),
+    .return_data   (return_data),
+    .return_ready  (return_ready),
+    .direct_valid  (direct_valid),
+    .direct_entry  (direct_entry),
+    .full_update   (full_update),
+    .full_entry    (full_entry),
+    .full_beat     (full_beat),
+    .full_value    (full_value),
+    .load          (load),
+    .load_entry    (load_entry),
+    .handoff       (handoff),
+    .handoff_entry (handoff_entry),
+    .tag_addr      (tag_addr),
+    .tag_buffer    (tag_buffer),
+    .store_valid   (store_valid),
+    .store_line    (store_line),
+    .store_tag     (store_tag),
+    .comp_valid    (comp_valid),
+    .comp_ready    (comp_ready),
+    .comp_line     (comp_line),
+    .comp_tag      (comp_tag),
+    .data_wen      (data_wen),
+    .data_waddr    (data_waddr),
+    .data_wdata    (data_wdata),
+    .data_wmask    (data_wmask),
+    .data_ren      (data_ren),
+    .data_raddr    (data_raddr),
+    .data_rdata    (data_rdata),
+    .flag_wen      (flag_wen),
+    .flag_waddr    (flag_waddr),
+    .flag_wdata    (flag_wdata),
+    .flag_wmask    (flag_wmask),
+    .flag_ren      (flag_ren),
+    .flag_raddr    (flag_raddr),
+    .flag_rdata    (flag_rdata),
+    .idle          (line_idle)
+  );
+
+  assign idle = table_idle && line_idle;
+
+endmodule

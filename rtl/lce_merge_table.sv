@@ -1,0 +1,217 @@
+// ------------------------------------------------------------------
+// lce_merge_table.sv   merge buffer entries, address match, fetches
+// ------------------------------------------------------------------
+module lce_merge_table (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // address match for dispatch
+  input  logic [32:0]  match_addr,
+  output logic         match_join,
+  output logic         match_busy,
+  output logic [3:0]   join_entry,
+  output logic         free_valid,
+  output logic [3:0]   free_entry,
+  input  logic         alloc,
+  input  logic [32:0]  alloc_addr,
+  input  logic [1:0]   alloc_buffer,
+
+  // old code from the state update buffer
+  output logic [1:0]   query_buffer,
+  output logic [3:0]   query_line,
+  input  logic         query_known,
+  input  logic [3:0]   query_code,
+
+  // old line fetch
+  output logic         fetch_valid,
+  output logic [32:0]  fetch_addr,
+  output logic [3:0]   fetch_code,
+  output logic [3:0]   fetch_entry,
+  input  logic         fetch_ready,
+
+  // entries that merge without an old line
+  output logic         direct_valid,
+  output logic [3:0]   direct_entry,
+
+  // merge register progress
+  input  logic         full_update,
+  input  logic [3:0]   full_entry,
+  input  logic [1:0]   full_beat,
+  input  logic         full_value,
+  input  logic         load,
+  input  logic [3:0]   load_entry,
+  input  logic         handoff,
+  input  logic [3:0]   handoff_entry,
+  input  logic [3:0]   tag_entry,
+  output logic [32:0]  tag_addr,
+  output logic [1:0]   tag_buffer,
+
+  // write issued east, or zero line committed
+  input  logic         commit,
+  input  logic [3:0]   commit_entry,
+
+  output logic         idle
+);
+
+  localparam int ENTRIES = 16;
+
+  localparam logic [1:0] FREE    = 2'd0;
+  localparam logic [1:0] OPEN    = 2'd1;
+  localparam logic [1:0] LOADED  = 2'd2;
+  localparam logic [1:0] WRITING = 2'd3;
+
+  logic [1:0]   state       [ENTRIES];
+  logic [32:0]  addr        [ENTRIES];
+  logic [1:0]   buffer      [ENTRIES];
+  logic [3:0]   code        [ENTRIES];
+  logic [3:0]   beats_full  [ENTRIES];
+  logic [ENTRIES-1:0] code_valid;
+  logic [ENTRIES-1:0] fetch_issued;
+
+  // four-way priority cell: {found, index}
+  function automatic logic [2:0] first_of_four(input logic [3:0] bits);
+    logic [1:0] index;
+    if (bits[0])
+      index = 2'd0;
+    else if (bits[1])
+      index = 2'd1;
+    else if (bits[2])
+      index = 2'd2;
+    else
+      index = 2'd3;
+    return {|bits, index};
+  endfunction
+
+  // lowest set bit of sixteen as a two-level tree: {found, index}
+  function automatic logic [4:0] first_of_sixteen(input logic [15:0] bits);
+    logic [2:0] group [4];
+    logic [3:0] any;
+    logic [2:0] top;
+    for (int index = 0; index < 4; index++) begin
+      group[index] = first_of_four(bits[4*index +: 4]);
+      any[index] = group[index][2];
+    end
+    top = first_of_four(any);
+    return {top[2], top[1:0], group[top[1:0]][1:0]};
+  endfunction
+
+  // ---------------------------------------------------------------
+  // address match
+  // ---------------------------------------------------------------
+  logic [ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0] hit_open;
+  logic [ENTRIES-1:0] is_free;
+  logic [4:0]         join_first;
+  logic [4:0]         free_first;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
+    assign hit[entry] = (state[entry] != FREE) && (addr[entry] == match_addr);
+    assign hit_open[entry] = hit[entry] && (state[entry] == OPEN);
+    assign is_free[entry] = (state[entry] == FREE);
+  end
+
+  // a line has at most one entry, so the match is one-hot
+  assign join_first = first_of_sixteen(hit_open);
+  assign free_first = first_of_sixteen(is_free);
+  assign match_join = |hit_open;
+  assign match_busy = |(hit & ~hit_open);
+  assign join_entry = join_first[3:0];
+  assign free_valid = free_first[4];
+  assign free_entry = free_first[3:0];
+
+  // ---------------------------------------------------------------
+  // work selection
+  // ---------------------------------------------------------------
+  logic [ENTRIES-1:0] wants_code;
+  logic [ENTRIES-1:0] wants_fetch;
+  logic [ENTRIES-1:0] wants_direct;
+  logic [4:0]         query_first;
+  logic               query_valid;
+  logic [4:0]         fetch_first;
+  logic [4:0]         direct_first;
+
+  // A zero old line, or a line whose bytes are all written, merges
+  // without a fetch unless one has already gone out.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_select
+    logic skip_fetch;
+    assign skip_fetch = (code[entry] == 4'd1) || (beats_full[entry] == 4'hF);
+    assign wants_code[entry] = (state[entry] == OPEN) && !code_valid[entry];
+    assign wants_fetch[entry] = (state[entry] == OPEN) && code_valid[entry] && !fetch_issued[entry] && !skip_fetch;
+    assign wants_direct[entry] = (state[entry] == OPEN) && code_valid[entry] && !fetch_issued[entry] && skip_fetch;
+  end
+
+  assign query_first = first_of_sixteen(wants_code);
+  assign fetch_first = first_of_sixteen(wants_fetch);
+  assign direct_first = first_of_sixteen(wants_direct);
+
+  assign query_valid = query_first[4];
+  assign query_buffer = buffer[query_first[3:0]];
+  assign query_line = addr[query_first[3:0]][3:0];
+
+  assign fetch_valid = fetch_first[4];
+  assign fetch_entry = fetch_first[3:0];
+  assign fetch_addr = addr[fetch_first[3:0]];
+  assign fetch_code = code[fetch_first[3:0]];
+
+  assign direct_valid = direct_first[4];
+  assign direct_entry = direct_first[3:0];
+
+  assign tag_addr = addr[tag_entry];
+  assign tag_buffer = buffer[tag_entry];
+
+  // ---------------------------------------------------------------
+  // entry state
+  // ---------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        state[entry]      <= FREE;
+        beats_full[entry] <= 4'h0;
+      end
+      code_valid   <= '0;
+      fetch_issued <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (alloc && (free_entry == 4'(entry))) begin
+          state[entry]        <= OPEN;
+          code_valid[entry]   <= 1'b0;
+          fetch_issued[entry] <= 1'b0;
+          beats_full[entry]   <= 4'h0;
+        end else begin
+          if (query_valid && query_known && (query_first[3:0] == 4'(entry)))
+            code_valid[entry] <= 1'b1;
+          if (fetch_ready && (fetch_entry == 4'(entry)))
+            fetch_issued[entry] <= 1'b1;
+          if (full_update && (full_entry == 4'(entry)))
+            beats_full[entry][full_beat] <= full_value;
+          if (load && (load_entry == 4'(entry)))
+            state[entry] <= LOADED;
+          else if (handoff && (handoff_entry == 4'(entry)))
+            state[entry] <= WRITING;
+          else if (commit && (commit_entry == 4'(entry)))
+            state[entry] <= FREE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (alloc && (free_entry == 4'(entry))) begin
+        addr[entry]   <= alloc_addr;
+        buffer[entry] <= alloc_buffer;
+      end
+      if (query_valid && query_known && (query_first[3:0] == 4'(entry)))
+        code[entry] <= query_code;
+    end
+  end
+
+  always_comb begin
+    idle = 1'b1;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (state[entry] != FREE)
+        idle = 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1071 @@
+// ------------------------------------------------------------------
+// lce_meta.sv   metadata cache pipeline, dispatch and drain control
+// ------------------------------------------------------------------
+module lce_meta #(
+  parameter int TAG_W = 40
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // tag macros (two ways each) and state macros (one way each)
+  output logic [1:0]        tag_ce,
+  output logic [1:0]        tag_we,
+  output logic [6:0]        tag_addr,
+  output logic [127:0]      tag_wdata,
+  input  logic [127:0]      tag_rdata,
+  output logic [3:0]        state_ce,
+  output logic [3:0]        state_we,
+  output logic [6:0]        state_addr,
+  output logic [63:0]       state_wdata,
+  input  logic [255:0]      state_rdata,
+
+  // west dispatch
+  output logic              open,
+  input  logic              store_pending,
+  input  logic [32:0]       store_addr,
+  input  logic              store_full,
+  input  logic              drain_busy,
+  output logic              store_go,
+  output logic              full_go,
+  output logic [3:0]        store_entry,
+  output logic              store_join,
+  output logic [3:0]        store_order,
+  output logic [1:0]        store_buffer,
+  input  logic              read_valid,
+  input  logic [32:0]       read_addr,
+  input  logic [5:0]        read_id,
+  input  logic              read_younger,
+  input  logic              store_behind,
+  output logic              read_go,
+
+  // merge buffer
+  output logic [32:0]       match_addr,
+  input  logic              merge_join,
+  input  logic              merge_busy,
+  input  logic [3:0]        merge_join_entry,
+  input  logic              merge_free_valid,
+  input  logic [3:0]        merge_free_entry,
+  output logic              merge_alloc,
+  input  logic [1:0]        query_buffer,
+  input  logic [3:0]        query_line,
+  output logic              query_known,
+  output logic [3:0]        query_code,
+  input  logic              comp_ready,
+
+  // new state of a stored line
+  input  logic              commit_valid,
+  input  logic [3:0]        commit_code,
+  input  logic [TAG_W-1:0]  commit_tag,
+
+  // east requests
+  output logic              read_push,
+  output logic [32:0]       read_push_addr,
+  output logic [3:0]        read_push_code,
+  output logic [5:0]        read_push_id,
+  output logic [3:0]        read_push_order,
+  input  logic [2:0]        read_free,
+  input  logic              read_grant,
+  input  logic [3:0]        read_grant_order,
+  output logic              meta_valid,
+  output logic              meta_write,
+  output logic [34:0]       meta_addr,
+  output logic [63:0]       meta_word,
+  output logic [1:0]        meta_offset,
+  output logic              meta_slot,
+  input  logic              meta_ready,
+
+  // returned state sectors
+  input  logic              fill_valid,
+  input  logic              fill_slot,
+  input  logic [255:0]      fill_sector,
+
+  // reads answered as zero lines, and read returns completed west
+  input  logic              read_done,
+  output logic              zero_push,
+  output logic [5:0]        zero_id,
+  input  logic [4:0]        zero_free,
+
+  // other units empty
+  input  logic              west_idle,
+  input  logic              merge_idle,
+  input  logic              east_idle,
+  input  logic              ort_idle,
+
+  // control registers
+  input  logic [34:0]       cfg_meta_base,
+  input  logic              cmd_drain,
+  input  logic              cmd_flush,
+  input  logic              cmd_meta_load,
+  output logic              sts_idle,
+  output logic              sts_flush_done,
+  output logic              sts_meta_loaded,
+  output logic              sts_sweep_busy,
+  output logic [34:0]       core_meta_base,
+
+  // BIST interlock
+  input  logic              bist_req,
+  input  logic              bist_active,
+  output logic              bist_grant,
+
+  // event pulses
+  output logic              evt_store_line,
+  output logic              evt_partial_store,
+  output logic              evt_zero_read,
+  output logic              evt_meta_hit,
+  output logic              evt_meta_miss,
+  output logic              evt_writeback,
+  output logic              evt_prefetch
+);
+
+  localparam logic [3:0] CODE_ZERO = 4'd1;
+
+  // lookup sources
+  localparam logic [2:0] SOURCE_BUFFER   = 3'd0;
+  localparam logic [2:0] SOURCE_PARKED   = 3'd1;
+  localparam logic [2:0] SOURCE_READ     = 3'd2;
+  localparam logic [2:0] SOURCE_PREFETCH = 3'd3;
+  localparam logic [2:0] SOURCE_FLUSH    = 3'd4;
+
+  // outcomes for an update buffer entry
+  localparam logic [1:0] OUTCOME_RESOLVE    = 2'd0;
+  localparam logic [1:0] OUTCOME_WAIT_FILL  = 2'd1;
+  localparam logic [1:0] OUTCOME_WAIT_EVENT = 2'd2;
+  localparam logic [1:0] OUTCOME_RETRY      = 2'd3;
+
+  // lowest set bit of four: {found, index}
+  function automatic logic [2:0] first_of_four(input logic [3:0] bits);
+    logic [1:0] index;
+    if (bits[0])
+      index = 2'd0;
+    else if (bits[1])
+      index = 2'd1;
+    else if (bits[2])
+      index = 2'd2;
+    else
+      index = 2'd3;
+    return {|bits, index};
+  endfunction
+
+  // ---------------------------------------------------------------
+  // control state
+  // ---------------------------------------------------------------
+  logic        sweeping;
+  logic        sweep_pending;
+  logic        sweep_for_load;
+  logic [6:0]  sweep_set;
+  logic        sweep_start;
+  logic        clear;
+  logic        drain_mode;
+  logic        quiet;
+  logic        drain_flushed;
+  logic        flush_cmd_done;
+  logic        meta_loaded;
+  logic        bist_seen;
+  logic        wake;
+
+  assign drain_mode = cmd_drain || bist_req;
+  assign open = !sweeping && !sweep_pending && !drain_mode && !bist_active;
+  assign clear = sweep_start;
+
+  // ---------------------------------------------------------------
+  // sub-units
+  // ---------------------------------------------------------------
+  // order table and dispatch
+  logic        lock_ok;
+  logic        lock_take;
+  logic [1:0]  lock_index;
+  logic        read_request;
+  logic        read_issue;
+  logic [3:0]  order_index;
+  logic        order_empty;
+  logic        release_zero;
+  logic [3:0]  release_zero_index;
+  logic        commit_merged;
+  logic [1:0]  commit_buffer;
+  logic [3:0]  commit_line;
+  logic [3:0]  commit_index;
+
+  // Compressor tag: {index, merged, update buffer, line address}.
+  assign commit_line = commit_tag[3:0];
+  assign commit_buffer = commit_tag[34:33];
+  assign commit_merged = commit_tag[35];
+  assign commit_index = commit_tag[39:36];
+
+  lce_meta_order u_order (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .store_pending       (store_pending),
+    .store_addr          (store_addr),
+    .store_full          (store_full),
+    .drain_busy          (drain_busy),
+    .read_valid          (read_valid),
+    .read_addr           (read_addr),
+    .read_younger        (read_younger),
+    .store_behind        (store_behind),
+    .match_addr          (match_addr),
+    .merge_join          (merge_join),
+    .merge_busy          (merge_busy),
+    .merge_join_entry    (merge_join_entry),
+    .merge_free_valid    (merge_free_valid),
+    .merge_free_entry    (merge_free_entry),
+    .lock_ok             (lock_ok),
+    .lock_take           (lock_take),
+    .comp_ready          (comp_ready),
+    .store_go            (store_go),
+    .full_go             (full_go),
+    .merge_alloc         (merge_alloc),
+    .store_entry         (store_entry),
+    .store_join          (store_join),
+    .read_request        (read_request),
+    .read_issue          (read_issue),
+    .order_index         (order_index),
+    .release_read        (read_grant),
+    .release_read_index  (read_grant_order),
+    .release_zero        (release_zero),
+    .release_zero_index  (release_zero_index),
+    .release_store       (commit_valid && !commit_merged),
+    .release_store_index (commit_index),
+    .empty               (order_empty),
+    .event_partial_store (evt_partial_store)
+  );
+
+  assign store_order = order_index;
+  assign store_buffer = lock_index;
+  assign read_go = read_issue;
+
+  // state update buffer
+  logic         sub_lookup_valid;
+  logic [1:0]   sub_lookup_index;
+  logic [28:0]  sub_lookup_region;
+  logic         sub_lookup_counted;
+  logic         sub_lookup_take;
+  logic [3:0]   stage_exclude;
+  logic [3:0]   stage_mem_dirty;
+  logic [28:0]  decide_region;
+  logic [3:0]   decide_line;
+  logic         decide_known;
+  logic [3:0]   decide_code;
+  logic [1:0]   decide_aux_way;
+  logic         aux_present;
+  logic         aux_exclude;
+  logic [1:0]   aux_index;
+  logic [63:0]  aux_buffer_word;
+  logic         outcome_valid;
+  logic [1:0]   outcome_kind;
+  logic         drop_valid;
+  logic         flush_apply;
+  logic [28:0]  fill_region;
+  logic         fill_match;
+  logic [15:0]  fill_mask;
+  logic [63:0]  fill_buffer_word;
+  logic         fill_apply;
+  logic [1:0]   fill_way;
+  logic [63:0]  fill_merged;
+  logic         sub_write_valid;
+  logic [6:0]   sub_write_set;
+  logic [1:0]   sub_write_way;
+  logic [63:0]  sub_write_word;
+  logic         sub_write_mem_dirty;
+  logic         sub_write_apply;
+  logic         sub_quiet;
+  logic         sub_event;
+
+  // fills
+  logic [6:0]   stage_set;
+  logic         stage_busy;
+  logic [1:0]   stage_way;
+  logic         decide_set_busy;
+  logic [1:0]   decide_set_way;
+  logic         decide_region_pending;
+  logic         slot_free;
+  logic         room_two;
+  logic         room_one;
+  logic         fill_alloc;
+  logic         fill_writeback;
+  logic         flush_push;
+  logic         fill_write_valid;
+  logic [28:0]  fill_write_region;
+  logic [1:0]   fill_write_way;
+  logic [22:0]  fill_write_partner;
+  logic [63:0]  fill_write_word;
+  logic         fill_write_take;
+  logic         fill_idle;
+  logic         fill_event;
+
+  // parked reads
+  logic         park;
+  logic         park_ready;
+  logic [2:0]   park_free;
+  logic         replay_valid;
+  logic [1:0]   replay_index;
+  logic [32:0]  replay_addr;
+  logic [5:0]   replay_id;
+  logic [3:0]   replay_order;
+  logic         replay_counted;
+  logic         replay_take;
+  logic         park_outcome;
+  logic         park_done;
+  logic         park_empty;
+
+  // flag flip-flops
+  logic [3:0]   stage_dirty;
+  logic [1:0]   stage_victim;
+  logic         mark;
+  logic [6:0]   mark_set;
+  logic [1:0]   mark_way;
+  logic         clean;
+  logic         touch;
+  logic [1:0]   touch_way;
+
+  // ---------------------------------------------------------------
+  // issue stage (M0): one macro operation a cycle
+  // ---------------------------------------------------------------
+  // Fills are written first, so e_rr never waits on this pipeline. A
+  // forced write-back of the update buffer frees an entry for a waiting
+  // store; otherwise buffer write-backs use idle cycles only.
+  logic         op_sweep;
+  logic         op_fill;
+  logic         op_force;
+  logic         op_eager;
+  logic         lookup_slot;
+  logic         take_buffer;
+  logic         take_parked;
+  logic         take_read;
+  logic         take_prefetch;
+  logic         take_flush;
+  logic         op_lookup;
+  logic         op_write_back;
+  logic [6:0]   op_set;
+  logic [28:0]  op_region;
+  logic [3:0]   op_line;
+
+  logic         prefetch_valid;
+  logic [28:0]  prefetch_region;
+  logic         flush_run;
+  logic         flush_wrapped;
+  logic [6:0]   flush_set;
+  logic [1:0]   new_reads_in_flight;
+  logic [1:0]   reads_in_flight;
+
+  logic         m1_valid;
+  logic [2:0]   m1_source;
+  logic [28:0]  m1_region;
+  logic [3:0]   m1_line;
+  logic [5:0]   m1_id;
+  logic [3:0]   m1_order;
+  logic [1:0]   m1_index;
+  logic         m1_counted;
+
+  logic         m2_valid;
+  logic [2:0]   m2_source;
+  logic [28:0]  m2_region;
+  logic [3:0]   m2_line;
+  logic [5:0]   m2_id;
+  logic [3:0]   m2_order;
+  logic [1:0]   m2_index;
+  logic         m2_counted;
+  logic         m2_stale;
+
+  assign op_sweep = sweeping;
+  assign op_fill = !sweeping && fill_write_valid;
+  assign op_force = !sweeping && !op_fill && store_pending && !lock_ok && sub_write_valid;
+  assign lookup_slot = !sweeping && !op_fill && !op_force;
+
+  assign take_buffer = lookup_slot && sub_lookup_valid;
+  // A read enters the lookup only with room for any outcome, so none of
+  // its outcomes waits in the decision stage.
+  logic read_room;
+
+  assign read_room = (zero_free > {3'd0, reads_in_flight}) && (read_free > {1'b0, reads_in_flight});
+
+  // Reads between dispatch and their last west beat are limited to what
+  // covers the fabric round trip at one line every 4 cycles. A longer
+  // backlog would wait on e_rr in front of the merge buffer's fetches.
+  localparam int READ_WINDOW = 16;
+
+  logic [5:0] reads_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reads_open <= 6'd0;
+    else
+      reads_open <= reads_open + {5'd0, read_issue} - {5'd0, read_done};
+  end
+  assign take_parked = lookup_slot && !sub_lookup_valid && replay_valid && read_room;
+  assign take_read = lookup_slot && !sub_lookup_valid && !take_parked && read_request && read_room && (park_free > {1'b0, new_reads_in_flight}) && (reads_open < 6'(READ_WINDOW));
+  assign take_prefetch = lookup_slot && !sub_lookup_valid && !take_parked && !take_read && prefetch_valid;
+  assign take_flush = lookup_slot && !sub_lookup_valid && !take_parked && !take_read && !prefetch_valid && flush_run && !flush_wrapped;
+  assign op_lookup = take_buffer || take_parked || take_read || take_prefetch || take_flush;
+  assign op_eager = !sweeping && !bist_active && !op_fill && !op_force && !op_lookup && sub_write_valid;
+  assign op_write_back = op_force || op_eager;
+
+  assign sub_lookup_take = take_buffer;
+  assign replay_take = take_parked;
+  assign read_issue = take_read;
+  assign fill_write_take = op_fill;
+  assign sub_write_apply = op_write_back;
+
+  always_comb begin
+    if (take_buffer) begin
+      op_region = sub_lookup_region;
+      op_line = 4'd0;
+    end else if (take_parked) begin
+      op_region = replay_addr[32:4];
+      op_line = replay_addr[3:0];
+    end else if (take_read) begin
+      op_region = read_addr[32:4];
+      op_line = read_addr[3:0];
+    end else if (take_prefetch) begin
+      op_region = prefetch_region;
+      op_line = 4'd0;
+    end else begin
+      op_region = {22'd0, flush_set};
+      op_line = 4'd0;
+    end
+  end
+
+  always_comb begin
+    if (op_sweep)
+      op_set = sweep_set;
+    else if (op_fill)
+      op_set = fill_write_region[6:0];
+    else if (op_write_back)
+      op_set = sub_write_set;
+    else
+      op_set = op_region[6:0];
+  end
+
+  // fill merged with the updates that arrived while it was in flight
+  function automatic logic [63:0] overlay(input logic [63:0] base, input logic [63:0] update, input logic [15:0] select);
+    logic [63:0] result;
+    for (int line = 0; line < 16; line++)
+      result[4*line +: 4] = select[line] ? update[4*line +: 4] : base[4*line +: 4];
+    return result;
+  endfunction
+
+  assign fill_region = fill_write_region;
+  assign fill_merged = fill_match ? overlay(fill_write_word, fill_buffer_word, fill_mask) : fill_write_word;
+  assign fill_apply = op_fill;
+  assign fill_way = fill_write_way;
+
+  // macro commands
+  logic [31:0] fill_tag_half;
+  logic [31:0] fill_partner_half;
+
+  assign fill_tag_half = {9'd0, 1'b1, fill_write_region[28:7]};
+  assign fill_partner_half = {9'd0, fill_write_partner};
+
+  always_comb begin
+    tag_ce = 2'b00;
+    tag_we = 2'b00;
+    tag_wdata = 128'd0;
+    state_ce = 4'b0000;
+    state_we = 4'b0000;
+    state_wdata = sub_write_word;
+    if (op_sweep) begin
+      tag_ce = 2'b11;
+      tag_we = 2'b11;
+    end else if (op_fill) begin
+      tag_ce[fill_write_way[1]] = 1'b1;
+      tag_we[fill_write_way[1]] = 1'b1;
+      if (fill_write_way[0])
+        tag_wdata[64*fill_write_way[1] +: 64] = {fill_tag_half, fill_partner_half};
+      else
+        tag_wdata[64*fill_write_way[1] +: 64] = {fill_partner_half, fill_tag_half};
+      state_ce[fill_write_way] = 1'b1;
+      state_we[fill_write_way] = 1'b1;
+      state_wdata = fill_merged;
+    end else if (op_write_back) begin
+      state_ce[sub_write_way] = 1'b1;
+      state_we[sub_write_way] = 1'b1;
+    end else if (op_lookup) begin
+      tag_ce = 2'b11;
+      state_ce = 4'b1111;
+    end
+  end
+
+  assign tag_addr = op_set;
+  assign state_addr = op_set;
+
+  // A state write carries an update that memory has not seen, so the way
+  // becomes dirty.
+  assign mark = (op_fill && fill_match && (fill_mask != 16'h0000)) || (op_write_back && sub_write_mem_dirty);
+  assign mark_set = op_set;
+  assign mark_way = op_fill ? fill_write_way : sub_write_way;
+
+  // ---------------------------------------------------------------
+  // lookup stage (M1): tag compare in the macros' read cycle
+  // ---------------------------------------------------------------
+  logic         write_now;
+
+  assign write_now = op_fill || op_write_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      m1_valid <= 1'b0;
+    else
+      m1_valid <= op_lookup;
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_lookup) begin
+      m1_region  <= op_region;
+      m1_line    <= op_line;
+      m1_id      <= read_id;
+      m1_order   <= take_parked ? replay_order : order_index;
+      m1_index   <= take_buffer ? sub_lookup_index : replay_index;
+      m1_counted <= take_buffer ? sub_lookup_counted : (take_parked ? replay_counted : 1'b0);
+      if (take_buffer)
+        m1_source <= SOURCE_BUFFER;
+      else if (take_parked)
+        m1_source <= SOURCE_PARKED;
+      else if (take_read)
+        m1_source <= SOURCE_READ;
+      else if (take_prefetch)
+        m1_source <= SOURCE_PREFETCH;
+      else
+        m1_source <= SOURCE_FLUSH;
+      if (take_parked)
+        m1_id <= replay_id;
+    end
+  end
+
+  logic [3:0]   way_valid;
+  logic [21:0]  way_tag [4];
+  logic [63:0]  way_word [4];
+  logic [3:0]   way_hit;
+  logic [2:0]   hit_first;
+  logic [3:0]   candidate;
+  logic [2:0]   empty_first;
+  logic [2:0]   candidate_first;
+  logic [2:0]   dirty_first;
+  logic [3:0]   dirty_ways;
+  logic [1:0]   victim_way;
+  logic [1:0]   aux_way;
+  logic         aux_ok;
+
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    assign way_valid[way] = tag_rdata[64*(way/2) + 32*(way%2) + 22];
+    assign way_tag[way] = tag_rdata[64*(way/2) + 32*(way%2) +: 22];
+    assign way_word[way] = state_rdata[64*way +: 64];
+    assign way_hit[way] = way_valid[way] && (way_tag[way] == m1_region[28:7]) && !(stage_busy && (stage_way == way));
+  end
+
+  assign stage_set = m1_region[6:0];
+  assign hit_first = first_of_four(way_hit);
+
+  // Victim: an empty way first, then the pseudo-LRU way, then any way
+  // that the update buffer does not hold. No victim while the set has a
+  // fill in flight.
+  assign candidate = stage_busy ? 4'b0000 : ~stage_exclude;
+  assign empty_first = first_of_four(candidate & ~way_valid);
+  assign candidate_first = first_of_four(candidate);
+
+  always_comb begin
+    if (empty_first[2])
+      victim_way = empty_first[1:0];
+    else if (candidate[stage_victim])
+      victim_way = stage_victim;
+    else
+      victim_way = candidate_first[1:0];
+  end
+
+  assign dirty_ways = stage_dirty | stage_mem_dirty;
+  assign dirty_first = first_of_four(dirty_ways);
+  assign aux_way = (m1_source == SOURCE_FLUSH) ? dirty_first[1:0] : victim_way;
+  assign aux_ok = (m1_source == SOURCE_FLUSH) ? dirty_first[2] : candidate_first[2];
+
+  logic         m2_hit;
+  logic [1:0]   m2_hit_way;
+  logic [63:0]  m2_hit_word;
+  logic         m2_aux_ok;
+  logic [1:0]   m2_aux_way;
+  logic         m2_aux_valid;
+  logic [21:0]  m2_aux_tag;
+  logic [63:0]  m2_aux_word;
+  logic [22:0]  m2_partner;
+  logic         m2_aux_dirty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      m2_valid <= 1'b0;
+    else
+      m2_valid <= m1_valid;
+  end
+
+  // A state or tag write to the set while the lookup sits here makes
+  // its macro data old; the decision stage then retries it.
+  always_ff @(posedge clk) begin
+    if (m1_valid) begin
+      m2_source    <= m1_source;
+      m2_region    <= m1_region;
+      m2_line      <= m1_line;
+      m2_id        <= m1_id;
+      m2_order     <= m1_order;
+      m2_index     <= m1_index;
+      m2_counted   <= m1_counted;
+      m2_stale     <= write_now && (op_set == m1_region[6:0]);
+      m2_hit       <= hit_first[2];
+      m2_hit_way   <= hit_first[1:0];
+      m2_hit_word  <= way_word[hit_first[1:0]];
+      m2_aux_ok    <= aux_ok;
+      m2_aux_way   <= aux_way;
+      m2_aux_valid <= way_valid[aux_way];
+      m2_aux_tag   <= way_tag[aux_way];
+      m2_aux_word  <= way_word[aux_way];
+      m2_partner   <= {way_valid[aux_way ^ 2'd1], way_tag[aux_way ^ 2'd1]};
+      m2_aux_dirty <= stage_dirty[aux_way];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // decision stage (M2)
+  // ---------------------------------------------------------------
+  logic         is_read;
+  logic         is_buffer;
+  logic         is_prefetch;
+  logic         is_flush;
+  logic         live;
+  logic         hit_ok;
+  logic         code_known;
+  logic [3:0]   code;
+  logic         writeback;
+  logic         can_alloc;
+  logic         demand_miss;
+  logic         read_zero;
+  logic         read_east;
+  logic         read_answered;
+  logic         accessed;
+  logic [28:0]  victim_region;
+
+  assign is_read = m2_valid && ((m2_source == SOURCE_READ) || (m2_source == SOURCE_PARKED));
+  assign is_buffer = m2_valid && (m2_source == SOURCE_BUFFER);
+  assign is_prefetch = m2_valid && (m2_source == SOURCE_PREFETCH);
+  assign is_flush = m2_valid && (m2_source == SOURCE_FLUSH);
+  assign live = m2_valid && !m2_stale;
+
+  assign decide_region = m2_region;
+  assign decide_line = m2_line;
+  assign decide_aux_way = m2_aux_way;
+
+  // a hit on a way that became a victim since the lookup is a miss
+  assign hit_ok = m2_hit && !(decide_set_busy && (decide_set_way == m2_hit_way));
+  assign code_known = decide_known || hit_ok;
+  assign code = decide_known ? decide_code : m2_hit_word[4*m2_line +: 4];
+
+  assign writeback = m2_aux_valid && m2_aux_dirty;
+  assign can_alloc = live && m2_aux_ok && !aux_exclude && !decide_set_busy && slot_free && (writeback ? room_two : room_one);
+  assign demand_miss = live && !hit_ok && !decide_region_pending && (is_buffer || (is_read && !code_known));
+  assign victim_region = {m2_aux_tag, m2_region[6:0]};
+
+  // reads
+  assign read_zero = is_read && live && code_known && (code == CODE_ZERO) && (zero_free != 5'd0);
+  assign read_east = is_read && live && code_known && (code != CODE_ZERO) && (read_free != 3'd0);
+  assign read_answered = read_zero || read_east;
+
+  assign zero_push = read_zero;
+  assign zero_id = m2_id;
+  assign release_zero = read_zero;
+  assign release_zero_index = m2_order;
+  assign read_push = read_east;
+  assign read_push_addr = {m2_region, m2_line};
+  assign read_push_code = code;
+  assign read_push_id = m2_id;
+  assign read_push_order = m2_order;
+
+  // a read that cannot finish waits in the park, ready at once when its
+  // lookup was old or only a queue was full
+  assign park = is_read && (m2_source == SOURCE_READ) && !read_answered;
+  assign park_ready = m2_stale || code_known || wake;
+  assign park_outcome = is_read && (m2_source == SOURCE_PARKED);
+  assign park_done = read_answered;
+
+  // update buffer entries
+  assign outcome_valid = is_buffer;
+  always_comb begin
+    if (m2_stale)
+      outcome_kind = OUTCOME_RETRY;
+    else if (hit_ok)
+      outcome_kind = OUTCOME_RESOLVE;
+    else if (decide_region_pending || can_alloc)
+      outcome_kind = OUTCOME_WAIT_FILL;
+    else if (wake)
+      outcome_kind = OUTCOME_RETRY;
+    else
+      outcome_kind = OUTCOME_WAIT_EVENT;
+  end
+
+  // fills for misses and prefetches
+  assign fill_alloc = can_alloc && (demand_miss || (is_prefetch && !hit_ok && !decide_region_pending));
+  assign fill_writeback = writeback;
+  assign drop_valid = fill_alloc && aux_present;
+  assign clean = fill_alloc ? writeback : flush_push;
+  assign touch = (live && (is_read || is_buffer) && hit_ok) || fill_alloc;
+  assign touch_way = fill_alloc ? m2_aux_way : m2_hit_way;
+
+  // flush write-back of one dirty way
+  assign flush_push = is_flush && live && m2_aux_ok && room_one;
+  assign flush_apply = flush_push && aux_present;
+
+  // hit and miss counts, once for each read and each buffer entry
+  logic found;
+
+  assign found = is_read ? code_known : hit_ok;
+  assign evt_meta_hit = live && (is_read || is_buffer) && !m2_counted && found;
+  assign evt_meta_miss = live && (is_read || is_buffer) && !m2_counted && !found;
+  assign evt_zero_read = read_zero;
+  assign evt_prefetch = fill_alloc && is_prefetch;
+
+  // ---------------------------------------------------------------
+  // next-region prefetch
+  // ---------------------------------------------------------------
+  // A region is prefetched at the first access to the region before it:
+  // its demand miss, or its first access after it was itself prefetched.
+  logic [1:0]   trigger_valid;
+  logic [28:0]  trigger_region [2];
+  logic         trigger_next;
+  logic [1:0]   trigger_hit;
+  logic         trigger_add;
+  logic         trigger_slot;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++)
+      trigger_hit[entry] = trigger_valid[entry] && (trigger_region[entry] == m2_region);
+  end
+
+  assign accessed = live && (is_read || is_buffer);
+  assign trigger_next = demand_miss || (accessed && (trigger_hit != 2'b00));
+  assign trigger_add = is_prefetch && live && (hit_ok || decide_region_pending || fill_alloc);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      trigger_valid  <= 2'b00;
+      trigger_slot   <= 1'b0;
+      prefetch_valid <= 1'b0;
+    end else begin
+      if (accessed)
+        trigger_valid <= trigger_valid & ~trigger_hit;
+      if (trigger_add) begin
+        trigger_valid[trigger_slot] <= 1'b1;
+        trigger_slot <= !trigger_slot;
+      end
+      if (take_prefetch)
+        prefetch_valid <= trigger_next;
+      else if (trigger_next)
+        prefetch_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger_add)
+      trigger_region[trigger_slot] <= m2_region;
+    if (trigger_next && (!prefetch_valid || take_prefetch))
+      prefetch_region <= m2_region + 29'd1;
+  end
+
+  // ---------------------------------------------------------------
+  // new reads in flight, for the park's credit
+  // ---------------------------------------------------------------
+  assign new_reads_in_flight = {1'b0, m1_valid && (m1_source == SOURCE_READ)} + {1'b0, m2_valid && (m2_source == SOURCE_READ)};
+  assign reads_in_flight = {1'b0, m1_valid && ((m1_source == SOURCE_READ) || (m1_source == SOURCE_PARKED))} + {1'b0, is_read};
+
+  // ---------------------------------------------------------------
+  // sub-unit instances
+  // ---------------------------------------------------------------
+  lce_meta_sub u_sub (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (clear),
+    .lock_region     (match_addr[32:4]),
+    .lock_ok         (lock_ok),
+    .lock_index      (lock_index),
+    .lock_take       (lock_take),
+    .commit_valid    (commit_valid),
+    .commit_index    (commit_buffer),
+    .commit_line     (commit_line),
+    .commit_code     (commit_code),
+    .query_index     (query_buffer),
+    .query_line      (query_line),
+    .query_known     (query_known),
+    .query_code      (query_code),
+    .lookup_valid    (sub_lookup_valid),
+    .lookup_index    (sub_lookup_index),
+    .lookup_region   (sub_lookup_region),
+    .lookup_counted  (sub_lookup_counted),
+    .lookup_take     (sub_lookup_take),
+    .stage_set       (stage_set),
+    .stage_exclude   (stage_exclude),
+    .stage_mem_dirty (stage_mem_dirty),
+    .decide_region   (decide_region),
+    .decide_line     (decide_line),
+    .decide_known    (decide_known),
+    .decide_code     (decide_code),
+    .decide_way      (decide_aux_way),
+    .aux_present     (aux_present),
+    .aux_exclude     (aux_exclude),
+    .aux_index       (aux_index),
+    .aux_word        (aux_buffer_word),
+    .outcome_valid   (outcome_valid),
+    .outcome_index   (m2_index),
+    .outcome_kind    (outcome_kind),
+    .outcome_way     (m2_hit_way),
+    .outcome_word    (m2_hit_word),
+    .outcome_counted (live && !m2_counted),
+    .drop_valid      (drop_valid),
+    .drop_index      (aux_index),
+    .flush_valid     (flush_apply),
+    .flush_index     (aux_index),
+    .fill_region     (fill_region),
+    .fill_match      (fill_match),
+    .fill_mask       (fill_mask),
+    .fill_word       (fill_buffer_word),
+    .fill_apply      (fill_apply),
+    .fill_way        (fill_way),
+    .fill_merged     (fill_merged),
+    .write_valid     (sub_write_valid),
+    .write_set       (sub_write_set),
+    .write_way       (sub_write_way),
+    .write_word      (sub_write_word),
+    .write_mem_dirty (sub_write_mem_dirty),
+    .write_apply     (sub_write_apply),
+    .wake            (wake),
+    .quiet           (sub_quiet),
+    .event_idle      (sub_event)
+  );
+
+  lce_meta_fill u_fill (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .clear                 (clear),
+    .meta_base             (core_meta_base),
+    .stage_set             (stage_set),
+    .stage_busy            (stage_busy),
+    .stage_way             (stage_way),
+    .decide_region         (decide_region),
+    .decide_set_busy       (decide_set_busy),
+    .decide_set_way        (decide_set_way),
+    .decide_region_pending (decide_region_pending),
+    .slot_free             (slot_free),
+    .room_two              (room_two),
+    .room_one              (room_one),
+    .alloc                 (fill_alloc),
+    .alloc_region          (m2_region),
+    .alloc_way             (m2_aux_way),
+    .alloc_partner         (m2_partner),
+    .alloc_writeback       (fill_writeback),
+    .writeback_region      (victim_region),
+    .writeback_word        (m2_aux_word),
+    .flush_push            (flush_push),
+    .flush_region          (victim_region),
+    .flush_word            (aux_present ? aux_buffer_word : m2_aux_word),
+    .data_valid            (fill_valid),
+    .data_slot             (fill_slot),
+    .data_sector           (fill_sector),
+    .write_valid           (fill_write_valid),
+    .write_region          (fill_write_region),
+    .write_way             (fill_write_way),
+    .write_partner         (fill_write_partner),
+    .write_word            (fill_write_word),
+    .write_take            (fill_write_take),
+    .request_valid         (meta_valid),
+    .request_write         (meta_write),
+    .request_addr          (meta_addr),
+    .request_word          (meta_word),
+    .request_offset        (meta_offset),
+    .request_slot          (meta_slot),
+    .request_ready         (meta_ready),
+    .idle                  (fill_idle),
+    .event_done            (fill_event)
+  );
+
+  lce_meta_park u_park (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (clear),
+    .park            (park),
+    .park_ready      (park_ready),
+    .park_counted    (live),
+    .park_addr       ({m2_region, m2_line}),
+    .park_id         (m2_id),
+    .park_order      (m2_order),
+    .free_count      (park_free),
+    .replay_valid    (replay_valid),
+    .replay_index    (replay_index),
+    .replay_addr     (replay_addr),
+    .replay_id       (replay_id),
+    .replay_order    (replay_order),
+    .replay_counted  (replay_counted),
+    .replay_take     (replay_take),
+    .outcome_valid   (park_outcome),
+    .outcome_index   (m2_index),
+    .outcome_done    (park_done),
+    .outcome_ready   (park_ready),
+    .outcome_counted (live),
+    .wake            (wake),
+    .empty           (park_empty)
+  );
+
+  lce_meta_flags u_flags (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .read_set    (stage_set),
+    .read_dirty  (stage_dirty),
+    .read_victim (stage_victim),
+    .mark        (mark),
+    .mark_set    (mark_set),
+    .mark_way    (mark_way),
+    .clean       (clean),
+    .clean_set   (m2_region[6:0]),
+    .clean_way   (m2_aux_way),
+    .touch       (touch),
+    .touch_set   (m2_region[6:0]),
+    .touch_way   (touch_way)
+  );
+
+  // ---------------------------------------------------------------
+  // wake events
+  // ---------------------------------------------------------------
+  // A fill written, a queue entry sent, a buffer write-back or a buffer
+  // entry without pending stores can let a waiting lookup proceed.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wake <= 1'b0;
+    else
+      wake <= fill_event || op_write_back || sub_event;
+  end
+
+  // ---------------------------------------------------------------
+  // sweep
+  // ---------------------------------------------------------------
+  // After core reset, after BIST and for META_LOAD every tag is cleared
+  // and the core's copy of META_BASE is loaded.
+  logic load_start;
+
+  assign load_start = cmd_meta_load && !meta_loaded && !sweeping && !sweep_for_load && sts_idle;
+  assign sweep_start = !sweeping && (sweep_pending || load_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping       <= 1'b0;
+      sweep_pending  <= 1'b1;
+      sweep_for_load <= 1'b0;
+      sweep_set      <= 7'd0;
+      meta_loaded    <= 1'b0;
+      bist_seen      <= 1'b0;
+    end else begin
+      if (sweep_start) begin
+        sweeping       <= 1'b1;
+        sweep_pending  <= 1'b0;
+        sweep_for_load <= load_start;
+        sweep_set      <= 7'd0;
+      end else if (sweeping) begin
+        sweep_set <= sweep_set + 7'd1;
+        if (sweep_set == 7'd127) begin
+          sweeping       <= 1'b0;
+          sweep_for_load <= 1'b0;
+          if (sweep_for_load)
+            meta_loaded <= 1'b1;
+        end
+      end
+
+      if (!cmd_meta_load)
+        meta_loaded <= 1'b0;
+
+      if (bist_active)
+        bist_seen <= 1'b1;
+      else if (bist_seen && !bist_req) begin
+        bist_seen     <= 1'b0;
+        sweep_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_meta_base <= 35'd0;
+    else if (sweep_start)
+      core_meta_base <= cfg_meta_base;
+  end
+
+  // ---------------------------------------------------------------
+  // drain and flush
+  // ---------------------------------------------------------------
+  // A flush visits every set in passes until a pass finds nothing dirty.
+  // One pass issues a lookup for each set and writes back at most one
+  // dirty way of it.
+  logic  flush_again;
+  logic  flush_for_cmd;
+  logic  flush_for_drain;
+  logic  flush_in_flight;
+  logic  want_cmd;
+  logic  want_drain;
+
+  assign quiet = west_idle && merge_idle && east_idle && ort_idle && order_empty && park_empty && fill_idle && sub_quiet && !m1_valid && !m2_valid && !prefetch_valid && !sweeping && !sweep_pending;
+  assign want_cmd = cmd_flush && !flush_cmd_done;
+  assign want_drain = drain_mode && quiet && !drain_flushed;
+  assign flush_in_flight = (m1_valid && (m1_source == SOURCE_FLUSH)) || (m2_valid && (m2_source == SOURCE_FLUSH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_run       <= 1'b0;
+      flush_wrapped   <= 1'b0;
+      flush_again     <= 1'b0;
+      flush_set       <= 7'd0;
+      flush_for_cmd   <= 1'b0;
+      flush_for_drain <= 1'b0;
+      flush_cmd_done  <= 1'b0;
+      drain_flushed   <= 1'b0;
+    end else begin
+      if (!flush_run) begin
+        if ((want_cmd || want_drain) && !sweeping) begin
+          flush_run       <= 1'b1;
+          flush_wrapped   <= 1'b0;
+          flush_again     <= 1'b0;
+          flush_set       <= 7'd0;
+          flush_for_cmd   <= want_cmd;
+          flush_for_drain <= want_drain;
+        end
+      end else begin
+        if (take_flush) begin
+          flush_set <= flush_set + 7'd1;
+          if (flush_set == 7'd127)
+            flush_wrapped <= 1'b1;
+        end
+        if (is_flush && (m2_stale || m2_aux_ok))
+          flush_again <= 1'b1;
+        if (flush_wrapped && !flush_in_flight) begin
+          if (flush_again) begin
+            flush_wrapped <= 1'b0;
+            flush_again   <= 1'b0;
+            flush_set     <= 7'd0;
+          end else if (!meta_valid) begin
+            flush_run <= 1'b0;
+            if (flush_for_cmd)
+              flush_cmd_done <= 1'b1;
+            if (flush_for_drain)
+              drain_flushed <= 1'b1;
+          end
+        end
+      end
+
+      if (!cmd_flush)
+        flush_cmd_done <= 1'b0;
+      if (!drain_mode)
+        drain_flushed <= 1'b0;
+    end
+  end
+
+  assign sts_idle = cmd_drain && drain_flushed && quiet;
+  assign sts_flush_done = flush_cmd_done;
+  assign sts_meta_loaded = meta_loaded;
+  assign sts_sweep_busy = sweeping || sweep_pending;
+  assign bist_grant = bist_req && drain_flushed && quiet;
+
+  // ---------------------------------------------------------------
+  // remaining events
+  // ---------------------------------------------------------------
+  assign evt_store_line = commit_valid;
+  assign evt_writeback = meta_ready && meta_write;
+
+endmodule

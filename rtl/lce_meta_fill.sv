@@ -1,0 +1,205 @@
+// ------------------------------------------------------------------
+// lce_meta_fill.sv   fill slots and metadata request queue
+// ------------------------------------------------------------------
+module lce_meta_fill (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          clear,
+  input  logic [34:0]   meta_base,
+
+  // fill in the set of the lookup stage
+  input  logic [6:0]    stage_set,
+  output logic          stage_busy,
+  output logic [1:0]    stage_way,
+
+  // fills seen by the decision stage
+  input  logic [28:0]   decide_region,
+  output logic          decide_set_busy,
+  output logic [1:0]    decide_set_way,
+  output logic          decide_region_pending,
+  output logic          slot_free,
+  output logic          room_two,
+  output logic          room_one,
+
+  // new fill, with the victim's write-back ahead of it
+  input  logic          alloc,
+  input  logic [28:0]   alloc_region,
+  input  logic [1:0]    alloc_way,
+  input  logic [22:0]   alloc_partner,
+  input  logic          alloc_writeback,
+  input  logic [28:0]   writeback_region,
+  input  logic [63:0]   writeback_word,
+
+  // write-back of a flush
+  input  logic          flush_push,
+  input  logic [28:0]   flush_region,
+  input  logic [63:0]   flush_word,
+
+  // state sector returned for a slot
+  input  logic          data_valid,
+  input  logic          data_slot,
+  input  logic [255:0]  data_sector,
+
+  // tag and state write of a completed fill
+  output logic          write_valid,
+  output logic [28:0]   write_region,
+  output logic [1:0]    write_way,
+  output logic [22:0]   write_partner,
+  output logic [63:0]   write_word,
+  input  logic          write_take,
+
+  // requests to the east port, in order
+  output logic          request_valid,
+  output logic          request_write,
+  output logic [34:0]   request_addr,
+  output logic [63:0]   request_word,
+  output logic [1:0]    request_offset,
+  output logic          request_slot,
+  input  logic          request_ready,
+
+  output logic          idle,
+  output logic          event_done
+);
+
+  // ---------------------------------------------------------------
+  // slots
+  // ---------------------------------------------------------------
+  localparam int SLOTS = 2;
+
+  logic [SLOTS-1:0]  busy;
+  logic [SLOTS-1:0]  arrived;
+  logic [28:0]       slot_region  [SLOTS];
+  logic [1:0]        slot_way     [SLOTS];
+  logic [22:0]       slot_partner [SLOTS];
+  logic [63:0]       slot_word    [SLOTS];
+  logic              alloc_slot;
+  logic              write_slot;
+
+  assign alloc_slot = busy[0];
+  assign slot_free = !busy[0] || !busy[1];
+
+  always_comb begin
+    stage_busy = 1'b0;
+    stage_way = 2'd0;
+    decide_set_busy = 1'b0;
+    decide_set_way = 2'd0;
+    decide_region_pending = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (busy[slot] && (slot_region[slot][6:0] == stage_set)) begin
+        stage_busy = 1'b1;
+        stage_way = slot_way[slot];
+      end
+      if (busy[slot] && (slot_region[slot][6:0] == decide_region[6:0])) begin
+        decide_set_busy = 1'b1;
+        decide_set_way = slot_way[slot];
+      end
+      if (busy[slot] && (slot_region[slot] == decide_region))
+        decide_region_pending = 1'b1;
+    end
+  end
+
+  assign write_slot = !arrived[0];
+  assign write_valid = |arrived;
+  assign write_region = slot_region[write_slot];
+  assign write_way = slot_way[write_slot];
+  assign write_partner = slot_partner[write_slot];
+  assign write_word = slot_word[write_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      busy    <= '0;
+      arrived <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (alloc && (alloc_slot == 1'(slot))) begin
+          busy[slot]    <= 1'b1;
+          arrived[slot] <= 1'b0;
+        end else if (write_take && (write_slot == 1'(slot))) begin
+          busy[slot]    <= 1'b0;
+          arrived[slot] <= 1'b0;
+        end else if (data_valid && (data_slot == 1'(slot))) begin
+          arrived[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the region's 8 bytes sit at its offset in the returned sector
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (alloc && (alloc_slot == 1'(slot))) begin
+        slot_region[slot]  <= alloc_region;
+        slot_way[slot]     <= alloc_way;
+        slot_partner[slot] <= alloc_partner;
+      end
+      if (data_valid && (data_slot == 1'(slot)))
+        slot_word[slot] <= data_sector[64*slot_region[slot][1:0] +: 64];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // request queue
+  // ---------------------------------------------------------------
+  // A victim's write-back enters ahead of the fill that replaces it, and
+  // the queue leaves in order, so a later fill of the same region always
+  // reads what was written back.
+  localparam int DEPTH = 4;
+
+  logic        queue_write  [DEPTH];
+  logic [28:0] queue_region [DEPTH];
+  logic [63:0] queue_word   [DEPTH];
+  logic        queue_slot   [DEPTH];
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [2:0]  count;
+  logic [1:0]  pushes;
+  logic [1:0]  second;
+
+  assign pushes = flush_push ? 2'd1 : (alloc ? (alloc_writeback ? 2'd2 : 2'd1) : 2'd0);
+  assign second = tail + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head  <= 2'd0;
+      tail  <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      head  <= head + {1'b0, request_ready};
+      tail  <= tail + pushes;
+      count <= count + {1'b0, pushes} - {2'b00, request_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_push) begin
+      queue_write[tail]  <= 1'b1;
+      queue_region[tail] <= flush_region;
+      queue_word[tail]   <= flush_word;
+    end else if (alloc && alloc_writeback) begin
+      queue_write[tail]    <= 1'b1;
+      queue_region[tail]   <= writeback_region;
+      queue_word[tail]     <= writeback_word;
+      queue_write[second]  <= 1'b0;
+      queue_region[second] <= alloc_region;
+      queue_slot[second]   <= alloc_slot;
+    end else if (alloc) begin
+      queue_write[tail]  <= 1'b0;
+      queue_region[tail] <= alloc_region;
+      queue_slot[tail]   <= alloc_slot;
+    end
+  end
+
+  assign room_one = (count <= 3'd3);
+  assign room_two = (count <= 3'd2);
+
+  assign request_valid = (count != 3'd0);
+  assign request_write = queue_write[head];
+  assign request_addr = meta_base + {8'd0, queue_region[head][28:2]};
+  assign request_word = queue_word[head];
+  assign request_offset = queue_region[head][1:0];
+  assign request_slot = queue_slot[head];
+
+  assign idle = (busy == '0) && (count == 3'd0);
+  assign event_done = write_take || request_ready;
+
+endmodule

@@ -1,0 +1,269 @@
+// ------------------------------------------------------------------
+// lce_west_store.sv   store beat input and line assembly buffer
+// ------------------------------------------------------------------
+module lce_west_store (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  // store port
+  input  logic           w_st_valid,
+  output logic           w_st_ready,
+  input  logic [32:0]    w_st_addr,
+  input  logic [255:0]   w_st_data,
+  input  logic [31:0]   w_st_mask,
+  input  logic           w_st_last,
+
+  input  logic           open,
+
+  // assembled line for dispatch
+  output logic           line_pending,
+  output logic [32:0]    line_addr,
+  output logic           line_full,
+  output logic [1023:0]  line_data,
+  input  logic           line_go,
+  input  logic [3:0]     line_entry,
+  input  logic           line_join,
+
+  // order of reads against this store
+  output logic           store_open,
+  output logic           store_closing,
+
+  // partial line drain into the merge buffer
+  output logic           drain_valid,
+  output logic [3:0]     drain_entry,
+  output logic [1:0]     drain_beat,
+  output logic           drain_join,
+  output logic [255:0]   drain_data,
+  output logic [31:0]    drain_mask,
+  output logic           drain_busy,
+
+  output logic           idle
+);
+
+  // ---------------------------------------------------------------
+  // input register and skid entry
+  // ---------------------------------------------------------------
+  logic          ready_q;
+  logic          accept;
+  logic [1:0]    port_beat;
+  logic [1:0]    port_beat_next;
+
+  logic          head_valid;
+  logic [1:0]    head_beat;
+  logic          head_last;
+  logic [32:0]   head_addr;
+  logic [255:0]  head_data;
+  logic [31:0]   head_mask;
+
+  logic          skid_valid;
+  logic [1:0]    skid_beat;
+  logic          skid_last;
+  logic [32:0]   skid_addr;
+  logic [255:0]  skid_data;
+  logic [31:0]   skid_mask;
+
+  logic          head_move;
+  logic          head_from_port;
+  logic          head_from_skid;
+  logic          skid_from_port;
+  logic          head_valid_next;
+  logic          skid_valid_next;
+  logic          head_clock;
+  logic          skid_clock;
+
+  assign accept = w_st_valid && w_st_ready;
+  assign w_st_ready = ready_q && rst_n;
+  assign port_beat_next = accept ? (w_st_last ? 2'd0 : port_beat + 2'd1) : port_beat;
+
+  assign head_from_port = accept && (!head_valid || (head_move && !skid_valid));
+  assign head_from_skid = head_move && skid_valid;
+  assign skid_from_port = accept && !head_from_port;
+  assign head_valid_next = (head_valid && !head_move) || head_from_port || head_from_skid;
+  assign skid_valid_next = (skid_valid && !head_from_skid) || skid_from_port;
+
+  // A new store starts only while the port is open; the beats of an
+  // accepted store are always taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q    <= 1'b0;
+      port_beat  <= 2'd0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      ready_q    <= !skid_valid_next && (open || (port_beat_next != 2'd0));
+      port_beat  <= port_beat_next;
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  lce_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_from_port || head_from_skid),
+    .test_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (head_from_skid) begin
+      head_beat <= skid_beat;
+      head_last <= skid_last;
+      head_addr <= skid_addr;
+      head_data <= skid_data;
+      head_mask <= skid_mask;
+    end else begin
+      head_beat <= port_beat;
+      head_last <= w_st_last;
+      head_addr <= w_st_addr;
+      head_data <= w_st_data;
+      head_mask <= w_st_mask;
+    end
+  end
+
+  lce_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_from_port),
+    .test_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_beat <= port_beat;
+    skid_last <= w_st_last;
+    skid_addr <= w_st_addr;
+    skid_data <= w_st_data;
+    skid_mask <= w_st_mask;
+  end
+
+  // ---------------------------------------------------------------
+  // assembly buffer
+  // ---------------------------------------------------------------
+  // Each beat has its own slot. A slot is taken by the next line as soon
+  // as its beat has gone, so a partial line drains into the merge buffer
+  // while the next line arrives behind it.
+  logic [3:0]    slot_valid;
+  logic [3:0]    slot_free;
+  logic [3:0]    slot_write;
+  logic [3:0]    slot_clock;
+  logic [255:0]  slot_data [4];
+  logic [31:0]   slot_mask [4];
+  logic          full_so_far;
+  logic          complete;
+
+  logic          drain_run;
+  logic [1:0]    drain_count;
+  logic [3:0]    drain_entry_q;
+  logic          drain_join_q;
+  logic          go_full;
+  logic          go_partial;
+
+  assign go_full = line_go && line_full;
+  assign go_partial = line_go && !line_full;
+  assign head_move = head_valid && (!slot_valid[head_beat] || slot_free[head_beat]);
+
+  for (genvar beat = 0; beat < 4; beat++) begin : g_slot
+    assign slot_free[beat] = go_full || (drain_valid && (drain_beat == beat));
+    assign slot_write[beat] = head_move && (head_beat == beat);
+
+    lce_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_write[beat]),
+      .test_en (scan_en),
+      .gclk    (slot_clock[beat])
+    );
+
+    logic [255:0] data_q;
+    logic [31:0]  mask_q;
+
+    always_ff @(posedge slot_clock[beat]) begin
+      data_q <= head_data;
+      mask_q <= head_mask;
+    end
+
+    assign slot_data[beat] = data_q;
+    assign slot_mask[beat] = mask_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 4'b0000;
+      complete   <= 1'b0;
+    end else begin
+      slot_valid <= slot_write | (slot_valid & ~slot_free);
+      if (head_move && head_last)
+        complete <= 1'b1;
+      else if (line_go)
+        complete <= 1'b0;
+    end
+  end
+
+  // address and full flag follow the beats in order
+  always_ff @(posedge clk) begin
+    if (head_move && (head_beat == 2'd0)) begin
+      line_addr   <= head_addr;
+      full_so_far <= &head_mask;
+    end else if (head_move) begin
+      full_so_far <= full_so_far && (&head_mask);
+    end
+  end
+
+  assign line_pending = complete;
+  assign line_full = full_so_far;
+  assign line_data = {slot_data[3], slot_data[2], slot_data[1], slot_data[0]};
+
+  // ---------------------------------------------------------------
+  // drain of a partial line
+  // ---------------------------------------------------------------
+  // Beat 0 leaves in the dispatch cycle and beats 1 to 3 in the three
+  // cycles after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_run   <= 1'b0;
+      drain_count <= 2'd0;
+    end else if (go_partial) begin
+      drain_run   <= 1'b1;
+      drain_count <= 2'd1;
+    end else if (drain_run) begin
+      drain_run   <= (drain_count != 2'd3);
+      drain_count <= drain_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go_partial) begin
+      drain_entry_q <= line_entry;
+      drain_join_q  <= line_join;
+    end
+  end
+
+  assign drain_valid = go_partial || drain_run;
+  assign drain_beat = drain_run ? drain_count : 2'd0;
+  assign drain_entry = drain_run ? drain_entry_q : line_entry;
+  assign drain_join = drain_run ? drain_join_q : line_join;
+  assign drain_data = slot_data[drain_beat];
+  assign drain_mask = slot_mask[drain_beat];
+  assign drain_busy = drain_run;
+
+  // ---------------------------------------------------------------
+  // store order point
+  // ---------------------------------------------------------------
+  // A store is ordered at its last beat. Reads accepted from then until
+  // it is dispatched are younger and wait for it.
+  logic open_store;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      open_store <= 1'b0;
+    else if (accept && w_st_last)
+      open_store <= 1'b1;
+    else if (line_go)
+      open_store <= 1'b0;
+  end
+
+  assign store_open = open_store;
+  assign store_closing = accept && w_st_last;
+
+  assign idle = !head_valid && !skid_valid && (slot_valid == 4'b0000) && !drain_run && (port_beat == 2'd0);
+
+endmodule
