@@ -30,9 +30,32 @@ model:
 # physical flow
 # ------------------------------------------------------------------
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # ------------------------------------------------------------------
 # sign-off
 # ------------------------------------------------------------------
 signoff:
 	$(SIGNOFF) run $(CONFIG)
+
+# ------------------------------------------------------------------
+# continuous integration
+# ------------------------------------------------------------------
+CI_STEPS = ci-bench ci-model ci-place ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "CI $$step PASS"; \
+	  else failed=$$((failed+1)); echo "CI $$step FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+
+ci-model: model-test
+
+ci-early:
+	$(SIGNOFF) run $(CONFIG) --early build/flow/results/asap7/lce/base/3_3_place_gp.odb --out build/signoff/ci-early
