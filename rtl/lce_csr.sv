@@ -109,6 +109,7 @@ module lce_csr (
 
   logic [31:0]               counter [COUNTERS];
   logic [COUNTERS-1:0][2:0]  increment;
+  logic [COUNTERS-1:0][2:0]  increment_held;
 
   // ---------------------------------------------------------------
   // write channels
@@ -216,12 +217,21 @@ module lce_csr (
   assign increment[8] = evt_sectors_written;
   assign increment[9] = evt_sectors_read;
 
+  // Events are registered once before they are counted, so that no port or
+  // handshake logic of the core lies in front of a 32-bit increment.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      increment_held <= '0;
+    else
+      increment_held <= increment;
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
       if (!rst_n)
         counter[index] <= '0;
       else
-        counter[index] <= counter[index] + 32'(increment[index]);
+        counter[index] <= counter[index] + 32'(increment_held[index]);
     end
   end
 
