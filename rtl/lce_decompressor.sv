@@ -35,28 +35,26 @@ module lce_decompressor (
   // Buffers are filled and decoded in turn, so one fill pointer and one
   // decode pointer are enough. The buffer in the sum register is always
   // the one before the decode pointer.
-  logic [1:0] buffer_state      [2];
-  logic [1:0] buffer_state_next [2];
-  logic       fill_select;
-  logic       fill_select_next;
-  logic       decode_select;
-  logic       decode_select_next;
-  logic       two_beat_next [2];
-  logic [1:0] use_delta8;
-  logic [1:0] use_delta16;
-  logic       buffer_two_beat [2];
-  logic [1023:0] buffer_data [2];
-  logic [4:0]    buffer_id   [2];
-  logic       beat_fire;
-  logic       beat_first;
-  logic       beat_second;
-  logic       return_done;
-  logic       add_fire;
-  logic       line_fire;
-  logic       sum_valid;
-  logic       ready_next;
-  logic [1:0] low_enable;
-  logic [1:0] high_enable;
+  logic [1:0]    buffer_state      [2];
+  logic [1:0]    buffer_state_next [2];
+  logic [1023:0] buffer_data       [2];
+  logic [4:0]    buffer_id         [2];
+  logic          buffer_two_beat   [2];
+  logic          two_beat_next     [2];
+  logic          fill_select;
+  logic          fill_select_next;
+  logic          decode_select;
+  logic          decode_select_next;
+  logic          beat_fire;
+  logic          beat_first;
+  logic          beat_second;
+  logic          return_done;
+  logic          add_fire;
+  logic          line_fire;
+  logic          sum_valid;
+  logic          ready_next;
+  logic [1:0]    low_enable;
+  logic [1:0]    high_enable;
 
   assign beat_fire = e_rr_valid & e_rr_ready;
   assign beat_first = beat_fire & (buffer_state[fill_select] == BUFFER_FREE);
@@ -112,8 +110,6 @@ module lce_decompressor (
       decode_select <= 1'b0;
       sum_valid <= 1'b0;
       e_rr_ready <= 1'b1;
-      use_delta8 <= 2'b00;
-      use_delta16 <= 2'b00;
     end else begin
       buffer_state[0] <= buffer_state_next[0];
       buffer_state[1] <= buffer_state_next[1];
@@ -121,10 +117,6 @@ module lce_decompressor (
       decode_select <= decode_select_next;
       sum_valid <= add_fire | (sum_valid & ~line_ready);
       e_rr_ready <= ready_next;
-      use_delta8[0] <= ~decode_select_next & ~two_beat_next[0];
-      use_delta8[1] <= decode_select_next & ~two_beat_next[1];
-      use_delta16[0] <= ~decode_select_next & two_beat_next[0];
-      use_delta16[1] <= decode_select_next & two_beat_next[1];
     end
   end
 
@@ -171,20 +163,79 @@ module lce_decompressor (
   end
 
   // ------------------------------------------------------------------
+  // select copies
+  // ------------------------------------------------------------------
+  // The width selects of cycle 1 are copied for every two words, the
+  // buffer select of the base for every four and the unpack selects of
+  // cycle 2 for every four. Synthesis must not merge the copies back,
+  // because each select would otherwise fan out to the whole line.
+  localparam int PAIRS  = lce_pkg::WORDS / 2;
+  localparam int GROUPS = lce_pkg::WORDS / 4;
+
+  logic [1:0][GROUPS-1:0] group_base_from;
+  logic [1:0][PAIRS-1:0]  pair_delta8;
+  logic [1:0][PAIRS-1:0]  pair_delta16;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_base_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_base_from[0][group] <= 1'b1;
+        group_base_from[1][group] <= 1'b0;
+      end else begin
+        group_base_from[0][group] <= ~decode_select_next;
+        group_base_from[1][group] <= decode_select_next;
+      end
+    end
+  end
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_width_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_delta8[0][pair] <= 1'b0;
+        pair_delta8[1][pair] <= 1'b0;
+        pair_delta16[0][pair] <= 1'b0;
+        pair_delta16[1][pair] <= 1'b0;
+      end else begin
+        pair_delta8[0][pair] <= ~decode_select_next & ~two_beat_next[0];
+        pair_delta8[1][pair] <= decode_select_next & ~two_beat_next[1];
+        pair_delta16[0][pair] <= ~decode_select_next & two_beat_next[0];
+        pair_delta16[1][pair] <= decode_select_next & two_beat_next[1];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // cycle 1: base plus delta
   // ------------------------------------------------------------------
   // The delta width follows the beat count: base-delta 8 returns one beat
   // and base-delta 16 two, so the ORT lookup stays out of the adder path.
-  // The width and buffer selects are one-hot flops for the same reason.
+  // A sign-extended delta moves the upper half of the base by at most one,
+  // so each lane adds 16 bits and only records whether the upper half is
+  // the base's own, one up or one down. Cycle 2 picks the upper half.
   logic [31:0] base;
-  logic [31:0] sum [1:lce_pkg::WORDS-1];
+  logic [15:0] base_low   [GROUPS];
+  logic [15:0] low_sum    [1:lce_pkg::WORDS-1];
+  logic        high_up    [1:lce_pkg::WORDS-1];
+  logic        high_down  [1:lce_pkg::WORDS-1];
+  logic        high_keep  [1:lce_pkg::WORDS-1];
 
   assign base = decode_select ? buffer_data[1][31:0] : buffer_data[0][31:0];
   assign ort_id = decode_select ? buffer_id[1] : buffer_id[0];
 
+  for (genvar group = 0; group < GROUPS; group++) begin : g_base
+    assign base_low[group] = ({16{group_base_from[0][group]}} & buffer_data[0][15:0])
+                           | ({16{group_base_from[1][group]}} & buffer_data[1][15:0]);
+  end
+
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_adder
-    logic [31:0] delta_option [2];
-    logic [31:0] delta;
+    localparam int GROUP = word / 4;
+    localparam int PAIR  = word / 2;
+
+    logic [15:0] delta_option [2];
+    logic [15:0] delta;
+    logic [16:0] sum;
 
     for (genvar index = 0; index < 2; index++) begin : g_option
       logic [7:0]  delta8;
@@ -192,25 +243,35 @@ module lce_decompressor (
 
       assign delta8 = buffer_data[index][8*(word+3) +: 8];
       assign delta16 = buffer_data[index][16*(word+1) +: 16];
-      assign delta_option[index] = ({32{use_delta16[index]}} & {{16{delta16[15]}}, delta16})
-                                 | ({32{use_delta8[index]}} & {{24{delta8[7]}}, delta8});
+      assign delta_option[index] = ({16{pair_delta16[index][PAIR]}} & delta16)
+                                 | ({16{pair_delta8[index][PAIR]}} & {{8{delta8[7]}}, delta8});
     end
 
     assign delta = delta_option[0] | delta_option[1];
-    assign sum[word] = base + delta;
+    assign sum = {1'b0, base_low[GROUP]} + {1'b0, delta};
+    assign low_sum[word] = sum[15:0];
+    assign high_up[word] = sum[16] & ~delta[15];
+    assign high_down[word] = ~sum[16] & delta[15];
+    assign high_keep[word] = sum[16] ~^ delta[15];
   end
 
   // ------------------------------------------------------------------
   // sum register
   // ------------------------------------------------------------------
-  logic        sum_clk;
-  logic        pick_sum;
-  logic        pick_repeat;
-  logic        pick_raw;
-  logic [31:0] sum_word [lce_pkg::WORDS];
-  logic        sum_pick_sum;
-  logic        sum_pick_repeat;
-  logic [1:0]  sum_pick_raw;
+  logic                   sum_clk;
+  logic                   pick_sum;
+  logic                   pick_repeat;
+  logic                   pick_raw;
+  logic [31:0]            sum_base;
+  logic [15:0]            sum_base_up;
+  logic [15:0]            sum_base_down;
+  logic [15:0]            sum_low       [1:lce_pkg::WORDS-1];
+  logic                   sum_high_up   [1:lce_pkg::WORDS-1];
+  logic                   sum_high_down [1:lce_pkg::WORDS-1];
+  logic                   sum_high_keep [1:lce_pkg::WORDS-1];
+  logic [GROUPS-1:0]      sum_pick_sum;
+  logic [GROUPS-1:0]      sum_pick_repeat;
+  logic [1:0][GROUPS-1:0] sum_pick_raw;
 
   assign pick_sum = ~ort_meta & ((ort_code == lce_pkg::CODE_BD8) | (ort_code == lce_pkg::CODE_BD16));
   assign pick_repeat = ~ort_meta & (ort_code == lce_pkg::CODE_REPEAT);
@@ -224,18 +285,30 @@ module lce_decompressor (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_word[0] <= base;
-    sum_pick_sum <= pick_sum;
-    sum_pick_repeat <= pick_repeat;
-    sum_pick_raw[0] <= pick_raw & ~decode_select;
-    sum_pick_raw[1] <= pick_raw & decode_select;
+    sum_base <= base;
+    sum_base_up <= base[31:16] + 16'd1;
+    sum_base_down <= base[31:16] - 16'd1;
     line_id <= ort_id;
     line_meta <= ort_meta;
   end
 
+  for (genvar group = 0; group < GROUPS; group++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge sum_clk) begin
+      sum_pick_sum[group] <= pick_sum;
+      sum_pick_repeat[group] <= pick_repeat;
+      sum_pick_raw[0][group] <= pick_raw & ~decode_select;
+      sum_pick_raw[1][group] <= pick_raw & decode_select;
+    end
+  end
+
+  // A repeated value keeps the base's upper half in every word.
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_sum
     always_ff @(posedge sum_clk) begin
-      sum_word[word] <= sum[word];
+      sum_low[word] <= low_sum[word];
+      sum_high_up[word] <= pick_sum & high_up[word];
+      sum_high_down[word] <= pick_sum & high_down[word];
+      sum_high_keep[word] <= (pick_sum & high_keep[word]) | pick_repeat;
     end
   end
 
@@ -245,13 +318,24 @@ module lce_decompressor (
   // Raw lines and metadata fills are read from their sector buffer, which
   // stays taken until the line is handed over.
   assign line_valid = sum_valid;
-  assign line_data[31:0] = sum_word[0];
+  assign line_data[31:0] = sum_base;
 
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_unpack
-    assign line_data[32*word +: 32] = ({32{sum_pick_sum}} & sum_word[word])
-                                    | ({32{sum_pick_repeat}} & sum_word[0])
-                                    | ({32{sum_pick_raw[0]}} & buffer_data[0][32*word +: 32])
-                                    | ({32{sum_pick_raw[1]}} & buffer_data[1][32*word +: 32]);
+    localparam int GROUP = word / 4;
+
+    logic [31:0] raw_word [2];
+
+    assign raw_word[0] = buffer_data[0][32*word +: 32];
+    assign raw_word[1] = buffer_data[1][32*word +: 32];
+    assign line_data[32*word +: 16] = ({16{sum_pick_sum[GROUP]}} & sum_low[word])
+                                    | ({16{sum_pick_repeat[GROUP]}} & sum_base[15:0])
+                                    | ({16{sum_pick_raw[0][GROUP]}} & raw_word[0][15:0])
+                                    | ({16{sum_pick_raw[1][GROUP]}} & raw_word[1][15:0]);
+    assign line_data[32*word+16 +: 16] = ({16{sum_high_up[word]}} & sum_base_up)
+                                       | ({16{sum_high_down[word]}} & sum_base_down)
+                                       | ({16{sum_high_keep[word]}} & sum_base[31:16])
+                                       | ({16{sum_pick_raw[0][GROUP]}} & raw_word[0][31:16])
+                                       | ({16{sum_pick_raw[1][GROUP]}} & raw_word[1][31:16]);
   end
 
 endmodule
