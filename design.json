@@ -80,7 +80,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=metadata",
+      "+test=registers",
+      "+test=resets",
+      "+test=bist",
+      "+test=peak",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# config.mk   OpenROAD flow settings of lce
+# ------------------------------------------------------------------
+export LCE_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))..)
+export LCE_BUILD ?= $(LCE_ROOT)/build/flow
+export LCE_PLAN   = $(LCE_BUILD)/plan
+
+export DESIGN_NAME = lce
+export PLATFORM    = asap7
+export NUM_CORES   = 8
+
+KIT = $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------
+# libraries and corners
+# ------------------------------------------------------------------
+# LVT first: it gives the flops and clock buffers, and keeps the SLVT share
+# of instances low.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram7_128x64.lef \
+                         $(KIT)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(LCE_BUILD)/views/fakeram7_128x64.lib \
+                         $(LCE_BUILD)/views/fakeregfile_64x64.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------
+# synthesis
+# ------------------------------------------------------------------
+export LCE_RTL      ?= $(LCE_ROOT)/rtl
+export VERILOG_FILES = $(LCE_RTL)/lce_pkg.sv \
+                       $(filter-out %/lce_pkg.sv,$(sort $(wildcard $(LCE_RTL)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(LCE_ROOT)/constraints/lce_common.sdc
+export LCE_SDC            = $(LCE_ROOT)/constraints/lce_common.sdc
+
+# The stock adder map and ABC inside Yosys's own script give slow adders at
+# this clock, so both are left out and the flow's ABC maps for delay.
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ------------------------------------------------------------------
+# floorplan
+# ------------------------------------------------------------------
+# DIE_AREA and CORE_AREA come from floorplan.py, sized from the synthesized area.
+-include $(LCE_PLAN)/floorplan.mk
+
+export POST_FLOORPLAN_TCL  = $(LCE_ROOT)/flow/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LCE_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(LCE_ROOT)/flow/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------
+# placement
+# ------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LCE_ROOT)/flow/post_global_place.tcl
+
+# ------------------------------------------------------------------
+# clock tree
+# ------------------------------------------------------------------
+# Port budgets follow the tree, so timing repair runs in POST_CTS_TCL after
+# the constraints are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LCE_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Each repair works on the worst 5% of failing endpoints. While the RTL is
+# hundreds of picoseconds short, repair of all of them runs for hours.
+export TNS_END_PERCENT        = 5
+
+# ------------------------------------------------------------------
+# routing and final report
+# ------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(LCE_ROOT)/flow/pre_final_report.tcl

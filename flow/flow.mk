@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# flow.mk   synthesis to final report through OpenROAD-flow-scripts
+# ------------------------------------------------------------------
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
+FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+FLOW_THREADS := 8
+FLOW_KIT     := $(FLOW_HOME)/platforms/asap7
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/lce/base
+FLOW_REPORTS  = $(FLOW_BUILD)/reports/asap7/lce/base
+FLOW_LOGS     = $(FLOW_BUILD)/logs/asap7/lce/base
+FLOW_PYTHON  ?= python3
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin: with it barred, every flop maps to DFFHQN, which
+# the floorplan swaps for SDFH.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
+       LCE_BUILD=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: macro-views synth floorplan place cts route final ci-place
+
+# ------------------------------------------------------------------
+# macro views
+# ------------------------------------------------------------------
+macro-views: $(FLOW_BUILD)/views/fakeram7_128x64.lib
+
+$(FLOW_BUILD)/views/fakeram7_128x64.lib: $(FLOW_ROOT)/flow/macro_views.py
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/macro_views.py --out $(FLOW_BUILD)/views \
+	    $(FLOW_KIT)/lib/NLDM/fakeram7_128x64.lib $(FLOW_KIT)/lib/NLDM/fakeregfile_64x64.lib
+
+# ------------------------------------------------------------------
+# stages
+# ------------------------------------------------------------------
+synth: macro-views
+	$(ORFS) synth
+
+floorplan: synth
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py \
+	    --stat $(FLOW_REPORTS)/synth_stat.txt \
+	    --lef $(FLOW_KIT)/lef/fakeram7_128x64.lef $(FLOW_KIT)/lef/fakeregfile_64x64.lef \
+	    --liberty $(FLOW_KIT)/lib/NLDM --out $(FLOW_BUILD)/plan
+	$(ORFS) floorplan
+	$(FLOW_CHECK) --stage floorplan --odb $(FLOW_RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(ORFS) place
+	$(FLOW_CHECK) --stage place --odb $(FLOW_RESULTS)/3_place.odb \
+	    --chains $(FLOW_BUILD)/scan/chains.txt
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ------------------------------------------------------------------
+# continuous integration: the flow through global placement
+# ------------------------------------------------------------------
+ci-place: floorplan
+	$(ORFS) 3_3_place_gp
+	rm -f $(FLOW_LOGS)/ci_place.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/ci_place.tcl RUN_LOG_NAME_STEM=ci_place
+	tail -n 1 $(FLOW_LOGS)/ci_place.log | grep -qx 'CI_PLACE PASS'
+	$(FLOW_CHECK) --stage global_place --odb $(FLOW_RESULTS)/3_3_place_gp.odb \
+	    --chains $(FLOW_BUILD)/scan/chains.txt
+
+FLOW_CHECK = openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
+             --config $(FLOW_CONFIG) --plan $(FLOW_BUILD)/plan/floorplan.json

@@ -1,0 +1,2 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+01-first-placement,detailed placement,-0.898,-3924.0,-0.009,0,,16754,115359

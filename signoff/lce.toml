@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# lce.toml   sign-off configuration of the line compression engine
+# ------------------------------------------------------------------
+include  = "signoff/lce.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/lce/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/lce/base/6_final.odb"
+gds   = "build/flow/results/asap7/lce/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lce_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/lce_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/lce_bist.sdc"]
+
+# ------------------------------------------------------------------
+# macros
+# ------------------------------------------------------------------
+# The kit's views carry placeholder power of their own, so sign-off reads
+# run-time copies without power groups and adds the specification's figure.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+lib   = { slow = "build/flow/views/fakeram7_128x64.lib", typical = "build/flow/views/fakeram7_128x64.lib", fast = "build/flow/views/fakeram7_128x64.lib" }
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+lib   = { slow = "build/flow/views/fakeregfile_64x64.lib", typical = "build/flow/views/fakeregfile_64x64.lib", fast = "build/flow/views/fakeregfile_64x64.lib" }
+
+# ------------------------------------------------------------------
+# scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched in placement order after global placement"
+
+# ------------------------------------------------------------------
+# structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "only OKAY and SLVERR are answered, so the low response bit is always 0"
