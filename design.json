@@ -70,26 +70,30 @@
     "files": [
       "tb/lce_tb_ref_pkg.sv",
       "tb/lce_tb_score_pkg.sv",
-      "tb/lce_tb.sv",
-      "tb/lce_tb_axil.sv",
-      "tb/lce_tb_fabric.sv",
       "tb/lce_tb_slice.sv",
-      "tb/lce_tb_tap.sv"
+      "tb/lce_tb_fabric.sv",
+      "tb/lce_tb_axil.sv",
+      "tb/lce_tb_tap.sv",
+      "tb/lce_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=stress +seed=3",
+      "+test=stress +seed=4",
+      "+test=stress +seed=5",
       "+test=ordering",
       "+test=metadata",
-      "+test=registers",
       "+test=resets",
       "+test=bist",
-      "+test=peak",
-      "+test=stress +seed=1",
-      "+test=stress +seed=2"
-    ]
+      "+test=registers",
+      "+test=peak"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/lce_model.py",

@@ -60,3 +60,12 @@ reason = "scan flops are swapped in and chains stitched in placement order after
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "only OKAY and SLVERR are answered, so the low response bit is always 0"
+
+# ------------------------------------------------------------------
+# power
+# ------------------------------------------------------------------
+# The workload run prints the start and end of its stretch at full rate.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
