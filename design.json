@@ -18,6 +18,7 @@
     "rtl/lce_meta_flags.sv",
     "rtl/lce_meta_order.sv",
     "rtl/lce_meta_park.sv",
+    "rtl/lce_meta_prefetch.sv",
     "rtl/lce_meta_sub.sv",
     "rtl/lce_ort.sv",
     "rtl/lce_reset_sync.sv",

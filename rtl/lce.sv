@@ -87,7 +87,7 @@ module lce (
 
   // Compressor tag: {index, merged, update buffer entry, line address}.
   localparam int TAG_W = 40;
-  localparam int LANES = 32;
+  localparam int LANES = 16;
 
   // ---------------------------------------------------------------
   // resets
@@ -114,7 +114,10 @@ module lce (
   // ---------------------------------------------------------------
   // west and dispatch
   logic              open;
+  logic              east_closed;
   logic              store_pending;
+  logic              store_arriving_full;
+  logic              comp_select_store;
   logic [32:0]       store_addr;
   logic              store_full;
   logic [1023:0]     store_line;
@@ -124,10 +127,11 @@ module lce (
   logic              store_join;
   logic [3:0]        store_order;
   logic [1:0]        store_buffer;
-  logic              read_valid;
+  logic              read_settled;
   logic [32:0]       read_addr;
   logic [5:0]        read_id;
   logic              read_younger;
+  logic              read_same_line;
   logic              read_go;
   logic              drain_valid;
   logic [3:0]        drain_entry;
@@ -143,10 +147,10 @@ module lce (
   logic              west_idle;
 
   // merge buffer
-  logic [32:0]       match_addr;
-  logic              merge_join;
-  logic              merge_busy;
+  logic              merge_store_join;
+  logic              merge_store_busy;
   logic [3:0]        merge_join_entry;
+  logic              merge_read_hit;
   logic              merge_free_valid;
   logic [3:0]        merge_free_entry;
   logic              merge_alloc;
@@ -311,16 +315,18 @@ module lce (
     .w_rr_last       (w_rr_last),
     .open            (open),
     .store_pending   (store_pending),
+    .store_arriving_full (store_arriving_full),
     .store_addr      (store_addr),
     .store_full      (store_full),
     .store_line      (store_line),
     .store_go        (store_go),
     .store_entry     (store_entry),
     .store_join      (store_join),
-    .read_valid      (read_valid),
+    .read_settled    (read_settled),
     .read_addr       (read_addr),
     .read_id         (read_id),
     .read_younger    (read_younger),
+    .read_same_line  (read_same_line),
     .store_behind    (store_behind),
     .read_go         (read_go),
     .drain_valid     (drain_valid),
@@ -360,7 +366,9 @@ module lce (
     .state_wdata       (state_wdata),
     .state_rdata       (state_rdata),
     .open              (open),
+    .east_closed       (east_closed),
     .store_pending     (store_pending),
+    .store_arriving_full (store_arriving_full),
     .store_addr        (store_addr),
     .store_full        (store_full),
     .drain_busy        (drain_busy),
@@ -370,16 +378,17 @@ module lce (
     .store_join        (store_join),
     .store_order       (store_order),
     .store_buffer      (store_buffer),
-    .read_valid        (read_valid),
+    .read_settled      (read_settled),
     .read_addr         (read_addr),
     .read_id           (read_id),
     .read_younger      (read_younger),
+    .read_same_line    (read_same_line),
     .store_behind      (store_behind),
     .read_go           (read_go),
-    .match_addr        (match_addr),
-    .merge_join        (merge_join),
-    .merge_busy        (merge_busy),
+    .merge_store_join  (merge_store_join),
+    .merge_store_busy  (merge_store_busy),
     .merge_join_entry  (merge_join_entry),
+    .merge_read_hit    (merge_read_hit),
     .merge_free_valid  (merge_free_valid),
     .merge_free_entry  (merge_free_entry),
     .merge_alloc       (merge_alloc),
@@ -388,6 +397,7 @@ module lce (
     .query_known       (query_known),
     .query_code        (query_code),
     .comp_ready        (comp_in_ready),
+    .comp_select_store (comp_select_store),
     .commit_valid      (commit_valid),
     .commit_code       (commit_code),
     .commit_tag        (commit_tag),
@@ -447,10 +457,11 @@ module lce (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .match_addr    (match_addr),
-    .match_join    (merge_join),
-    .match_busy    (merge_busy),
+    .read_addr     (read_addr),
+    .store_join    (merge_store_join),
+    .store_busy    (merge_store_busy),
     .join_entry    (merge_join_entry),
+    .read_hit      (merge_read_hit),
     .free_valid    (merge_free_valid),
     .free_entry    (merge_free_entry),
     .alloc         (merge_alloc),
@@ -474,6 +485,7 @@ module lce (
     .return_entry  (return_merge_entry),
     .return_data   (line_data),
     .return_ready  (return_merge_ready),
+    .store_select  (comp_select_store),
     .store_valid   (full_go),
     .store_addr    (store_addr),
     .store_line    (store_line),
@@ -544,8 +556,9 @@ module lce (
     .line_meta  ()
   );
 
-  // the east input port takes nothing in the cycle the reset asserts
-  assign e_rr_ready = decomp_rr_ready && core_rst_n;
+  // the east input port takes nothing in the cycle the reset asserts,
+  // and nothing while BIST or the tag sweep owns the macros
+  assign e_rr_ready = decomp_rr_ready && core_rst_n && !east_closed;
 
   lce_ort u_ort (
     .clk          (clk),

@@ -133,6 +133,7 @@ module lce_east_if #(
   logic [34:0]  write_addr;
   logic [2:0]   write_sectors;
   logic         write_grant;
+  logic         write_room;
   logic         meta_write_grant;
   logic         write_idle;
 
@@ -152,6 +153,7 @@ module lce_east_if #(
     .request_addr    (write_addr),
     .request_sectors (write_sectors),
     .request_grant   (write_grant),
+    .data_room       (write_room),
     .meta_grant      (meta_write_grant),
     .meta_word       (meta_word),
     .meta_offset     (meta_offset),
@@ -171,7 +173,7 @@ module lce_east_if #(
   // ---------------------------------------------------------------
   // Metadata goes first, so fills are never held behind data, then line
   // writes; fetches and reads take turns. Reads of every kind need a
-  // free id.
+  // free id, and writes room for their data.
   logic  load;
   logic  meta_ok;
   logic  fetch_ok;
@@ -183,14 +185,14 @@ module lce_east_if #(
   logic  fetch_turn;
 
   assign load = !e_req_valid || e_req_ready;
-  assign meta_ok = meta_valid && (meta_write || ort_free_valid);
+  assign meta_ok = meta_valid && (meta_write ? write_room : ort_free_valid);
   assign fetch_ok = fetch_valid && ort_free_valid;
   assign read_ok = queue_valid && ort_free_valid;
 
   assign pick_meta = meta_ok;
-  assign pick_write = !meta_ok && write_valid;
-  assign pick_fetch = !meta_ok && !write_valid && fetch_ok && (fetch_turn || !read_ok);
-  assign pick_read = !meta_ok && !write_valid && read_ok && !(fetch_turn && fetch_ok);
+  assign pick_write = !meta_ok && write_valid && write_room;
+  assign pick_fetch = !meta_ok && !pick_write && fetch_ok && (fetch_turn || !read_ok);
+  assign pick_read = !meta_ok && !pick_write && read_ok && !(fetch_turn && fetch_ok);
 
   assign meta_ready = load && pick_meta;
   assign meta_write_grant = meta_ready && meta_write;

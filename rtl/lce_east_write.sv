@@ -21,6 +21,7 @@ module lce_east_write #(
   output logic [34:0]       request_addr,
   output logic [2:0]        request_sectors,
   input  logic              request_grant,
+  output logic              data_room,
 
   // metadata write-back granted on the request channel
   input  logic              meta_grant,
@@ -44,63 +45,110 @@ module lce_east_write #(
 );
 
   // ---------------------------------------------------------------
-  // line buffer
+  // line buffers
   // ---------------------------------------------------------------
-  // The buffer frees the compressor with registered state alone, so the
-  // east ready inputs never reach the compressor's stall logic. A line
+  // Two buffers in arrival order free the compressor with registered
+  // state alone, so the east ready inputs never reach its stall logic,
+  // and absorb a merged line that follows a long line closely. A line
   // granted in the cycle it arrives sends its first beat straight from
   // the compressor's sector register.
-  logic              buffer_valid;
-  logic              buffer_granted;
-  logic [1:0]        buffer_beat;
-  logic [2:0]        buffer_sectors;
-  logic [3:0]        buffer_code;
-  logic [TAG_W-1:0]  buffer_tag;
-  logic [1023:0]     buffer_data;
-  logic              buffer_clock;
+  logic              buffer_valid   [2];
+  logic              buffer_granted [2];
+  logic [2:0]        buffer_sectors [2];
+  logic [3:0]        buffer_code    [2];
+  logic [TAG_W-1:0]  buffer_tag     [2];
+  logic [1023:0]     buffer_data    [2];
+  logic              head;
+  logic [1:0]        count;
+  logic [1:0]        head_beat;
 
+  logic              newer;
   logic              handoff;
   logic              handoff_zero;
   logic              handoff_data;
-  logic [TAG_W-1:0]  current_tag;
+  logic              handoff_slot;
+  logic              request_old;
+  logic              request_slot;
+  logic              request_bypass;
 
-  assign line_ready = !buffer_valid;
-  assign handoff = line_valid && !buffer_valid;
+  assign newer = !head;
+  assign line_ready = (count != 2'd2);
+  assign handoff = line_valid && line_ready;
   assign handoff_zero = handoff && (line_sectors == 3'd0);
   assign handoff_data = handoff && (line_sectors != 3'd0);
+  assign handoff_slot = (count == 2'd0) ? head : newer;
 
-  assign current_tag = buffer_valid ? buffer_tag : line_tag;
-  assign request_valid = (buffer_valid && !buffer_granted) || handoff_data;
-  assign request_addr = {current_tag[32:0], 2'b00};
-  assign request_sectors = buffer_valid ? buffer_sectors : line_sectors;
+  // the oldest line not yet granted asks for the request channel
+  assign request_old = (buffer_valid[head] && !buffer_granted[head]) || (buffer_valid[newer] && !buffer_granted[newer]);
+  assign request_slot = (buffer_valid[head] && !buffer_granted[head]) ? head : newer;
+  assign request_bypass = !request_old && handoff_data;
+  assign request_valid = request_old || request_bypass;
+  assign request_addr = request_bypass ? {line_tag[32:0], 2'b00} : {buffer_tag[request_slot][32:0], 2'b00};
+  assign request_sectors = request_bypass ? line_sectors : buffer_sectors[request_slot];
 
-  // The commit is registered so that the east ready inputs stop at this
-  // register and never reach the update buffer or the order table.
+  // Commits wait in a small queue, so the east ready inputs stop at its
+  // registers and never reach the update buffer or the order table. A
+  // zero line can leave the compressor in the cycle an older line is
+  // granted, so two can enter in one cycle.
+  localparam int COMMITS = 4;
+
+  logic [3:0]        commit_codes [COMMITS];
+  logic [TAG_W-1:0]  commit_tags  [COMMITS];
+  logic [1:0]        commit_head;
+  logic [1:0]        commit_tail;
+  logic [2:0]        commit_count;
+  logic              grant_buffered;
+  logic              first_push;
+  logic              second_push;
+  logic [3:0]        first_code;
+  logic [TAG_W-1:0]  first_tag;
+  logic [1:0]        pushes;
+
+  assign grant_buffered = request_grant && !request_bypass;
+  assign first_push = request_grant || handoff_zero;
+  assign second_push = grant_buffered && handoff_zero;
+  assign first_code = grant_buffered ? buffer_code[request_slot] : line_code;
+  assign first_tag = grant_buffered ? buffer_tag[request_slot] : line_tag;
+  assign pushes = {1'b0, first_push} + {1'b0, second_push};
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      commit_valid <= 1'b0;
-    else
-      commit_valid <= request_grant || handoff_zero;
-  end
-
-  always_ff @(posedge clk) begin
-    if (request_grant || handoff_zero) begin
-      commit_code <= buffer_valid ? buffer_code : line_code;
-      commit_tag  <= current_tag;
+    if (!rst_n) begin
+      commit_head  <= 2'd0;
+      commit_tail  <= 2'd0;
+      commit_count <= 3'd0;
+    end else begin
+      commit_head  <= commit_head + {1'b0, commit_valid};
+      commit_tail  <= commit_tail + pushes;
+      commit_count <= commit_count + {1'b0, pushes} - {2'b00, commit_valid};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (first_push) begin
+      commit_codes[commit_tail] <= first_code;
+      commit_tags[commit_tail]  <= first_tag;
+    end
+    if (second_push) begin
+      commit_codes[commit_tail + 2'd1] <= line_code;
+      commit_tags[commit_tail + 2'd1]  <= line_tag;
+    end
+  end
+
+  assign commit_valid = (commit_count != 3'd0);
+  assign commit_code = commit_codes[commit_head];
+  assign commit_tag = commit_tags[commit_head];
 
   // ---------------------------------------------------------------
   // data jobs in request order
   // ---------------------------------------------------------------
-  localparam int JOBS = 3;
+  localparam int JOBS = 4;
 
   logic              job_is_line [JOBS];
   logic [63:0]       job_word    [JOBS];
   logic [1:0]        job_offset  [JOBS];
   logic [1:0]        job_head;
   logic [1:0]        job_tail;
-  logic [1:0]        job_count;
+  logic [2:0]        job_count;
 
   logic              push;
   logic              push_is_line;
@@ -109,6 +157,7 @@ module lce_east_write #(
   logic              current_is_line;
   logic [63:0]       current_word;
   logic [1:0]        current_offset;
+  logic              direct;
 
   logic              send;
   logic              send_load;
@@ -118,18 +167,25 @@ module lce_east_write #(
   logic              job_done;
   logic              queue_push;
   logic              queue_pop;
+  logic              line_send;
+  logic              line_done;
 
+  // A write is granted only with room for its data job.
+  assign data_room = (job_count != 3'(JOBS));
   assign push = request_grant || meta_grant;
   assign push_is_line = request_grant;
-  assign queue_empty = (job_count == 2'd0);
+  assign queue_empty = (job_count == 3'd0);
 
   assign current_valid = !queue_empty || push;
   assign current_is_line = queue_empty ? push_is_line : job_is_line[job_head];
   assign current_word = queue_empty ? meta_word : job_word[job_head];
   assign current_offset = queue_empty ? meta_offset : job_offset[job_head];
 
-  assign line_beat = buffer_valid ? buffer_beat : 2'd0;
-  assign line_count = buffer_valid ? buffer_sectors : line_sectors;
+  // A line job always belongs to the oldest buffer, or to the line that
+  // arrives and is granted in the same cycle while both buffers are empty.
+  assign direct = (count == 2'd0);
+  assign line_beat = direct ? 2'd0 : head_beat;
+  assign line_count = direct ? line_sectors : buffer_sectors[head];
   assign line_final = ({1'b0, line_beat} == (line_count - 3'd1));
 
   assign send_load = !e_wd_valid || e_wd_ready;
@@ -137,16 +193,18 @@ module lce_east_write #(
   assign job_done = !current_is_line || line_final;
   assign queue_pop = !queue_empty && send && job_done;
   assign queue_push = push && !(queue_empty && send && job_done);
+  assign line_send = send && current_is_line;
+  assign line_done = line_send && line_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_head  <= 2'd0;
       job_tail  <= 2'd0;
-      job_count <= 2'd0;
+      job_count <= 3'd0;
     end else begin
-      job_head  <= queue_pop ? ((job_head == 2'(JOBS - 1)) ? 2'd0 : job_head + 2'd1) : job_head;
-      job_tail  <= queue_push ? ((job_tail == 2'(JOBS - 1)) ? 2'd0 : job_tail + 2'd1) : job_tail;
-      job_count <= job_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      job_head  <= job_head + {1'b0, queue_pop};
+      job_tail  <= job_tail + {1'b0, queue_push};
+      job_count <= job_count + {2'b00, queue_push} - {2'b00, queue_pop};
     end
   end
 
@@ -161,48 +219,71 @@ module lce_east_write #(
   // ---------------------------------------------------------------
   // buffer state
   // ---------------------------------------------------------------
-  logic line_send;
+  // A one-sector line granted and sent in its arrival cycle never takes
+  // a buffer.
+  logic  store_line;
+  logic  pop;
 
-  assign line_send = send && current_is_line;
+  assign store_line = handoff_data && !(direct && line_done);
+  assign pop = line_done && !direct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_valid   <= 1'b0;
-      buffer_granted <= 1'b0;
-      buffer_beat    <= 2'd0;
-    end else if (handoff_data) begin
-      buffer_valid   <= !(line_send && line_final);
-      buffer_granted <= request_grant;
-      buffer_beat    <= line_send ? 2'd1 : 2'd0;
-    end else if (buffer_valid) begin
-      if (line_send && line_final) begin
-        buffer_valid   <= 1'b0;
-        buffer_granted <= 1'b0;
-      end else if (request_grant) begin
-        buffer_granted <= 1'b1;
+      head      <= 1'b0;
+      count     <= 2'd0;
+      head_beat <= 2'd0;
+      for (int slot = 0; slot < 2; slot++) begin
+        buffer_valid[slot]   <= 1'b0;
+        buffer_granted[slot] <= 1'b0;
       end
-      if (line_send)
-        buffer_beat <= buffer_beat + 2'd1;
+    end else begin
+      count <= count + {1'b0, store_line} - {1'b0, pop};
+      if (pop)
+        head <= !head;
+
+      if (pop || (direct && line_done))
+        head_beat <= 2'd0;
+      else if (line_send)
+        head_beat <= direct ? 2'd1 : head_beat + 2'd1;
+
+      for (int slot = 0; slot < 2; slot++) begin
+        if (store_line && (handoff_slot == 1'(slot))) begin
+          buffer_valid[slot]   <= 1'b1;
+          buffer_granted[slot] <= request_grant && request_bypass;
+        end else if (pop && (head == 1'(slot))) begin
+          buffer_valid[slot]   <= 1'b0;
+          buffer_granted[slot] <= 1'b0;
+        end else if (request_grant && !request_bypass && (request_slot == 1'(slot))) begin
+          buffer_granted[slot] <= 1'b1;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handoff_data) begin
-      buffer_sectors <= line_sectors;
-      buffer_code    <= line_code;
-      buffer_tag     <= line_tag;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+    logic         buffer_clock;
+    logic [1023:0] data_q;
+
+    always_ff @(posedge clk) begin
+      if (store_line && (handoff_slot == 1'(slot))) begin
+        buffer_sectors[slot] <= line_sectors;
+        buffer_code[slot]    <= line_code;
+        buffer_tag[slot]     <= line_tag;
+      end
     end
-  end
 
-  lce_clock_gate u_buffer_gate (
-    .clk     (clk),
-    .en      (handoff_data),
-    .test_en (scan_en),
-    .gclk    (buffer_clock)
-  );
+    lce_clock_gate u_buffer_gate (
+      .clk     (clk),
+      .en      (store_line && (handoff_slot == 1'(slot))),
+      .test_en (scan_en),
+      .gclk    (buffer_clock)
+    );
 
-  always_ff @(posedge buffer_clock) begin
-    buffer_data <= line_data;
+    always_ff @(posedge buffer_clock) begin
+      data_q <= line_data;
+    end
+
+    assign buffer_data[slot] = data_q;
   end
 
   // ---------------------------------------------------------------
@@ -211,7 +292,7 @@ module lce_east_write #(
   logic [255:0] beat_data;
   logic         data_clock;
 
-  assign beat_data = buffer_valid ? buffer_data[256*buffer_beat +: 256] : line_data[255:0];
+  assign beat_data = direct ? line_data[255:0] : buffer_data[head][256*head_beat +: 256];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,6 +319,6 @@ module lce_east_write #(
     e_wd_data <= current_is_line ? beat_data : ({192'd0, current_word} << (64 * current_offset));
   end
 
-  assign idle = !buffer_valid && queue_empty && !e_wd_valid;
+  assign idle = (count == 2'd0) && queue_empty && !e_wd_valid;
 
 endmodule

@@ -37,6 +37,7 @@ module lce_merge_line #(
   input  logic [1:0]        tag_buffer,
 
   // compressor input, shared with the assembly buffer
+  input  logic              store_select,
   input  logic              store_valid,
   input  logic [1023:0]     store_line,
   input  logic [TAG_W-1:0]  store_tag,
@@ -170,7 +171,7 @@ module lce_merge_line #(
   logic  out_target;
 
   assign out_target = complete[first] ? first : !first;
-  assign handoff = (complete[0] || complete[1]) && !store_valid && comp_ready;
+  assign handoff = (complete[0] || complete[1]) && !store_select && comp_ready;
   assign handoff_entry = held_entry[out_target];
 
   always_ff @(posedge clk) begin
@@ -261,10 +262,11 @@ module lce_merge_line #(
   // ---------------------------------------------------------------
   // compressor input
   // ---------------------------------------------------------------
-  // A full line from the assembly buffer goes first.
-  assign comp_valid = store_valid || complete[0] || complete[1];
-  assign comp_line = store_valid ? store_line : line_q[out_target];
-  assign comp_tag = store_valid ? store_tag : {held_entry[out_target], 1'b1, tag_buffer, tag_addr};
+  // A full line from the assembly buffer goes first. The select is a
+  // flip-flop, the valid may come late.
+  assign comp_valid = store_select ? store_valid : (complete[0] || complete[1]);
+  assign comp_line = store_select ? store_line : line_q[out_target];
+  assign comp_tag = store_select ? store_tag : {held_entry[out_target], 1'b1, tag_buffer, tag_addr};
 
   assign idle = (held == 2'b00) && !flag_pending;
 

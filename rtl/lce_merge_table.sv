@@ -5,15 +5,16 @@ module lce_merge_table (
   input  logic         clk,
   input  logic         rst_n,
 
-  // address match for dispatch
-  input  logic [32:0]  match_addr,
-  output logic         match_join,
-  output logic         match_busy,
+  // address match of both dispatch candidates; only a store allocates
+  input  logic [32:0]  store_addr,
+  input  logic [32:0]  read_addr,
+  output logic         store_join,
+  output logic         store_busy,
   output logic [3:0]   join_entry,
+  output logic         read_hit,
   output logic         free_valid,
   output logic [3:0]   free_entry,
   input  logic         alloc,
-  input  logic [32:0]  alloc_addr,
   input  logic [1:0]   alloc_buffer,
 
   // old code from the state update buffer
@@ -96,26 +97,49 @@ module lce_merge_table (
   endfunction
 
   // ---------------------------------------------------------------
-  // address match
+  // address match, registered
   // ---------------------------------------------------------------
-  logic [ENTRIES-1:0] hit;
-  logic [ENTRIES-1:0] hit_open;
+  // Both candidates are matched one cycle ahead; an entry allocated in
+  // that cycle is added from a single compare. A line has at most one
+  // entry, so the store's match is one-hot.
   logic [ENTRIES-1:0] is_free;
+  logic [ENTRIES-1:0] is_open;
+  logic [ENTRIES-1:0] store_match;
+  logic [ENTRIES-1:0] read_match;
+  logic [ENTRIES-1:0] read_recent;
+  logic [ENTRIES-1:0] store_now;
+  logic [ENTRIES-1:0] read_now;
   logic [4:0]         join_first;
   logic [4:0]         free_first;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
-    assign hit[entry] = (state[entry] != FREE) && (addr[entry] == match_addr);
-    assign hit_open[entry] = hit[entry] && (state[entry] == OPEN);
     assign is_free[entry] = (state[entry] == FREE);
+    assign is_open[entry] = (state[entry] == OPEN);
   end
 
-  // a line has at most one entry, so the match is one-hot
-  assign join_first = first_of_sixteen(hit_open);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_match <= '0;
+      read_match  <= '0;
+      read_recent <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        store_match[entry] <= !is_free[entry] && (addr[entry] == store_addr);
+        read_match[entry]  <= !is_free[entry] && (addr[entry] == read_addr);
+        read_recent[entry] <= alloc && (free_entry == 4'(entry)) && (store_addr == read_addr);
+      end
+    end
+  end
+
+  assign store_now = store_match & ~is_free;
+  assign read_now = (read_match & ~is_free) | read_recent;
+
+  assign join_first = first_of_sixteen(store_now & is_open);
   assign free_first = first_of_sixteen(is_free);
-  assign match_join = |hit_open;
-  assign match_busy = |(hit & ~hit_open);
+  assign store_join = |(store_now & is_open);
+  assign store_busy = |(store_now & ~is_open);
   assign join_entry = join_first[3:0];
+  assign read_hit = |read_now;
   assign free_valid = free_first[4];
   assign free_entry = free_first[3:0];
 
@@ -198,7 +222,7 @@ module lce_merge_table (
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (alloc && (free_entry == 4'(entry))) begin
-        addr[entry]   <= alloc_addr;
+        addr[entry]   <= store_addr;
         buffer[entry] <= alloc_buffer;
       end
       if (query_valid && query_known && (query_first[3:0] == 4'(entry)))

@@ -19,9 +19,11 @@ module lce_meta #(
   output logic [63:0]       state_wdata,
   input  logic [255:0]      state_rdata,
 
-  // west dispatch
+  // west dispatch, east read returns
   output logic              open,
+  output logic              east_closed,
   input  logic              store_pending,
+  input  logic              store_arriving_full,
   input  logic [32:0]       store_addr,
   input  logic              store_full,
   input  logic              drain_busy,
@@ -31,18 +33,19 @@ module lce_meta #(
   output logic              store_join,
   output logic [3:0]        store_order,
   output logic [1:0]        store_buffer,
-  input  logic              read_valid,
+  input  logic              read_settled,
   input  logic [32:0]       read_addr,
   input  logic [5:0]        read_id,
   input  logic              read_younger,
+  input  logic              read_same_line,
   input  logic              store_behind,
   output logic              read_go,
 
   // merge buffer
-  output logic [32:0]       match_addr,
-  input  logic              merge_join,
-  input  logic              merge_busy,
+  input  logic              merge_store_join,
+  input  logic              merge_store_busy,
   input  logic [3:0]        merge_join_entry,
+  input  logic              merge_read_hit,
   input  logic              merge_free_valid,
   input  logic [3:0]        merge_free_entry,
   output logic              merge_alloc,
@@ -51,6 +54,7 @@ module lce_meta #(
   output logic              query_known,
   output logic [3:0]        query_code,
   input  logic              comp_ready,
+  output logic              comp_select_store,
 
   // new state of a stored line
   input  logic              commit_valid,
@@ -195,22 +199,25 @@ module lce_meta #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .store_pending       (store_pending),
+    .store_arriving_full (store_arriving_full),
     .store_addr          (store_addr),
     .store_full          (store_full),
+    .store_behind        (store_behind),
     .drain_busy          (drain_busy),
-    .read_valid          (read_valid),
+    .read_settled        (read_settled),
     .read_addr           (read_addr),
     .read_younger        (read_younger),
-    .store_behind        (store_behind),
-    .match_addr          (match_addr),
-    .merge_join          (merge_join),
-    .merge_busy          (merge_busy),
+    .read_same_line      (read_same_line),
+    .merge_store_join    (merge_store_join),
+    .merge_store_busy    (merge_store_busy),
     .merge_join_entry    (merge_join_entry),
+    .merge_read_hit      (merge_read_hit),
     .merge_free_valid    (merge_free_valid),
     .merge_free_entry    (merge_free_entry),
     .lock_ok             (lock_ok),
     .lock_take           (lock_take),
     .comp_ready          (comp_ready),
+    .comp_select_store   (comp_select_store),
     .store_go            (store_go),
     .full_go             (full_go),
     .merge_alloc         (merge_alloc),
@@ -247,6 +254,7 @@ module lce_meta #(
   logic [3:0]   decide_code;
   logic [1:0]   decide_aux_way;
   logic         aux_present;
+  logic         aux_masked;
   logic         aux_exclude;
   logic [1:0]   aux_index;
   logic [63:0]  aux_buffer_word;
@@ -274,6 +282,7 @@ module lce_meta #(
   logic [6:0]   stage_set;
   logic         stage_busy;
   logic [1:0]   stage_way;
+  logic [3:0]   stage_young;
   logic         decide_set_busy;
   logic [1:0]   decide_set_way;
   logic         decide_region_pending;
@@ -340,10 +349,13 @@ module lce_meta #(
   logic [3:0]   op_line;
 
   logic         prefetch_valid;
+  logic [1:0]   prefetch_index;
   logic [28:0]  prefetch_region;
   logic         flush_run;
-  logic         flush_wrapped;
+  logic         flush_scan;
+  logic         flush_busy;
   logic [6:0]   flush_set;
+  logic [3:0]   flush_skip;
   logic [1:0]   new_reads_in_flight;
   logic [1:0]   reads_in_flight;
 
@@ -355,6 +367,7 @@ module lce_meta #(
   logic [3:0]   m1_order;
   logic [1:0]   m1_index;
   logic         m1_counted;
+  logic [3:0]   m1_skip;
 
   logic         m2_valid;
   logic [2:0]   m2_source;
@@ -368,7 +381,11 @@ module lce_meta #(
 
   assign op_sweep = sweeping;
   assign op_fill = !sweeping && fill_write_valid;
-  assign op_force = !sweeping && !op_fill && store_pending && !lock_ok && sub_write_valid;
+  // A buffer write-back is forced when a store waits for an entry, or
+  // when a miss found every way of its set held by the buffer.
+  logic victim_starved;
+
+  assign op_force = !sweeping && !op_fill && sub_write_valid && ((store_pending && !lock_ok) || victim_starved);
   assign lookup_slot = !sweeping && !op_fill && !op_force;
 
   assign take_buffer = lookup_slot && sub_lookup_valid;
@@ -394,9 +411,11 @@ module lce_meta #(
   assign take_parked = lookup_slot && !sub_lookup_valid && replay_valid && read_room;
   assign take_read = lookup_slot && !sub_lookup_valid && !take_parked && read_request && read_room && (park_free > {1'b0, new_reads_in_flight}) && (reads_open < 6'(READ_WINDOW));
   assign take_prefetch = lookup_slot && !sub_lookup_valid && !take_parked && !take_read && prefetch_valid;
-  assign take_flush = lookup_slot && !sub_lookup_valid && !take_parked && !take_read && !prefetch_valid && flush_run && !flush_wrapped;
+  assign take_flush = lookup_slot && !sub_lookup_valid && !take_parked && !take_read && !prefetch_valid && flush_scan && !flush_busy;
   assign op_lookup = take_buffer || take_parked || take_read || take_prefetch || take_flush;
-  assign op_eager = !sweeping && !bist_active && !op_fill && !op_force && !op_lookup && sub_write_valid;
+  // An idle-cycle write-back is judged from the lookup sources' own
+  // flip-flops, not from the lookup arbitration, to keep it shallow.
+  assign op_eager = !sweeping && !bist_active && !op_fill && !op_force && sub_write_valid && !sub_lookup_valid && !replay_valid && !(read_settled && (park_free != 3'd0)) && !prefetch_valid && !flush_scan;
   assign op_write_back = op_force || op_eager;
 
   assign sub_lookup_take = take_buffer;
@@ -513,8 +532,14 @@ module lce_meta #(
       m1_line    <= op_line;
       m1_id      <= read_id;
       m1_order   <= take_parked ? replay_order : order_index;
-      m1_index   <= take_buffer ? sub_lookup_index : replay_index;
+      if (take_buffer)
+        m1_index <= sub_lookup_index;
+      else if (take_prefetch)
+        m1_index <= prefetch_index;
+      else
+        m1_index <= replay_index;
       m1_counted <= take_buffer ? sub_lookup_counted : (take_parked ? replay_counted : 1'b0);
+      m1_skip    <= flush_skip;
       if (take_buffer)
         m1_source <= SOURCE_BUFFER;
       else if (take_parked)
@@ -557,7 +582,7 @@ module lce_meta #(
   // Victim: an empty way first, then the pseudo-LRU way, then any way
   // that the update buffer does not hold. No victim while the set has a
   // fill in flight.
-  assign candidate = stage_busy ? 4'b0000 : ~stage_exclude;
+  assign candidate = stage_busy ? 4'b0000 : ~(stage_exclude | stage_young);
   assign empty_first = first_of_four(candidate & ~way_valid);
   assign candidate_first = first_of_four(candidate);
 
@@ -570,7 +595,7 @@ module lce_meta #(
       victim_way = candidate_first[1:0];
   end
 
-  assign dirty_ways = stage_dirty | stage_mem_dirty;
+  assign dirty_ways = (stage_dirty | stage_mem_dirty) & ~m1_skip;
   assign dirty_first = first_of_four(dirty_ways);
   assign aux_way = (m1_source == SOURCE_FLUSH) ? dirty_first[1:0] : victim_way;
   assign aux_ok = (m1_source == SOURCE_FLUSH) ? dirty_first[2] : candidate_first[2];
@@ -631,6 +656,9 @@ module lce_meta #(
   logic [3:0]   code;
   logic         writeback;
   logic         can_alloc;
+  logic         wants_fill;
+  logic         release_victim;
+  logic         victim_masked;
   logic         demand_miss;
   logic         read_zero;
   logic         read_east;
@@ -654,7 +682,13 @@ module lce_meta #(
   assign code = decide_known ? decide_code : m2_hit_word[4*m2_line +: 4];
 
   assign writeback = m2_aux_valid && m2_aux_dirty;
-  assign can_alloc = live && m2_aux_ok && !aux_exclude && !decide_set_busy && slot_free && (writeback ? room_two : room_one);
+  // A victim way still held by a clean update buffer entry is released
+  // first and the lookup retried, so no store can lock that entry in the
+  // cycle its way is given away.
+  assign can_alloc = live && m2_aux_ok && !aux_present && !(m2_aux_valid && aux_masked) && !decide_set_busy && slot_free && (writeback ? room_two : room_one);
+  assign wants_fill = demand_miss || (is_prefetch && live && !hit_ok && !decide_region_pending);
+  assign release_victim = wants_fill && m2_aux_ok && aux_present && !aux_exclude && !decide_set_busy;
+  assign victim_masked = wants_fill && m2_aux_ok && m2_aux_valid && aux_masked;
   assign demand_miss = live && !hit_ok && !decide_region_pending && (is_buffer || (is_read && !code_known));
   assign victim_region = {m2_aux_tag, m2_region[6:0]};
 
@@ -676,7 +710,7 @@ module lce_meta #(
   // a read that cannot finish waits in the park, ready at once when its
   // lookup was old or only a queue was full
   assign park = is_read && (m2_source == SOURCE_READ) && !read_answered;
-  assign park_ready = m2_stale || code_known || wake;
+  assign park_ready = m2_stale || code_known || wake || release_victim || victim_masked;
   assign park_outcome = is_read && (m2_source == SOURCE_PARKED);
   assign park_done = read_answered;
 
@@ -689,22 +723,31 @@ module lce_meta #(
       outcome_kind = OUTCOME_RESOLVE;
     else if (decide_region_pending || can_alloc)
       outcome_kind = OUTCOME_WAIT_FILL;
-    else if (wake)
+    else if (wake || release_victim || victim_masked)
       outcome_kind = OUTCOME_RETRY;
     else
       outcome_kind = OUTCOME_WAIT_EVENT;
   end
 
   // fills for misses and prefetches
-  assign fill_alloc = can_alloc && (demand_miss || (is_prefetch && !hit_ok && !decide_region_pending));
+  assign fill_alloc = can_alloc && wants_fill;
   assign fill_writeback = writeback;
-  assign drop_valid = fill_alloc && aux_present;
+  assign drop_valid = release_victim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      victim_starved <= 1'b0;
+    else if (op_write_back)
+      victim_starved <= 1'b0;
+    else if (wants_fill && live && !decide_set_busy && (!m2_aux_ok || aux_exclude))
+      victim_starved <= 1'b1;
+  end
   assign clean = fill_alloc ? writeback : flush_push;
   assign touch = (live && (is_read || is_buffer) && hit_ok) || fill_alloc;
   assign touch_way = fill_alloc ? m2_aux_way : m2_hit_way;
 
   // flush write-back of one dirty way
-  assign flush_push = is_flush && live && m2_aux_ok && room_one;
+  assign flush_push = is_flush && live && m2_aux_ok && room_one && !aux_masked;
   assign flush_apply = flush_push && aux_present;
 
   // hit and miss counts, once for each read and each buffer entry
@@ -721,47 +764,31 @@ module lce_meta #(
   // ---------------------------------------------------------------
   // A region is prefetched at the first access to the region before it:
   // its demand miss, or its first access after it was itself prefetched.
-  logic [1:0]   trigger_valid;
-  logic [28:0]  trigger_region [2];
-  logic         trigger_next;
-  logic [1:0]   trigger_hit;
-  logic         trigger_add;
-  logic         trigger_slot;
-
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++)
-      trigger_hit[entry] = trigger_valid[entry] && (trigger_region[entry] == m2_region);
-  end
+  logic prefetch_done;
+  logic prefetch_idle;
 
   assign accessed = live && (is_read || is_buffer);
-  assign trigger_next = demand_miss || (accessed && (trigger_hit != 2'b00));
-  assign trigger_add = is_prefetch && live && (hit_ok || decide_region_pending || fill_alloc);
+  assign prefetch_done = live && (hit_ok || decide_region_pending || fill_alloc);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      trigger_valid  <= 2'b00;
-      trigger_slot   <= 1'b0;
-      prefetch_valid <= 1'b0;
-    end else begin
-      if (accessed)
-        trigger_valid <= trigger_valid & ~trigger_hit;
-      if (trigger_add) begin
-        trigger_valid[trigger_slot] <= 1'b1;
-        trigger_slot <= !trigger_slot;
-      end
-      if (take_prefetch)
-        prefetch_valid <= trigger_next;
-      else if (trigger_next)
-        prefetch_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (trigger_add)
-      trigger_region[trigger_slot] <= m2_region;
-    if (trigger_next && (!prefetch_valid || take_prefetch))
-      prefetch_region <= m2_region + 29'd1;
-  end
+  lce_meta_prefetch u_prefetch (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .access         (accessed),
+    .demand_miss    (demand_miss),
+    .access_region  (m2_region),
+    .outcome_valid  (is_prefetch),
+    .outcome_index  (m2_index),
+    .outcome_done   (prefetch_done),
+    .outcome_retry  (m2_stale || wake || release_victim || victim_masked),
+    .outcome_region (m2_region),
+    .request_valid  (prefetch_valid),
+    .request_index  (prefetch_index),
+    .request_region (prefetch_region),
+    .request_take   (take_prefetch),
+    .wake           (wake),
+    .idle           (prefetch_idle)
+  );
 
   // ---------------------------------------------------------------
   // new reads in flight, for the park's credit
@@ -776,7 +803,7 @@ module lce_meta #(
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (clear),
-    .lock_region     (match_addr[32:4]),
+    .lock_region     (store_addr[32:4]),
     .lock_ok         (lock_ok),
     .lock_index      (lock_index),
     .lock_take       (lock_take),
@@ -801,6 +828,8 @@ module lce_meta #(
     .decide_known    (decide_known),
     .decide_code     (decide_code),
     .decide_way      (decide_aux_way),
+    .decide_way_tag  (m2_aux_tag),
+    .aux_masked      (aux_masked),
     .aux_present     (aux_present),
     .aux_exclude     (aux_exclude),
     .aux_index       (aux_index),
@@ -841,6 +870,7 @@ module lce_meta #(
     .stage_set             (stage_set),
     .stage_busy            (stage_busy),
     .stage_way             (stage_way),
+    .stage_young           (stage_young),
     .decide_region         (decide_region),
     .decide_set_busy       (decide_set_busy),
     .decide_set_way        (decide_set_way),
@@ -856,7 +886,6 @@ module lce_meta #(
     .writeback_region      (victim_region),
     .writeback_word        (m2_aux_word),
     .flush_push            (flush_push),
-    .flush_region          (victim_region),
     .flush_word            (aux_present ? aux_buffer_word : m2_aux_word),
     .data_valid            (fill_valid),
     .data_slot             (fill_slot),
@@ -981,6 +1010,15 @@ module lce_meta #(
     end
   end
 
+  // The east return port is closed from a granted BIST request until the
+  // sweep after it ends, and during every sweep; nothing can be in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      east_closed <= 1'b1;
+    else
+      east_closed <= (bist_req && drain_flushed) || bist_active || bist_seen || sweep_pending || sweeping;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       core_meta_base <= 35'd0;
@@ -991,27 +1029,28 @@ module lce_meta #(
   // ---------------------------------------------------------------
   // drain and flush
   // ---------------------------------------------------------------
-  // A flush visits every set in passes until a pass finds nothing dirty.
-  // One pass issues a lookup for each set and writes back at most one
-  // dirty way of it.
-  logic  flush_again;
+  // A flush visits the sets in order, one lookup at a time. A visit
+  // writes back the lowest dirty way that this visit has not yet written,
+  // and the set is visited again until none is left, so a set is visited
+  // at most five times and a flush ends even while stores keep running.
   logic  flush_for_cmd;
   logic  flush_for_drain;
-  logic  flush_in_flight;
   logic  want_cmd;
   logic  want_drain;
+  logic  visit_done;
 
-  assign quiet = west_idle && merge_idle && east_idle && ort_idle && order_empty && park_empty && fill_idle && sub_quiet && !m1_valid && !m2_valid && !prefetch_valid && !sweeping && !sweep_pending;
+  assign quiet = west_idle && merge_idle && east_idle && ort_idle && order_empty && park_empty && fill_idle && sub_quiet && !m1_valid && !m2_valid && prefetch_idle && !sweeping && !sweep_pending;
   assign want_cmd = cmd_flush && !flush_cmd_done;
   assign want_drain = drain_mode && quiet && !drain_flushed;
-  assign flush_in_flight = (m1_valid && (m1_source == SOURCE_FLUSH)) || (m2_valid && (m2_source == SOURCE_FLUSH));
+  assign visit_done = is_flush && !m2_stale && !m2_aux_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_run       <= 1'b0;
-      flush_wrapped   <= 1'b0;
-      flush_again     <= 1'b0;
+      flush_scan      <= 1'b0;
+      flush_busy      <= 1'b0;
       flush_set       <= 7'd0;
+      flush_skip      <= 4'd0;
       flush_for_cmd   <= 1'b0;
       flush_for_drain <= 1'b0;
       flush_cmd_done  <= 1'b0;
@@ -1020,32 +1059,34 @@ module lce_meta #(
       if (!flush_run) begin
         if ((want_cmd || want_drain) && !sweeping) begin
           flush_run       <= 1'b1;
-          flush_wrapped   <= 1'b0;
-          flush_again     <= 1'b0;
+          flush_scan      <= 1'b1;
           flush_set       <= 7'd0;
+          flush_skip      <= 4'd0;
           flush_for_cmd   <= want_cmd;
           flush_for_drain <= want_drain;
         end
       end else begin
-        if (take_flush) begin
-          flush_set <= flush_set + 7'd1;
+        if (take_flush)
+          flush_busy <= 1'b1;
+        else if (is_flush)
+          flush_busy <= 1'b0;
+
+        if (flush_push) begin
+          flush_skip[m2_aux_way] <= 1'b1;
+        end else if (visit_done) begin
+          flush_skip <= 4'd0;
+          flush_set  <= flush_set + 7'd1;
           if (flush_set == 7'd127)
-            flush_wrapped <= 1'b1;
+            flush_scan <= 1'b0;
         end
-        if (is_flush && (m2_stale || m2_aux_ok))
-          flush_again <= 1'b1;
-        if (flush_wrapped && !flush_in_flight) begin
-          if (flush_again) begin
-            flush_wrapped <= 1'b0;
-            flush_again   <= 1'b0;
-            flush_set     <= 7'd0;
-          end else if (!meta_valid) begin
-            flush_run <= 1'b0;
-            if (flush_for_cmd)
-              flush_cmd_done <= 1'b1;
-            if (flush_for_drain)
-              drain_flushed <= 1'b1;
-          end
+
+        // done once the last write-back has left the request queue
+        if (!flush_scan && !flush_busy && !meta_valid) begin
+          flush_run <= 1'b0;
+          if (flush_for_cmd)
+            flush_cmd_done <= 1'b1;
+          if (flush_for_drain)
+            drain_flushed <= 1'b1;
         end
       end
 

@@ -11,6 +11,7 @@ module lce_meta_fill (
   input  logic [6:0]    stage_set,
   output logic          stage_busy,
   output logic [1:0]    stage_way,
+  output logic [3:0]    stage_young,
 
   // fills seen by the decision stage
   input  logic [28:0]   decide_region,
@@ -21,7 +22,8 @@ module lce_meta_fill (
   output logic          room_two,
   output logic          room_one,
 
-  // new fill, with the victim's write-back ahead of it
+  // new fill, with the victim's write-back ahead of it; a flush writes
+  // back the same kind of word
   input  logic          alloc,
   input  logic [28:0]   alloc_region,
   input  logic [1:0]    alloc_way,
@@ -30,9 +32,7 @@ module lce_meta_fill (
   input  logic [28:0]   writeback_region,
   input  logic [63:0]   writeback_word,
 
-  // write-back of a flush
   input  logic          flush_push,
-  input  logic [28:0]   flush_region,
   input  logic [63:0]   flush_word,
 
   // state sector returned for a slot
@@ -138,17 +138,80 @@ module lce_meta_fill (
   end
 
   // ---------------------------------------------------------------
+  // young ways
+  // ---------------------------------------------------------------
+  // A way just filled is no victim for a few cycles, so the requests that
+  // waited for it look it up before another miss of the set can take it.
+  // Without this two regions of one set could evict each other for ever.
+  localparam int YOUNG_CYCLES = 15;
+
+  logic [1:0]  young_valid;
+  logic [6:0]  young_set   [2];
+  logic [1:0]  young_way   [2];
+  logic [3:0]  young_timer [2];
+  logic        young_slot;
+  logic        young_end;
+
+  always_comb begin
+    stage_young = 4'b0000;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (young_valid[entry] && (young_set[entry] == stage_set))
+        stage_young[young_way[entry]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      young_valid <= 2'b00;
+      young_slot  <= 1'b0;
+      young_end   <= 1'b0;
+    end else begin
+      young_end <= 1'b0;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (write_take && (young_slot == 1'(entry))) begin
+          young_valid[entry] <= 1'b1;
+          young_timer[entry] <= 4'(YOUNG_CYCLES);
+        end else if (young_valid[entry]) begin
+          young_timer[entry] <= young_timer[entry] - 4'd1;
+          if (young_timer[entry] == 4'd1) begin
+            young_valid[entry] <= 1'b0;
+            young_end <= 1'b1;
+          end
+        end
+      end
+      if (write_take)
+        young_slot <= !young_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (write_take && (young_slot == 1'(entry))) begin
+        young_set[entry] <= write_region[6:0];
+        young_way[entry] <= write_way;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
   // request queue
   // ---------------------------------------------------------------
   // A victim's write-back enters ahead of the fill that replaces it, and
   // the queue leaves in order, so a later fill of the same region always
-  // reads what was written back.
+  // reads what was written back. Sector addresses are formed on entry, so
+  // the queue head drives the east request register through a mux only.
   localparam int DEPTH = 4;
 
   logic        queue_write  [DEPTH];
-  logic [28:0] queue_region [DEPTH];
+  logic [34:0] queue_addr   [DEPTH];
+  logic [1:0]  queue_offset [DEPTH];
   logic [63:0] queue_word   [DEPTH];
   logic        queue_slot   [DEPTH];
+  logic [34:0] alloc_addr;
+  logic [34:0] writeback_addr;
+
+  assign alloc_addr = meta_base + {8'd0, alloc_region[28:2]};
+  assign writeback_addr = meta_base + {8'd0, writeback_region[28:2]};
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [2:0]  count;
@@ -173,18 +236,22 @@ module lce_meta_fill (
   always_ff @(posedge clk) begin
     if (flush_push) begin
       queue_write[tail]  <= 1'b1;
-      queue_region[tail] <= flush_region;
+      queue_addr[tail]   <= writeback_addr;
+      queue_offset[tail] <= writeback_region[1:0];
       queue_word[tail]   <= flush_word;
     end else if (alloc && alloc_writeback) begin
       queue_write[tail]    <= 1'b1;
-      queue_region[tail]   <= writeback_region;
+      queue_addr[tail]     <= writeback_addr;
+      queue_offset[tail]   <= writeback_region[1:0];
       queue_word[tail]     <= writeback_word;
       queue_write[second]  <= 1'b0;
-      queue_region[second] <= alloc_region;
+      queue_addr[second]   <= alloc_addr;
+      queue_offset[second] <= alloc_region[1:0];
       queue_slot[second]   <= alloc_slot;
     end else if (alloc) begin
       queue_write[tail]  <= 1'b0;
-      queue_region[tail] <= alloc_region;
+      queue_addr[tail]   <= alloc_addr;
+      queue_offset[tail] <= alloc_region[1:0];
       queue_slot[tail]   <= alloc_slot;
     end
   end
@@ -194,12 +261,12 @@ module lce_meta_fill (
 
   assign request_valid = (count != 3'd0);
   assign request_write = queue_write[head];
-  assign request_addr = meta_base + {8'd0, queue_region[head][28:2]};
+  assign request_addr = queue_addr[head];
   assign request_word = queue_word[head];
-  assign request_offset = queue_region[head][1:0];
+  assign request_offset = queue_offset[head];
   assign request_slot = queue_slot[head];
 
   assign idle = (busy == '0) && (count == 3'd0);
-  assign event_done = write_take || request_ready;
+  assign event_done = write_take || request_ready || young_end;
 
 endmodule

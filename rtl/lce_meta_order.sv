@@ -7,29 +7,32 @@ module lce_meta_order (
 
   // store waiting in the assembly buffer
   input  logic         store_pending,
+  input  logic         store_arriving_full,
   input  logic [32:0]  store_addr,
   input  logic         store_full,
+  input  logic         store_behind,
   input  logic         drain_busy,
 
   // read at the head of the read queue
-  input  logic         read_valid,
+  input  logic         read_settled,
   input  logic [32:0]  read_addr,
   input  logic         read_younger,
-  input  logic         store_behind,
+  input  logic         read_same_line,
 
-  // candidate address and the merge buffer's view of it
-  output logic [32:0]  match_addr,
-  input  logic         merge_join,
-  input  logic         merge_busy,
+  // merge buffer's view of both candidates
+  input  logic         merge_store_join,
+  input  logic         merge_store_busy,
   input  logic [3:0]   merge_join_entry,
+  input  logic         merge_read_hit,
   input  logic         merge_free_valid,
   input  logic [3:0]   merge_free_entry,
 
-  // state update buffer lock on the candidate's region
+  // state update buffer lock on the store's region
   input  logic         lock_ok,
   output logic         lock_take,
 
   input  logic         comp_ready,
+  output logic         comp_select_store,
 
   // dispatch
   output logic         store_go,
@@ -79,46 +82,77 @@ module lce_meta_order (
   // Order matters only between requests to one line. The gathered store
   // waits for older reads of its line, and a read taken with or after
   // the store's last beat waits for it if the lines match or the store
-  // is still arriving. Otherwise the store goes first, and the read gets
-  // the next cycle when the store could not go.
-  logic store_ready;
-  logic read_ready;
-  logic store_stuck;
-  logic cand_read;
-  logic cand_store;
+  // is still arriving. Otherwise the store goes first. A store that
+  // could not go for two cycles gives the read one cycle, so a short stall
+  // of the store port costs no more than the stall itself.
+  logic       store_ready;
+  logic       read_ready;
+  logic [1:0] store_stuck;
+  logic       cand_read;
+  logic       cand_store;
+  logic [32:0] dispatch_addr;
 
   assign store_ready = store_pending && !store_behind;
-  assign read_ready = read_valid && (!read_younger || (store_pending && (read_addr != store_addr)));
-  assign cand_read = read_ready && (!store_ready || store_stuck);
+  assign read_ready = read_settled && (!read_younger || (store_pending && !read_same_line));
+  assign cand_read = read_ready && (!store_ready || (store_stuck == 2'd2));
   assign cand_store = store_ready && !cand_read;
-  assign match_addr = cand_read ? read_addr : store_addr;
+  assign dispatch_addr = cand_read ? read_addr : store_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      store_stuck <= 1'b0;
+      store_stuck <= 2'd0;
+    else if (cand_store && !store_go)
+      store_stuck <= (store_stuck == 2'd2) ? 2'd2 : store_stuck + 2'd1;
     else
-      store_stuck <= cand_store && !store_go;
+      store_stuck <= 2'd0;
   end
 
   // ---------------------------------------------------------------
-  // order table match and free entry
+  // order table match, registered
   // ---------------------------------------------------------------
-  logic [ENTRIES-1:0]  hit;
+  // Both candidates are matched against the table one cycle ahead, and an
+  // entry taken in that cycle is added from a single compare, so the
+  // dispatch decision is a shallow function of flip-flops. The addresses
+  // of both candidates are stable whenever they can dispatch.
+  logic [ENTRIES-1:0]  store_match;
+  logic [ENTRIES-1:0]  read_match;
+  logic [ENTRIES-1:0]  store_recent;
+  logic [ENTRIES-1:0]  read_recent;
+  logic                take;
+  logic                store_hit;
+  logic                read_hit;
+
+  assign take = full_go || read_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_match  <= '0;
+      read_match   <= '0;
+      store_recent <= '0;
+      read_recent  <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        store_match[entry]  <= valid[entry] && (addr[entry] == store_addr);
+        read_match[entry]   <= valid[entry] && is_store[entry] && (addr[entry] == read_addr);
+        store_recent[entry] <= take && (order_index == 4'(entry)) && (dispatch_addr == store_addr);
+        read_recent[entry]  <= full_go && (order_index == 4'(entry)) && (dispatch_addr == read_addr);
+      end
+    end
+  end
+
+  assign store_hit = |((store_match & valid) | store_recent);
+  assign read_hit = |((read_match & valid) | read_recent);
+
+  // ---------------------------------------------------------------
+  // free entry
+  // ---------------------------------------------------------------
   logic [ENTRIES-1:0]  free;
-  logic                hit_any;
-  logic                hit_store;
   logic [2:0]          group_first [4];
   logic [3:0]          group_any;
   logic [2:0]          top_first;
   logic                free_valid;
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
-    assign hit[entry] = valid[entry] && (addr[entry] == match_addr);
-    assign free[entry] = !valid[entry];
-  end
-
-  assign hit_any = |hit;
-  assign hit_store = |(hit & is_store);
+  assign free = ~valid;
 
   for (genvar group = 0; group < 4; group++) begin : g_free
     assign group_first[group] = first_of_four(free[4*group +: 4]);
@@ -139,12 +173,12 @@ module lce_meta_order (
   logic hold_store;
   logic join_go;
 
-  assign hold_read = hit_store || merge_join || merge_busy;
-  assign hold_store = hit_any || merge_busy || (store_full && merge_join);
+  assign hold_read = read_hit || merge_read_hit;
+  assign hold_store = store_hit || merge_store_busy || (store_full && merge_store_join);
 
-  assign full_go = cand_store && store_full && !hold_store && free_valid && lock_ok && comp_ready;
-  assign join_go = cand_store && !store_full && merge_join && !drain_busy;
-  assign merge_alloc = cand_store && !store_full && !merge_join && !hold_store && merge_free_valid && lock_ok && !drain_busy;
+  assign full_go = cand_store && store_full && !hold_store && free_valid && lock_ok && comp_ready && comp_select_store;
+  assign join_go = cand_store && !store_full && merge_store_join && !drain_busy;
+  assign merge_alloc = cand_store && !store_full && !merge_store_join && !hold_store && merge_free_valid && lock_ok && !drain_busy;
   assign store_go = full_go || join_go || merge_alloc;
   assign store_entry = join_go ? merge_join_entry : merge_free_entry;
   assign store_join = join_go;
@@ -152,13 +186,21 @@ module lce_meta_order (
 
   assign read_request = cand_read && !hold_read && free_valid;
 
+  // The compressor input shows the assembly buffer from the cycle a full
+  // line is complete until it goes. When the line waits for anything but
+  // the compressor, merged lines pass, because they may be what it waits
+  // for. The select is a flip-flop, so the dispatch decision stays off the
+  // compressor's line inputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      comp_select_store <= 1'b0;
+    else
+      comp_select_store <= store_arriving_full || (cand_store && store_full && !hold_store && free_valid && lock_ok && !store_go);
+  end
+
   // ---------------------------------------------------------------
   // entries
   // ---------------------------------------------------------------
-  logic take;
-
-  assign take = full_go || read_issue;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid    <= '0;
@@ -178,7 +220,7 @@ module lce_meta_order (
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (take && (order_index == 4'(entry)))
-        addr[entry] <= match_addr;
+        addr[entry] <= dispatch_addr;
     end
   end
 

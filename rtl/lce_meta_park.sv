@@ -63,10 +63,23 @@ module lce_meta_park (
   logic [2:0] replay_first;
 
   assign free_first = first_of_four(~valid);
-  assign replay_first = first_of_four(valid & ready & ~flight);
+  // Replays are served in turn from a rotating start, so a read that
+  // keeps retrying cannot starve the others.
+  logic [1:0] replay_turn;
+  logic [3:0] replay_rotated;
+
+  assign replay_rotated = 4'((({valid & ready & ~flight, valid & ready & ~flight}) >> replay_turn));
+  assign replay_first = first_of_four(replay_rotated);
 
   assign replay_valid = replay_first[2];
-  assign replay_index = replay_first[1:0];
+  assign replay_index = replay_first[1:0] + replay_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      replay_turn <= 2'd0;
+    else if (replay_take)
+      replay_turn <= replay_index + 2'd1;
+  end
   assign replay_addr = addr[replay_index];
   assign replay_id = id[replay_index];
   assign replay_order = order[replay_index];

@@ -42,6 +42,8 @@ module lce_meta_sub (
   output logic         decide_known,
   output logic [3:0]   decide_code,
   input  logic [1:0]   decide_way,
+  input  logic [21:0]  decide_way_tag,
+  output logic         aux_masked,
   output logic         aux_present,
   output logic         aux_exclude,
   output logic [1:0]   aux_index,
@@ -142,6 +144,7 @@ module lce_meta_sub (
   logic [ENTRIES-1:0] decide_hit;
   logic [ENTRIES-1:0] aux_hit;
   logic [ENTRIES-1:0] fill_hit;
+  logic [ENTRIES-1:0] masked_hit;
   logic [ENTRIES-1:0] needs_lookup;
   logic [ENTRIES-1:0] needs_write;
   logic [ENTRIES-1:0] known;
@@ -154,6 +157,7 @@ module lce_meta_sub (
     assign decide_hit[entry] = !is_free[entry] && (region[entry] == decide_region);
     assign aux_hit[entry] = is_resolved[entry] && (region[entry][6:0] == decide_region[6:0]) && (way[entry] == decide_way);
     assign fill_hit[entry] = (state[entry] == MASKED) && (region[entry] == fill_region);
+    assign masked_hit[entry] = (state[entry] == MASKED) && (region[entry] == {decide_way_tag, decide_region[6:0]});
     assign needs_lookup[entry] = (state[entry] == MASKED) && (lookup[entry] == LOOKUP_NEED);
     assign needs_write[entry] = is_resolved[entry] && sub_dirty[entry] && (pending[entry] == 6'd0);
     assign known[entry] = is_resolved[entry] || ((state[entry] == MASKED) && mask[entry][decide_line]);
@@ -175,12 +179,25 @@ module lce_meta_sub (
   // ---------------------------------------------------------------
   // lock
   // ---------------------------------------------------------------
+  // The store's region is matched one cycle ahead. Only a dispatch
+  // allocates an entry, and a store can dispatch at the earliest three
+  // cycles after the one before it, so the registered match is current.
+  logic [3:0]  lock_match_q;
+  logic [3:0]  lock_now;
   logic [2:0]  lock_first;
   logic [2:0]  free_first;
   logic [2:0]  drop_first;
   logic        lock_match;
 
-  assign lock_first = first_of_four(lock_hit);
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      lock_match_q <= '0;
+    else
+      lock_match_q <= lock_hit;
+  end
+
+  assign lock_now = lock_match_q & ~is_free;
+  assign lock_first = first_of_four(lock_now);
   assign free_first = first_of_four(is_free);
   assign drop_first = first_of_four(droppable);
   assign lock_match = lock_first[2];
@@ -205,6 +222,9 @@ module lce_meta_sub (
   assign decide_known = decide_first[2] && known[decide_first[1:0]];
   assign decide_code = word[decide_first[1:0]][4*decide_line +: 4];
 
+  // A region with codes not yet merged into its word keeps its way until
+  // the entry resolves, so no write-back carries a word without them.
+  assign aux_masked = |masked_hit;
   assign aux_first = first_of_four(aux_hit);
   assign aux_present = aux_first[2];
   assign aux_index = aux_first[1:0];
@@ -217,9 +237,22 @@ module lce_meta_sub (
   assign fill_mask = mask[fill_index];
   assign fill_word = word[fill_index];
 
-  assign lookup_first = first_of_four(needs_lookup);
+  // Lookups are served in turn from a rotating start, so an entry that
+  // keeps retrying cannot starve another whose lookup would resolve it.
+  logic [1:0]  lookup_turn;
+  logic [3:0]  lookup_rotated;
+
+  assign lookup_rotated = 4'((({needs_lookup, needs_lookup}) >> lookup_turn));
+  assign lookup_first = first_of_four(lookup_rotated);
   assign lookup_valid = lookup_first[2];
-  assign lookup_index = lookup_first[1:0];
+  assign lookup_index = lookup_first[1:0] + lookup_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      lookup_turn <= 2'd0;
+    else if (lookup_take)
+      lookup_turn <= lookup_index + 2'd1;
+  end
   assign lookup_region = region[lookup_index];
   assign lookup_counted = counted[lookup_index];
 
@@ -277,7 +310,8 @@ module lce_meta_sub (
           counted[entry] <= 1'b0;
           region[entry] <= lock_region;
         end else begin
-          if (drop_valid && (drop_index == 2'(entry)))
+          // a store that locks the entry in this cycle keeps it
+          if (drop_valid && (drop_index == 2'(entry)) && !(lock_take && lock_match && (lock_index == 2'(entry))))
             next_state = FREE;
 
           if (fill_apply && fill_match && (fill_index == 2'(entry))) begin

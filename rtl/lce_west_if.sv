@@ -32,6 +32,7 @@ module lce_west_if (
 
   // store dispatch
   output logic           store_pending,
+  output logic           store_arriving_full,
   output logic [32:0]    store_addr,
   output logic           store_full,
   output logic [1023:0]  store_line,
@@ -40,10 +41,11 @@ module lce_west_if (
   input  logic           store_join,
 
   // read dispatch
-  output logic           read_valid,
+  output logic           read_settled,
   output logic [32:0]    read_addr,
   output logic [5:0]     read_id,
   output logic           read_younger,
+  output logic           read_same_line,
   output logic           store_behind,
   input  logic           read_go,
 
@@ -87,6 +89,7 @@ module lce_west_if (
     .w_st_last     (w_st_last),
     .open          (open),
     .line_pending  (store_pending),
+    .line_completing_full (store_arriving_full),
     .line_addr     (store_addr),
     .line_full     (store_full),
     .line_data     (store_line),
@@ -118,7 +121,8 @@ module lce_west_if (
     .store_go      (store_go),
     .store_addr    (store_addr),
     .store_behind  (store_behind),
-    .head_valid    (read_valid),
+    .head_same_line (read_same_line),
+    .head_settled  (read_settled),
     .head_addr     (read_addr),
     .head_id       (read_id),
     .head_younger  (read_younger),

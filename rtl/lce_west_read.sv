@@ -19,9 +19,10 @@ module lce_west_read (
   input  logic         store_go,
   input  logic [32:0]  store_addr,
   output logic         store_behind,
+  output logic         head_same_line,
 
   // queue head for dispatch
-  output logic         head_valid,
+  output logic         head_settled,
   output logic [32:0]  head_addr,
   output logic [5:0]   head_id,
   output logic         head_younger,
@@ -32,21 +33,24 @@ module lce_west_read (
 
   localparam int DEPTH = 4;
 
+  // Entry 0 is the head, so the dispatch logic sees the head straight
+  // from flops. A pop moves every entry down by one.
   logic [32:0]       entry_addr    [DEPTH];
   logic [5:0]        entry_id      [DEPTH];
+  logic [DEPTH-1:0]  entry_valid;
   logic [DEPTH-1:0]  entry_younger;
 
-  logic [1:0]        head;
-  logic [1:0]        tail;
-  logic [2:0]        count;
-  logic [2:0]        count_next;
   logic              ready_q;
   logic              push;
   logic              younger_in;
+  logic [2:0]        count;
+  logic [2:0]        count_next;
+  logic [2:0]        slot;
 
   assign push = w_rd_valid && w_rd_ready;
   assign w_rd_ready = ready_q && rst_n;
   assign count_next = count + {2'b00, push} - {2'b00, head_go};
+  assign slot = head_go ? count - 3'd1 : count;
 
   // A read taken with or after the last beat of a store that is not yet
   // dispatched is younger than that store.
@@ -54,53 +58,69 @@ module lce_west_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head    <= 2'd0;
-      tail    <= 2'd0;
-      count   <= 3'd0;
-      ready_q <= 1'b0;
+      count         <= 3'd0;
+      ready_q       <= 1'b0;
+      entry_valid   <= '0;
+      entry_younger <= '0;
     end else begin
-      head    <= head + {1'b0, head_go};
-      tail    <= tail + {1'b0, push};
       count   <= count_next;
       ready_q <= open && (count_next < 3'(DEPTH));
+      for (int index = 0; index < DEPTH; index++) begin
+        if (push && (slot == 3'(index))) begin
+          entry_valid[index]   <= 1'b1;
+          entry_younger[index] <= younger_in;
+        end else if (head_go) begin
+          entry_valid[index]   <= (index < DEPTH - 1) ? entry_valid[index + 1] : 1'b0;
+          entry_younger[index] <= (index < DEPTH - 1) ? entry_younger[index + 1] && !store_go : 1'b0;
+        end else if (store_go) begin
+          entry_younger[index] <= 1'b0;
+        end
+      end
     end
   end
 
   // entries are written straight from the port
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_addr[tail] <= w_rd_addr;
-      entry_id[tail]   <= w_rd_id;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_younger <= '0;
-    end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (push && (tail == 2'(index)))
-          entry_younger[index] <= younger_in;
-        else if (store_go)
-          entry_younger[index] <= 1'b0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push && (slot == 3'(index))) begin
+        entry_addr[index] <= w_rd_addr;
+        entry_id[index]   <= w_rd_id;
+      end else if (head_go && (index < DEPTH - 1)) begin
+        entry_addr[index] <= entry_addr[index + 1];
+        entry_id[index]   <= entry_id[index + 1];
       end
     end
   end
 
-  // A store must not pass an older read of its own line.
-  logic [DEPTH-1:0] older_hit;
+  // ---------------------------------------------------------------
+  // order flags, registered for the dispatch cycle
+  // ---------------------------------------------------------------
+  // A read pushed in the last cycle is never older than a store that is
+  // complete now, so the registered flags are current for the store. The
+  // head's own flags are settled one cycle after it became the head.
+  logic [DEPTH-1:0]  older_hit;
+  logic              head_changed;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_older
-    logic [1:0] slot_age;
-    assign slot_age = index[1:0] - head;
-    assign older_hit[index] = ({1'b0, slot_age} < count) && !entry_younger[index] && (entry_addr[index] == store_addr);
+    assign older_hit[index] = entry_valid[index] && !entry_younger[index] && (entry_addr[index] == store_addr);
   end
 
-  assign store_behind = |older_hit;
-  assign head_valid = (count != 3'd0);
-  assign head_addr = entry_addr[head];
-  assign head_id = entry_id[head];
-  assign head_younger = entry_younger[head];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_behind   <= 1'b0;
+      head_same_line <= 1'b0;
+      head_changed   <= 1'b0;
+    end else begin
+      store_behind   <= |older_hit;
+      head_same_line <= (entry_addr[0] == store_addr);
+      head_changed   <= head_go || (push && (count == 3'd0));
+    end
+  end
+
+  assign head_settled = entry_valid[0] && !head_changed;
+  assign head_addr = entry_addr[0];
+  assign head_id = entry_id[0];
+  assign head_younger = entry_younger[0];
   assign idle = (count == 3'd0);
 
 endmodule

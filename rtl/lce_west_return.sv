@@ -65,7 +65,8 @@ module lce_west_return (
   // ---------------------------------------------------------------
   // The staging takes a new line in the cycle its last beat moves on,
   // which needs only registered state, so the decompressor never waits
-  // on the west port's ready.
+  // on the west port's ready. A line that finds the staging empty also
+  // sends its first beat to the output stage in the same cycle.
   logic           stage_valid;
   logic           stage_zero;
   logic [5:0]     stage_id;
@@ -76,6 +77,10 @@ module lce_west_return (
   logic           stage_done;
   logic           load_line;
   logic           load_zero;
+  logic           bypass;
+  logic           push;
+  logic [5:0]     push_id;
+  logic [5:0]     load_id;
 
   logic           out_valid;
   logic           out_last;
@@ -92,6 +97,9 @@ module lce_west_return (
   assign load_line = line_valid && line_ready;
   assign load_zero = !line_valid && line_ready && (zero_count != 5'd0);
   assign zero_pop = load_zero;
+  assign load_id = load_zero ? zero_ids[zero_head] : line_id;
+  assign bypass = (load_line || load_zero) && !stage_valid && !skid_valid;
+  assign push = stage_push || bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,8 +110,8 @@ module lce_west_return (
     end else if (load_line || load_zero) begin
       stage_valid <= 1'b1;
       stage_zero  <= load_zero;
-      stage_id    <= load_zero ? zero_ids[zero_head] : line_id;
-      stage_beat  <= 2'd0;
+      stage_id    <= load_id;
+      stage_beat  <= bypass ? 2'd1 : 2'd0;
     end else if (stage_push) begin
       stage_valid <= !stage_done;
       stage_beat  <= stage_beat + 2'd1;
@@ -121,8 +129,17 @@ module lce_west_return (
     stage_data <= line_data;
   end
 
-  assign push_data = stage_zero ? 256'd0 : stage_data[256*stage_beat +: 256];
-  assign push_last = (stage_beat == 2'd3);
+  always_comb begin
+    if (bypass) begin
+      push_data = load_zero ? 256'd0 : line_data[255:0];
+      push_last = 1'b0;
+      push_id = load_id;
+    end else begin
+      push_data = stage_zero ? 256'd0 : stage_data[256*stage_beat +: 256];
+      push_last = (stage_beat == 2'd3);
+      push_id = stage_id;
+    end
+  end
 
   // ---------------------------------------------------------------
   // output register and skid entry
@@ -136,8 +153,8 @@ module lce_west_return (
 
   assign out_load = !out_valid || w_rr_ready;
   assign out_take_skid = out_load && skid_valid;
-  assign out_take_push = out_load && !skid_valid && stage_push;
-  assign skid_take_push = stage_push && !out_take_push;
+  assign out_take_push = out_load && !skid_valid && push;
+  assign skid_take_push = push && !out_take_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,7 +170,7 @@ module lce_west_return (
       end else if (out_take_push) begin
         out_valid <= 1'b1;
         out_last  <= push_last;
-        w_rr_id   <= stage_id;
+        w_rr_id   <= push_id;
       end else if (out_load) begin
         out_valid <= 1'b0;
       end
@@ -181,7 +198,7 @@ module lce_west_return (
 
   always_ff @(posedge skid_clock) begin
     skid_data <= push_data;
-    skid_id   <= stage_id;
+    skid_id   <= push_id;
     skid_last <= push_last;
   end
 

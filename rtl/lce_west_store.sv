@@ -18,6 +18,7 @@ module lce_west_store (
 
   // assembled line for dispatch
   output logic           line_pending,
+  output logic           line_completing_full,
   output logic [32:0]    line_addr,
   output logic           line_full,
   output logic [1023:0]  line_data,
@@ -209,6 +210,7 @@ module lce_west_store (
   end
 
   assign line_pending = complete;
+  assign line_completing_full = head_move && head_last && full_so_far && (&head_mask);
   assign line_full = full_so_far;
   assign line_data = {slot_data[3], slot_data[2], slot_data[1], slot_data[0]};
 
