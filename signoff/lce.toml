@@ -62,6 +62,34 @@ names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "only OKAY and SLVERR are answered, so the low response bit is always 0"
 
 # ------------------------------------------------------------------
+# port budgets beyond the specification's
+# ------------------------------------------------------------------
+# Scan ports are timed against the tester's strobe at a fifth of the period.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "w_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "e_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+
+# ------------------------------------------------------------------
 # power
 # ------------------------------------------------------------------
 # The workload run prints the start and end of its stretch at full rate.
