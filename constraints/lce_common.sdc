@@ -92,7 +92,8 @@ set_input_delay  {*}$tck_outside -min 0    $tap_in
 set_output_delay {*}$tck_outside -max 9000 $tap_out
 set_output_delay {*}$tck_outside -min 0    $tap_out
 
-# scan, test and reset ports, driven by the tester or the chip's reset logic
+# scan, test and reset ports, driven by the tester or the chip's reset logic;
+# their timing outside is not specified, so a fifth of the period is assumed
 set test_delay [expr {0.2 * $lce_clk_period}]
 set test_in [get_ports {scan_in[*] scan_en test_mode rst_n}]
 set_input_delay  {*}$clk_outside -max $test_delay $test_in

@@ -38,7 +38,10 @@ export VERILOG_FILES = $(LCE_RTL)/lce_pkg.sv \
                        $(filter-out %/lce_pkg.sv,$(sort $(wildcard $(LCE_RTL)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(LCE_ROOT)/constraints/lce_common.sdc
-export LCE_SDC            = $(LCE_ROOT)/constraints/lce_common.sdc
+
+# The flow unsets SDC_FILE after synthesis, so the hooks that read the
+# constraints again take them under a name of their own.
+export LCE_SDC = $(LCE_ROOT)/constraints/lce_common.sdc
 
 # The stock adder map and ABC inside Yosys's own script give slow adders at
 # this clock, so both are left out and the flow's ABC maps for delay.
@@ -63,12 +66,22 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ------------------------------------------------------------------
+# timing repair, every stage
+# ------------------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Each repair works on the worst 5% of failing endpoints. While the RTL is
+# hundreds of picoseconds short, repair of all of them runs for hours.
+export TNS_END_PERCENT    = 5
+
+# ------------------------------------------------------------------
 # placement
 # ------------------------------------------------------------------
-export PLACE_DENSITY         = 0.60
-export GPL_TIMING_DRIVEN     = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LCE_ROOT)/flow/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LCE_ROOT)/flow/post_global_place.tcl
 
 # ------------------------------------------------------------------
 # clock tree
@@ -79,12 +92,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LCE_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
-
-# Each repair works on the worst 5% of failing endpoints. While the RTL is
-# hundreds of picoseconds short, repair of all of them runs for hours.
-export TNS_END_PERCENT        = 5
 
 # ------------------------------------------------------------------
 # routing and final report

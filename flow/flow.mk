@@ -17,6 +17,9 @@ FLOW_PYTHON  ?= python3
 # the floorplan swaps for SDFH.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+FLOW_CHECK = openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
+             --config $(FLOW_CONFIG) --plan $(FLOW_BUILD)/plan/floorplan.json
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
        LCE_BUILD=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
@@ -55,6 +58,8 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	$(FLOW_CHECK) --stage cts --odb $(FLOW_RESULTS)/4_cts.odb \
+	    --chains $(FLOW_BUILD)/scan/chains.txt
 
 route: cts
 	$(ORFS) route
@@ -72,6 +77,3 @@ ci-place: floorplan
 	tail -n 1 $(FLOW_LOGS)/ci_place.log | grep -qx 'CI_PLACE PASS'
 	$(FLOW_CHECK) --stage global_place --odb $(FLOW_RESULTS)/3_3_place_gp.odb \
 	    --chains $(FLOW_BUILD)/scan/chains.txt
-
-FLOW_CHECK = openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
-             --config $(FLOW_CONFIG) --plan $(FLOW_BUILD)/plan/floorplan.json

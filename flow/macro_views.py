@@ -2,15 +2,11 @@
 # ------------------------------------------------------------------
 # macro_views.py   macro Liberty copies without power groups
 # ------------------------------------------------------------------
-"""Write run-time copies of the SRAM macros' Liberty views for sign-off.
-
-The kit's views carry placeholder power (1.345 pJ a clock edge and a
-leakage figure). The specification's macro power is each macro's whole
-power and sign-off adds it on top of Liberty's, so the copies drop every
-internal_power and leakage_power group and the cell leakage attribute.
-Timing is left exactly as the kit has it.
-"""
-
+# The kit's views carry placeholder power (1.345 pJ a clock edge and a
+# leakage figure), while the specification's macro power is each macro's
+# whole power and sign-off adds it to Liberty's. The copies therefore drop
+# every internal_power and leakage_power group and the leakage attributes;
+# timing stays exactly as the kit has it.
 import argparse
 import pathlib
 import re
@@ -57,7 +53,7 @@ def strip_power(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="macro Liberty copies without power groups")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("views", nargs="+", type=pathlib.Path)
     options = parser.parse_args()
@@ -73,7 +69,8 @@ def main():
         if "cell(" not in stripped.replace(" ", ""):
             sys.exit("%s: no cell left after stripping" % view)
         target = options.out / view.name
-        target.write_text(stripped)
+        if not target.exists() or target.read_text() != stripped:
+            target.write_text(stripped)
         print("%s: %d power groups and %d attributes removed" % (target, groups, attributes))
 
 

@@ -41,10 +41,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # macro grid
 # ------------------------------------------------------------------
 # The SRAMs' supply pins are M4 stripes across the whole macro. Dense M5 over
-# them carries 2.5 to 3 mW a macro up to the core grid's M6. The offset keeps
-# every strap clear of the pins' ends, where pdngen finds no room for a via.
+# them carries 2.5 to 3 mW a macro up to the core grid's M6. Where a strap
+# crosses the end of a pin at a macro's east edge, pdngen leaves that one via
+# out (PDN-0110); the pin keeps its other vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeram7_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.500
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

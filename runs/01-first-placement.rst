@@ -34,20 +34,22 @@ detailed placement          9 min 5 s
 2 Results
 ---------
 
-The table gives each stage's figures.
+The table gives each stage's figures. The floorplan column is the flow's own
+repair log, read with the flow's constraints; the others are the functional
+mode.
 
 ====================  ==============  ==============  =====================
 figure                synthesis       floorplan       detailed placement
 ====================  ==============  ==============  =====================
 instances             104,888         104,888         115,359 (+6,051 taps)
 cell area, um2        14,074          15,648 (scan)   16,754
-utilization           --              48.1%           50.9%
+utilization           n/a             48.1%           50.9%
 flops                 21,657          21,657          21,657 + 136 lockups
-SLVT share            11.2%           --              6.5%
+SLVT share            11.2%           n/a             6.5%
 setup WNS, ps         -625            -457            -898
-setup TNS, ns         -1,559          --              -3,924
+setup TNS, ns         -1,559          n/a             -3,924
 failing endpoints     7,240           6,281           10,974
-hold WNS, ps          --              --              -9.0 (ideal clocks)
+hold WNS, ps          n/a             n/a             -9.0 (ideal clocks)
 ====================  ==============  ==============  =====================
 
 The die is 165.78 by 248.67 um (aspect 1.500) with a 39,453 um2 core, against
@@ -113,7 +115,6 @@ change                                  before          after
 ======================================  ==============  ===========================
 repair at floorplan on the worst 5%     over 1 h, cut   12 min (``TNS_END_PERCENT``)
 a chain's ctl_clk flops kept together   136 lockups     14 (counted on this placement)
-macro grid M5 offset 0.5 um             162 PDN-0110    not yet rerun
 reset bounds in every mode              shift, capture  resets need no port budget
                                         failed sdc
 ======================================  ==============  ===========================
@@ -125,8 +126,18 @@ reset bounds in every mode              shift, capture  resets need no port budg
 ``3_place.odb`` (utilization, channels and halos, pin sides and lane order,
 macro orientation, layers, chains). On a copy with one macro moved into its
 neighbour's channel and mirrored it failed with six misses, and it fails on a
-file it cannot read. ``signoff run --early`` on ``3_3_place_gp.odb`` passed
-lock, placement and exceptions; the sdc check failed because no
-``[[timing.port]]`` entry covers the scan ports, nor the functional ports in
-shift mode. Clock tree synthesis, routing, parasitic extraction, the power
-grid's drop and hold at the fast corner were not run on this design.
+file it cannot read.
+
+``scripts/ci_place.tcl`` on ``3_3_place_gp.odb`` printed ``CI_PLACE PASS`` (no
+constraint warnings, no unconstrained endpoint, macros legal, every supply pin
+on its net, both grids connected). With the ``scan_out`` delays taken out of a
+copy of the constraints it failed on 16 unconstrained endpoints.
+
+``signoff run --early`` on ``3_3_place_gp.odb`` passed lock, placement,
+exceptions and constrained. The sdc check failed because no ``[[timing.port]]``
+entry covers the scan ports, nor the functional ports in shift mode. A
+configuration in the build folder that adds those entries to the project's
+own gave ``SIGNOFF PARTIAL`` with sdc passing 40 of 40 items.
+
+Clock tree synthesis, routing, parasitic extraction, the power grid's drop and
+hold with a built tree were not run on this design.

@@ -152,15 +152,14 @@ def check_macros(check, block, plan, settings, stage, um):
             if (overlap_y and other_box.xMin() < box.xMax() and box.xMin() < other_box.xMax()):
                 check.miss("macros", "%s overlaps %s" % (name, other))
 
-    south = sorted((box.xMin(), box.xMax()) for name, box in boxes.items()
-                   if name in [i.getName() for i in macros if not i.getMaster().getName().startswith("fakeram")])
-    gaps = [right[0] - left[1] for left, right in zip(south, south[1:])]
+    # the merge macros stand in two groups: exactly one gap is wider than the rest
+    merge = sorted((boxes[inst.getName()].xMin(), boxes[inst.getName()].xMax()) for inst in macros
+                   if inst.getMaster().getName().startswith("fakeregfile"))
+    gaps = [um(right[0] - left[1]) for left, right in zip(merge, merge[1:])]
     if gaps:
-        widest = max(gaps)
-        check.expect(sum(1 for gap in gaps if gap > widest - um_to_dbu(1.0, block)) == 1 and
-                     widest > min(gaps) + um_to_dbu(1.0, block), "macros",
-                     "merge macros do not form two groups (gaps %s um)"
-                     % ", ".join("%.1f" % um(gap) for gap in gaps))
+        wide = [gap for gap in gaps if gap > min(gaps) + 1.0]
+        check.expect(len(wide) == 1, "macros", "merge macros do not form two groups (gaps %s um)"
+                     % ", ".join("%.1f" % gap for gap in gaps))
 
     # placed standard cells keep out of the macros' halos
     if STAGES.index(stage) >= STAGES.index("place"):
