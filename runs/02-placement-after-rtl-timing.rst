@@ -107,11 +107,35 @@ In capture mode the reset bypass reaches ``e_rr_ready`` at -1.3 ps, the only
 path that mode adds. The placement picture looks like run 01: cells drawn to
 the middle, empty strips on the lower west edge and in the north corners.
 
-4 Checks and what was not run
+4 Clock tree trial
+------------------
+
+The clock tree step was started on this placement to try its hooks. The 16
+SRAM clock pins were held off the tree and hung on register leaves after it,
+and the constraints were read again against the built tree. The tree report,
+taken before repair, shows the skew that the next runs must deal with::
+
+    Clock clk
+     454.03 source latency u_meta.u_order.store_stuck[1]$_SDFF_PN0_/CLK ^
+    -194.46 target latency u_comp.u_cg_c1_line.u_icg/CLK ^
+     273.77 setup skew
+    Clock ctl_clk
+     160.05 source latency u_csr.write_address[0]$_SDFFE_PN0P_/CLK ^
+    -128.11 target latency u_csr.cfg_enc_enable[0]$_SDFFE_PN1P_/CLK ^
+
+The ``ctl_clk`` tree is about 300 ps shorter than the ``clk`` tree while the
+two are timed as one synchronous pair. Repair after the tree found 9,291
+failing endpoints, the worst at ``s_axil_arready`` (-751 ps) through
+``test_mode``, a path that no sign-off mode has. It was stopped after 300
+iterations in 20 minutes. A flow constraint file that holds ``test_mode`` at 0
+and leaves ``scan_en`` free gave, read on this placement, the functional mode's
+-222 ps; it is not yet in the flow, because it has not been through a clean run.
+
+5 Checks and what was not run
 -----------------------------
 
 ``scripts/check_floorplan.py`` passed at the floorplan and after detailed
 placement, with 16 chains of 1,323 or 1,324 flops. The macro grid still gives
 159 PDN-0110 warnings where an M5 strap crosses the end of a macro supply pin;
-each leaves out one via and the pin keeps the others. Clock tree synthesis,
+each leaves out one via and the pin keeps the others. The clock tree was not finished, and
 routing and the power grid's drop were not run.
