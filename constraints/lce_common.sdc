@@ -46,7 +46,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # ------------------------------------------------------------------
 # drivers and loads
 # ------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views leave the drivers out, since the top adds its own.
+if {![info exists ::lce_no_port_driver]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # ------------------------------------------------------------------

@@ -37,11 +37,11 @@ export LCE_RTL      ?= $(LCE_ROOT)/rtl
 export VERILOG_FILES = $(LCE_RTL)/lce_pkg.sv \
                        $(filter-out %/lce_pkg.sv,$(sort $(wildcard $(LCE_RTL)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(LCE_ROOT)/constraints/lce_common.sdc
+export SDC_FILE           = $(LCE_ROOT)/constraints/lce_flow.sdc
 
 # The flow unsets SDC_FILE after synthesis, so the hooks that read the
 # constraints again take them under a name of their own.
-export LCE_SDC = $(LCE_ROOT)/constraints/lce_common.sdc
+export LCE_SDC = $(LCE_ROOT)/constraints/lce_flow.sdc
 
 # The stock adder map and ABC inside Yosys's own script give slow adders at
 # this clock, so both are left out and the flow's ABC maps for delay.
@@ -97,3 +97,6 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP
 # routing and final report
 # ------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(LCE_ROOT)/flow/pre_final_report.tcl
+
+# The stage reports' metrics take minutes each at this size.
+export SKIP_REPORT_METRICS = 1

@@ -77,3 +77,23 @@ ci-place: floorplan
 	tail -n 1 $(FLOW_LOGS)/ci_place.log | grep -qx 'CI_PLACE PASS'
 	$(FLOW_CHECK) --stage global_place --odb $(FLOW_RESULTS)/3_3_place_gp.odb \
 	    --chains $(FLOW_BUILD)/scan/chains.txt
+
+# ------------------------------------------------------------------
+# hand-off views, one session for each corner
+# ------------------------------------------------------------------
+FLOW_VIEWS ?= $(FLOW_BUILD)/handoff
+
+.PHONY: handoff sources
+
+handoff: final
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow \
+	    CORNERS=slow LCE_VIEWS=$(FLOW_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast \
+	    CORNERS=fast LCE_VIEWS=$(FLOW_VIEWS)
+
+# ------------------------------------------------------------------
+# supply feed points for sign-off, from the floorplan
+# ------------------------------------------------------------------
+sources: floorplan
+	openroad -python -exit $(FLOW_ROOT)/scripts/bump_sources.py \
+	    --odb $(FLOW_RESULTS)/2_floorplan.odb --out $(FLOW_ROOT)/signoff/lce.sources.toml

@@ -46,13 +46,68 @@ foreach entry $::lce_macro_clocks {
 puts "post cts: [llength $::lce_macro_clocks] SRAM clock pins on register leaves"
 
 # ------------------------------------------------------------------
-# constraints against the built tree, then repair
+# ctl_clk against clk
 # ------------------------------------------------------------------
-# Port budgets count from the mean clock arrival, which exists only now.
+# ctl_clk and clk are timed as one synchronous pair, but each gets a tree of
+# its own, and the ctl_clk tree is far smaller. Buffers go in at the root of
+# the earlier tree until the mean arrivals at the slow corner are within
+# half a buffer's delay, so that the register crossings need no hold repair.
 set ::clock_tree_built 1
 read_sdc $::env(LCE_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# The first buffer also takes the long root wire off the port's weak driver,
+# so only from the second on is the step per buffer steady. Once it is known,
+# the rest go in together.
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_early ""
+set balance_last 0
+set balance_count 0
+set balance_added 1
+for {set round 0} {$round < 8} {incr round} {
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ctl_clk slow]}]
+    puts [format "post cts: clk minus ctl_clk mean arrival %.1f ps after %d buffers" $gap $balance_count]
+    set early [expr {$gap > 0 ? "ctl_clk" : "clk"}]
+    set step [expr {abs($balance_last - $gap) / max(1, $balance_added)}]
+    if {$balance_early ne "" && ($early ne $balance_early || abs($gap) <= $step / 2.0)} {
+        break
+    }
+    if {$balance_early eq "" && abs($gap) <= 10} {
+        break
+    }
+    set balance_added 1
+    if {$round >= 2 && $step > 1} {
+        set balance_added [expr {max(1, int(abs($gap) / $step))}]
+    }
+    set balance_early $early
+    set balance_last $gap
+    set port [[ord::get_db_block] findBTerm $early]
+    set box [$port getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    for {set index 0} {$index < $balance_added} {incr index} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $balance_cell \
+            -location [list $x $y] \
+            -buffer_name lce_balance_${early}_$balance_count \
+            -net_name lce_balance_${early}_net_$balance_count
+        incr balance_count
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# ------------------------------------------------------------------
+# constraints against the built tree, then repair
+# ------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which exists only now.
+read_sdc $::env(LCE_SDC)
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# Repair stops on its own only when the worst endpoint improves; where the
+# RTL leaves an endpoint out of reach, it otherwise goes round for hours.
+repair_timing_helper -max_iterations 1500
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

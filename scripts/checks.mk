@@ -4,11 +4,12 @@
 CHECKS_TOP     := $(firstword $(MAKEFILE_LIST))
 CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_PYTHON  ?= python3
-CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/lce/base
+CHECKS_FLOW    ?= $(CHECKS_ROOT)/build/flow
+CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/asap7/lce/base
 CHECKS_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_DB      ?= $(CHECKS_RESULTS)/6_final.odb
 CHECKS_PLAN_DB ?= $(CHECKS_RESULTS)/2_floorplan.odb
-CHECKS_CHAINS  ?= $(CHECKS_ROOT)/build/flow/scan/chains.txt
+CHECKS_CHAINS  ?= $(CHECKS_FLOW)/scan/chains.txt
 CHECKS_SCRIPTS := $(CHECKS_ROOT)/scripts
 
 .PHONY: own-checks check-scan check-reset-x check-reset-x-rtl check-bist-netlist check-figures

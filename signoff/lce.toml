@@ -1,14 +1,18 @@
 # ------------------------------------------------------------------
 # lce.toml   sign-off configuration of the line compression engine
 # ------------------------------------------------------------------
-include  = "signoff/lce.limits.toml"
+include  = ["signoff/lce.limits.toml", "signoff/lce.sources.toml"]
 design   = "design.json"
 patience = 4
 
+# The flow's build folder; a separate run is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/lce/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/lce/base/6_final.odb"
-gds   = "build/flow/results/asap7/lce/base/6_final.gds"
+synth = "$flow/results/asap7/lce/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/lce/base/6_final.odb"
+gds   = "$flow/results/asap7/lce/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # modes
@@ -37,12 +41,12 @@ sdc  = ["constraints/lce_bist.sdc"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
-lib   = { slow = "build/flow/views/fakeram7_128x64.lib", typical = "build/flow/views/fakeram7_128x64.lib", fast = "build/flow/views/fakeram7_128x64.lib" }
+lib   = { slow = "$flow/views/fakeram7_128x64.lib", typical = "$flow/views/fakeram7_128x64.lib", fast = "$flow/views/fakeram7_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
-lib   = { slow = "build/flow/views/fakeregfile_64x64.lib", typical = "build/flow/views/fakeregfile_64x64.lib", fast = "build/flow/views/fakeregfile_64x64.lib" }
+lib   = { slow = "$flow/views/fakeregfile_64x64.lib", typical = "$flow/views/fakeregfile_64x64.lib", fast = "$flow/views/fakeregfile_64x64.lib" }
 
 # ------------------------------------------------------------------
 # scan
