@@ -409,8 +409,8 @@ read, read                                  no order, each returns the line, mat
 ==========================================  ======================================================  ====
 
 An entry is open from its allocation until its old line has returned, and
-closed from then until its merged line's write request has been loaded into
-the east request register or its zero state committed. Byte by byte, the
+closed from then until its merged line's write request has been granted or
+its zero state committed. Byte by byte, the
 content a read returns is that of every store accepted before it or in the
 same cycle, applied in acceptance order over the line's earlier content.
 
@@ -454,11 +454,11 @@ assembly buffer and its skid entry are full.
 ---------------
 
 An ORT entry serves one read, old-line fetch or fill at a time, and its number
-is the east id. The lowest free id is allocated when the request is loaded
-into the east request register, and the id is released when the decompressor hands its line on,
-after the last beat of its return. When all 32 ids are taken, reads, fetches
+is the east id. The lowest free id is allocated when the request is granted,
+and the id is released when the decompressor hands its line on, after the
+last beat of its return. When all 32 ids are taken, reads, fetches
 and fills wait in their queues. Reads from dispatch to their last west beat
-are also limited to 20. A read that cannot dispatch stays in the 4-entry read
+are also limited to 16. A read that cannot dispatch stays in the 4-entry read
 queue, and ``w_rd_ready`` falls when that queue is full.
 
 8.6 Resets against traffic

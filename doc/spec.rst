@@ -53,7 +53,7 @@ unit                  function                                                ma
 ``lce_compressor``    ``LANES`` word lanes, subtract from base, range and     delta and sector registers            17,000
                       equality checks, encoding choice, pack mux
 ``lce_decompressor``  two sector buffers, base plus delta adders, unpack mux  2 x 1,024-bit sector buffers          11,000
-``lce_merge``         merge buffer control, address match, byte merge         5 two-port macros, 2 merge registers  5,000
+``lce_merge``         merge buffer control, address match, byte merge         5 two-port macros, 3 merge registers  5,000
 ``lce_meta``          dispatch and order table, metadata cache pipeline,      6 single-port macros, 4-entry state   5,000
                       state update buffer, fills, prefetch, sweep, flush      update buffer, dirty and LRU flops
 ``lce_ort``           outstanding read table, 32 entries                      flip-flops                            2,500
@@ -128,17 +128,26 @@ outstanding read table (ORT), whose number is the east id. The lowest free id
 is allocated when the east arbiter grants the request, and it is released
 when the decompressor hands the line on. A request is granted when the
 arbiter loads it into the east request register, from which it is presented
-on ``e_req`` until the fabric accepts it. The register holds one request, so a
-granted request reaches the fabric ahead of every request granted after it.
+on ``e_req`` until the fabric accepts it, or into a holding register of one
+request behind it while the east request register waits for the fabric. The
+arbiter grants only while the holding register is empty, which keeps
+``e_req_ready`` at these two registers. Requests leave in the order they were
+granted, and a granted request reaches the fabric ahead of every request
+granted after it. A write whose request waits in the holding register also
+holds back its first data beat, because no data beat is presented ahead of
+its request. The write data port has the same pair of registers, so
+``e_wd_ready`` also ends at its port registers.
 
 The decompressor has two sector buffers. The 8- or 16-bit delta width is taken
 from the number of beats in the return (1 or 2), so the ORT lookup is not in
 front of the adders, and the unpack mux is selected by the code held in the
-ORT. A finished line is handed to the west return staging or to a merge
-register in one cycle. Two-beat returns at full ``e_rr`` rate give a line
-every 2 cycles, and one-beat returns give 2 lines every 3 cycles. The west
-output has a skid entry behind its register, so the decompressor never waits
-on ``w_rr_ready`` while the staging is free.
+ORT. The ORT is read in cycle 1 for the line's code and destination, which
+are held with the sums, so the hand-off waits for no table read. A finished
+line is handed to the west return staging or to a merge register in one
+cycle. Two-beat returns at full ``e_rr`` rate give a line every 2 cycles, and
+one-beat returns give 2 lines every 3 cycles. The west output has a skid entry
+behind its register, so the decompressor never waits on ``w_rr_ready`` while
+the staging is free.
 
 The read return budget is below. Cycle 0 is the cycle in which the last
 compressed beat is handshaken on ``e_rr``, and the count ends in the cycle in
@@ -170,6 +179,13 @@ still arriving and, if their lines match, until the store has dispatched.
 Otherwise it may go first. When both are ready the store is the candidate, and
 a store candidate that has been held for two cycles gives the read one cycle,
 so a short stall of the store costs the reads no more than the stall itself.
+
+A read that has stood at the head of the queue for two cycles without
+dispatching moves to the back of the queue, so that a read held behind a
+store or a merge entry does not stop the reads behind it. Reads are not
+ordered among themselves. Each queue entry keeps its own order flag against
+the store in the assembly buffer, and the store still waits for every older
+read of its line, wherever that read stands in the queue.
 
 A request whose line matches an earlier request in flight, where either one is
 a store, is held at dispatch until the earlier one has issued its east request
@@ -268,9 +284,17 @@ table        entries  use at full rate                             in use at 48 
 ===========  =======  ===========================================  ============  ==============
 ORT          32       reads and fetches, 2 lines every 4 cycles,   26 + 2 = 28   56 cycles
                       and 2 fills
-read window  20       reads from dispatch to their last west beat  15.25         67 cycles
+read window  16       reads from dispatch to their last west beat  15.25         51 cycles
 merge entry  16       partial stores, 1 line every 4 cycles        15.75         49 cycles
 ===========  =======  ===========================================  ============  ==============
+
+A table that takes one request every 4 cycles keeps full rate while a life
+fits in 4 cycles per entry, and a longer round trip lengthens every life by
+the same number of cycles. The read window's 16 entries allow a life of
+4 x 16 = 64 cycles against 61 at the stated round trip, so full rate holds up
+to a round trip of 48 + 64 - 61 = 51 cycles. The ORT (two lines every 4
+cycles, with 2 entries held by fills) and the merge buffer are derived in the
+same way, and the merge buffer sets the bound at 49 cycles.
 
 The read window limits the reads in flight, because a backlog of read returns
 queued in the fabric would otherwise delay old-line fetches on ``e_rr`` and
@@ -456,10 +480,21 @@ line's sector count (4 for codes 0 and 5 to 15), with the old code in the
 ORT. There is no fetch for code 1, whose old line is merged over zeros, nor
 when all 128 bytes are written before the fetch is requested.
 
-Two merge registers take old lines from the decompressor alternately, and the
-decompressor waits only when both are taken. Each is merged in place one beat
-a cycle from the macros' read port, data and flags, oldest first. A merged
-line goes to the compressor in a cycle in which no full line is dispatched.
+Three merge registers take old lines from the decompressor in arrival order
+and hand them to the compressor in the same order, and the decompressor waits
+only when all three are taken. Each is merged in place one beat a cycle from
+the macros' read port, data and flags, oldest first. Only the beats that hold
+written bytes are read, as recorded in 4 bits per entry when the flags are
+written, so a store that leaves whole beats untouched frees its register
+sooner. An entry with no old line to fetch (code 1, or every byte written)
+reads all four beats and takes zeros where no flag is set. A merged line goes
+to the compressor in a cycle in which no full line is dispatched.
+
+Old lines can return one every 2 cycles, while a register with four beats
+to read is held for 6 cycles or more (four reads, the last merge and the
+hand-off), and longer while the compressor takes full stores. Three registers
+take such a burst without holding ``e_rr`` and the read returns behind it,
+although the average at the peak mix is one old line every 8 cycles.
 
 2.8 East requests
 -----------------
@@ -967,7 +1002,7 @@ given.
 The model's rule that an old line enters the compressor ahead of a full store
 is met differently in the design. There the full store goes first, and a
 merged line takes any cycle without one. Full stores arrive at most once in 4
-cycles, so merged lines keep at least 3 cycles in 4, and the two merge
+cycles, so merged lines keep at least 3 cycles in 4, and the three merge
 registers hold the returned old lines meanwhile.
 
 The models leave out beats (a store and a return are one message each, so a

@@ -182,10 +182,15 @@ module lce (
   logic [4:0]        ort_lookup_id;
   logic [3:0]        ort_lookup_code;
   logic              ort_lookup_meta;
+  logic              ort_lookup_merge;
+  logic [5:0]        ort_lookup_dest;
   logic              line_valid;
   logic              line_ready;
   logic [1023:0]     line_data;
   logic [4:0]        line_id;
+  logic              line_meta;
+  logic              line_merge;
+  logic [5:0]        line_dest;
   logic              return_read_valid;
   logic [5:0]        return_read_id;
   logic              return_read_ready;
@@ -444,7 +449,6 @@ module lce (
     .evt_zero_read     (evt_zero_read),
     .evt_meta_hit      (evt_meta_hit),
     .evt_meta_miss     (evt_meta_miss),
-    .evt_writeback     (evt_writeback),
     .evt_prefetch      (evt_prefetch)
   );
 
@@ -549,11 +553,15 @@ module lce (
     .ort_id     (ort_lookup_id),
     .ort_code   (ort_lookup_code),
     .ort_meta   (ort_lookup_meta),
+    .ort_merge  (ort_lookup_merge),
+    .ort_dest   (ort_lookup_dest),
     .line_valid (line_valid),
     .line_ready (line_ready),
     .line_data  (line_data),
     .line_id    (line_id),
-    .line_meta  ()
+    .line_meta  (line_meta),
+    .line_merge (line_merge),
+    .line_dest  (line_dest)
   );
 
   // the east input port takes nothing in the cycle the reset asserts,
@@ -566,8 +574,13 @@ module lce (
     .lookup_id    (ort_lookup_id),
     .lookup_code  (ort_lookup_code),
     .lookup_meta  (ort_lookup_meta),
+    .lookup_merge (ort_lookup_merge),
+    .lookup_dest  (ort_lookup_dest),
     .line_valid   (line_valid),
     .line_id      (line_id),
+    .line_meta    (line_meta),
+    .line_merge   (line_merge),
+    .line_dest    (line_dest),
     .line_ready   (line_ready),
     .read_ready   (return_read_ready),
     .merge_ready  (return_merge_ready),
@@ -643,6 +656,7 @@ module lce (
     .ort_alloc_merge       (ort_alloc_merge),
     .ort_alloc_dest        (ort_alloc_dest),
     .ort_alloc_code        (ort_alloc_code),
+    .event_writeback       (evt_writeback),
     .event_sectors_written (evt_sectors_written),
     .event_sectors_read    (evt_sectors_read),
     .idle                  (east_idle)

@@ -356,17 +356,11 @@ module lce_compressor #(
   logic [15:0]      c2_low_inverted [1:WORDS-1];
   logic [3:0]       c2_code;
   logic [2:0]       c2_sectors;
-  logic             c2_pick_raw;
-  logic             c2_pick_bd8;
-  logic             c2_pick_bd16;
   logic [TAG_W-1:0] c2_tag_inverted;
 
   always_ff @(posedge c2_clk) begin
     c2_line_inverted <= ~c1_line;
     c2_tag_inverted <= ~c1_tag;
-    c2_pick_bd8 <= take_bd8;
-    c2_pick_bd16 <= take_bd16;
-    c2_pick_raw <= ~take_repeat & ~take_bd8 & ~take_bd16;
     if (take_zero) begin
       c2_code <= lce_pkg::CODE_ZERO;
       c2_sectors <= 3'd0;
@@ -385,6 +379,24 @@ module lce_compressor #(
     end
   end
 
+  // The pack selects are copied for every four words, so that each copy
+  // drives the pack muxes of one group of strips. Synthesis must not merge
+  // the copies back, because one select would span the whole line.
+  localparam int PACK_GROUPS = WORDS / 4;
+
+  logic [PACK_GROUPS-1:0] c2_pick_raw;
+  logic [PACK_GROUPS-1:0] c2_pick_bd8;
+  logic [PACK_GROUPS-1:0] c2_pick_bd16;
+
+  for (genvar group = 0; group < PACK_GROUPS; group++) begin : g_c2_pick
+    (* keep *)
+    always_ff @(posedge c2_clk) begin
+      c2_pick_bd8[group] <= take_bd8;
+      c2_pick_bd16[group] <= take_bd16;
+      c2_pick_raw[group] <= ~take_repeat & ~take_bd8 & ~take_bd16;
+    end
+  end
+
   for (genvar word = 1; word < WORDS; word++) begin : g_c2_low
     always_ff @(posedge c2_clk) begin
       c2_low_inverted[word] <= ~word_low[word];
@@ -399,6 +411,8 @@ module lce_compressor #(
   logic [1023:0] sector_inverted;
 
   for (genvar byte_index = 0; byte_index < 128; byte_index++) begin : g_pack
+    localparam int GROUP = byte_index / 16;
+
     logic [7:0] raw_byte;
 
     assign raw_byte = ~c2_line_inverted[8*byte_index +: 8];
@@ -411,17 +425,17 @@ module lce_compressor #(
 
       assign bd8_byte = ~c2_low_inverted[byte_index-3][7:0];
       assign bd16_byte = ~c2_low_inverted[(byte_index-4)/2+1][8*(byte_index%2) +: 8];
-      assign packed_line[8*byte_index +: 8] = ({8{c2_pick_raw}} & raw_byte)
-                                            | ({8{c2_pick_bd8}} & bd8_byte)
-                                            | ({8{c2_pick_bd16}} & bd16_byte);
+      assign packed_line[8*byte_index +: 8] = ({8{c2_pick_raw[GROUP]}} & raw_byte)
+                                            | ({8{c2_pick_bd8[GROUP]}} & bd8_byte)
+                                            | ({8{c2_pick_bd16[GROUP]}} & bd16_byte);
     end else if (byte_index < 66) begin : g_bd16
       logic [7:0] bd16_byte;
 
       assign bd16_byte = ~c2_low_inverted[(byte_index-4)/2+1][8*(byte_index%2) +: 8];
-      assign packed_line[8*byte_index +: 8] = ({8{c2_pick_raw}} & raw_byte)
-                                            | ({8{c2_pick_bd16}} & bd16_byte);
+      assign packed_line[8*byte_index +: 8] = ({8{c2_pick_raw[GROUP]}} & raw_byte)
+                                            | ({8{c2_pick_bd16[GROUP]}} & bd16_byte);
     end else begin : g_raw
-      assign packed_line[8*byte_index +: 8] = {8{c2_pick_raw}} & raw_byte;
+      assign packed_line[8*byte_index +: 8] = {8{c2_pick_raw[GROUP]}} & raw_byte;
     end
   end
 

@@ -15,12 +15,16 @@ module lce_decompressor (
   output logic [4:0]    ort_id,
   input  logic [3:0]    ort_code,
   input  logic          ort_meta,
+  input  logic          ort_merge,
+  input  logic [5:0]    ort_dest,
 
   output logic          line_valid,
   input  logic          line_ready,
   output logic [1023:0] line_data,
   output logic [4:0]    line_id,
-  output logic          line_meta
+  output logic          line_meta,
+  output logic          line_merge,
+  output logic [5:0]    line_dest
 );
 
   // sector buffer states
@@ -77,7 +81,10 @@ module lce_decompressor (
     assign release_line = line_fire & (decode_select != index);
     assign low_enable[index] = load_low;
     assign high_enable[index] = load_high;
-    assign two_beat_next[index] = load_low ? ~e_rr_last : buffer_two_beat[index];
+    // A free buffer is decoded only after a beat has filled it, so its width
+    // may follow e_rr_last whether or not a beat arrives, which keeps
+    // e_rr_valid off the width select copies.
+    assign two_beat_next[index] = ((buffer_state[index] == BUFFER_FREE) && (fill_select == index)) ? ~e_rr_last : buffer_two_beat[index];
 
     always_comb begin
       buffer_state_next[index] = buffer_state[index];
@@ -284,12 +291,17 @@ module lce_decompressor (
     .gclk    (sum_clk)
   );
 
+  // The line's destination is read from the ORT with its code and held
+  // here, so the hand-off to the west staging or a merge register does
+  // not wait for a table read behind the line id.
   always_ff @(posedge sum_clk) begin
     sum_base <= base;
     sum_base_up <= base[31:16] + 16'd1;
     sum_base_down <= base[31:16] - 16'd1;
     line_id <= ort_id;
     line_meta <= ort_meta;
+    line_merge <= ort_merge;
+    line_dest <= ort_dest;
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_pick

@@ -71,6 +71,7 @@ module lce_east_if #(
   output logic [5:0]        ort_alloc_dest,
   output logic [3:0]        ort_alloc_code,
 
+  output logic              event_writeback,
   output logic [2:0]        event_sectors_written,
   output logic [2:0]        event_sectors_read,
   output logic              idle
@@ -136,6 +137,8 @@ module lce_east_if #(
   logic         write_room;
   logic         meta_write_grant;
   logic         write_idle;
+  logic         hold_valid;
+  logic         hold_write;
 
   lce_east_write #(
     .TAG_W (TAG_W)
@@ -153,6 +156,8 @@ module lce_east_if #(
     .request_addr    (write_addr),
     .request_sectors (write_sectors),
     .request_grant   (write_grant),
+    .request_direct  (!e_req_valid),
+    .request_held    (hold_valid && hold_write),
     .data_room       (write_room),
     .meta_grant      (meta_write_grant),
     .meta_word       (meta_word),
@@ -182,9 +187,13 @@ module lce_east_if #(
   logic  pick_write;
   logic  pick_fetch;
   logic  pick_read;
+  logic  pick_any;
   logic  fetch_turn;
 
-  assign load = !e_req_valid || e_req_ready;
+  // A grant needs only the holding register free, so e_req_ready stops at
+  // the port registers and never reaches the arbiter or the units it
+  // answers.
+  assign load = !hold_valid;
   assign meta_ok = meta_valid && (meta_write ? write_room : ort_free_valid);
   assign fetch_ok = fetch_valid && ort_free_valid;
   assign read_ok = queue_valid && ort_free_valid;
@@ -193,6 +202,7 @@ module lce_east_if #(
   assign pick_write = !meta_ok && write_valid && write_room;
   assign pick_fetch = !meta_ok && !pick_write && fetch_ok && (fetch_turn || !read_ok);
   assign pick_read = !meta_ok && !pick_write && read_ok && !(fetch_turn && fetch_ok);
+  assign pick_any = pick_meta || pick_write || pick_fetch || pick_read;
 
   assign meta_ready = load && pick_meta;
   assign meta_write_grant = meta_ready && meta_write;
@@ -209,6 +219,64 @@ module lce_east_if #(
       fetch_turn <= 1'b1;
   end
 
+  // granted request
+  logic         grant_write;
+  logic [34:0]  grant_addr;
+  logic [2:0]   grant_sectors;
+  logic [4:0]   grant_id;
+  logic         grant_meta;
+
+  assign grant_write = (pick_meta && meta_write) || pick_write;
+  assign grant_id = grant_write ? 5'd0 : ort_free_id;
+  assign grant_meta = pick_meta;
+
+  always_comb begin
+    if (pick_meta) begin
+      grant_sectors = 3'd1;
+      grant_addr = meta_addr;
+    end else if (pick_write) begin
+      grant_sectors = write_sectors;
+      grant_addr = write_addr;
+    end else if (pick_fetch) begin
+      grant_sectors = sectors_of(fetch_code);
+      grant_addr = {fetch_addr, 2'b00};
+    end else begin
+      grant_sectors = sectors_of(queue_code[queue_head]);
+      grant_addr = {queue_addr[queue_head], 2'b00};
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // request register and holding register
+  // ---------------------------------------------------------------
+  // A request granted while the port register is full and not accepted
+  // waits in the holding register and enters the port register next.
+  // With the port free a grant goes straight to the port register.
+  logic         out_load;
+  logic [34:0]  hold_addr;
+  logic [2:0]   hold_sectors;
+  logic [4:0]   hold_id;
+  logic         hold_meta;
+
+  assign out_load = !e_req_valid || e_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= !out_load && (hold_valid || (load && pick_any));
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && pick_any) begin
+      hold_write   <= grant_write;
+      hold_addr    <= grant_addr;
+      hold_sectors <= grant_sectors;
+      hold_id      <= grant_id;
+      hold_meta    <= grant_meta;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_req_valid   <= 1'b0;
@@ -216,26 +284,20 @@ module lce_east_if #(
       e_req_addr    <= 35'd0;
       e_req_sectors <= 3'd0;
       e_req_id      <= 5'd0;
-    end else if (load) begin
-      e_req_valid   <= pick_meta || pick_write || pick_fetch || pick_read;
-      e_req_write   <= (pick_meta && meta_write) || pick_write;
-      if (pick_meta)
-        e_req_sectors <= 3'd1;
-      else if (pick_write)
-        e_req_sectors <= write_sectors;
-      else if (pick_fetch)
-        e_req_sectors <= sectors_of(fetch_code);
-      else
-        e_req_sectors <= sectors_of(queue_code[queue_head]);
-      e_req_id      <= ((pick_meta && meta_write) || pick_write) ? 5'd0 : ort_free_id;
-      if (pick_meta)
-        e_req_addr <= meta_addr;
-      else if (pick_write)
-        e_req_addr <= write_addr;
-      else if (pick_fetch)
-        e_req_addr <= {fetch_addr, 2'b00};
-      else
-        e_req_addr <= {queue_addr[queue_head], 2'b00};
+    end else if (out_load) begin
+      if (hold_valid) begin
+        e_req_valid   <= 1'b1;
+        e_req_write   <= hold_write;
+        e_req_addr    <= hold_addr;
+        e_req_sectors <= hold_sectors;
+        e_req_id      <= hold_id;
+      end else begin
+        e_req_valid   <= pick_any;
+        e_req_write   <= grant_write;
+        e_req_addr    <= grant_addr;
+        e_req_sectors <= grant_sectors;
+        e_req_id      <= grant_id;
+      end
     end
   end
 
@@ -248,9 +310,21 @@ module lce_east_if #(
   assign ort_alloc_dest = pick_meta ? {5'd0, meta_slot} : (pick_fetch ? {2'b00, fetch_entry} : queue_id[queue_head]);
   assign ort_alloc_code = pick_fetch ? fetch_code : queue_code[queue_head];
 
-  assign event_sectors_written = write_grant ? write_sectors : 3'd0;
-  assign event_sectors_read = fetch_ready ? sectors_of(fetch_code) : (read_grant ? sectors_of(queue_code[queue_head]) : 3'd0);
+  // Requests are counted as they enter the port register.
+  logic         enter_valid;
+  logic         enter_write;
+  logic         enter_meta;
+  logic [2:0]   enter_sectors;
 
-  assign idle = write_idle && !queue_valid && !e_req_valid;
+  assign enter_valid = out_load && (hold_valid || pick_any);
+  assign enter_write = hold_valid ? hold_write : grant_write;
+  assign enter_meta = hold_valid ? hold_meta : grant_meta;
+  assign enter_sectors = hold_valid ? hold_sectors : grant_sectors;
+
+  assign event_writeback = enter_valid && enter_meta && enter_write;
+  assign event_sectors_written = (enter_valid && !enter_meta && enter_write) ? enter_sectors : 3'd0;
+  assign event_sectors_read = (enter_valid && !enter_meta && !enter_write) ? enter_sectors : 3'd0;
+
+  assign idle = write_idle && !queue_valid && !e_req_valid && !hold_valid;
 
 endmodule

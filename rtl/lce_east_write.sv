@@ -21,6 +21,8 @@ module lce_east_write #(
   output logic [34:0]       request_addr,
   output logic [2:0]        request_sectors,
   input  logic              request_grant,
+  input  logic              request_direct,
+  input  logic              request_held,
   output logic              data_room,
 
   // metadata write-back granted on the request channel
@@ -161,6 +163,7 @@ module lce_east_write #(
 
   logic              send;
   logic              send_load;
+  logic              hold_valid;
   logic [1:0]        line_beat;
   logic [2:0]        line_count;
   logic              line_final;
@@ -176,7 +179,11 @@ module lce_east_write #(
   assign push_is_line = request_grant;
   assign queue_empty = (job_count == 3'd0);
 
-  assign current_valid = !queue_empty || push;
+  // A write's first beat never leaves ahead of its request. A job pushed
+  // while the request port is busy may have its request in the holding
+  // register, so it is queued, and the newest job waits while its write
+  // is held there.
+  assign current_valid = queue_empty ? (push && request_direct) : !(request_held && (job_count == 3'd1));
   assign current_is_line = queue_empty ? push_is_line : job_is_line[job_head];
   assign current_word = queue_empty ? meta_word : job_word[job_head];
   assign current_offset = queue_empty ? meta_offset : job_offset[job_head];
@@ -188,7 +195,7 @@ module lce_east_write #(
   assign line_count = direct ? line_sectors : buffer_sectors[head];
   assign line_final = ({1'b0, line_beat} == (line_count - 3'd1));
 
-  assign send_load = !e_wd_valid || e_wd_ready;
+  assign send_load = !hold_valid;
   assign send = current_valid && send_load;
   assign job_done = !current_is_line || line_final;
   assign queue_pop = !queue_empty && send && job_done;
@@ -208,8 +215,10 @@ module lce_east_write #(
     end
   end
 
+  // A push always finds the tail entry free, so its fields are written on
+  // every push, and e_wd_ready only decides whether the tail moves.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (push) begin
       job_is_line[job_tail] <= push_is_line;
       job_word[job_tail]    <= meta_word;
       job_offset[job_tail]  <= meta_offset;
@@ -287,38 +296,72 @@ module lce_east_write #(
   end
 
   // ---------------------------------------------------------------
-  // write data register
+  // write data register and holding register
   // ---------------------------------------------------------------
+  // A beat sent while the port register is full and not accepted waits in
+  // the holding register. The sequencer needs only the holding register
+  // free, so e_wd_ready stops at these two registers.
   logic [255:0] beat_data;
+  logic [255:0] send_data;
+  logic [31:0]  send_strb;
+  logic [255:0] hold_data;
+  logic [31:0]  hold_strb;
+  logic         hold_last;
+  logic         hold_clock;
+  logic         out_load;
+  logic         out_take;
   logic         data_clock;
 
   assign beat_data = direct ? line_data[255:0] : buffer_data[head][256*head_beat +: 256];
+  assign send_data = current_is_line ? beat_data : ({192'd0, current_word} << (64 * current_offset));
+  assign send_strb = current_is_line ? 32'hFFFF_FFFF : (32'h0000_00FF << (8 * current_offset));
+
+  assign out_load = !e_wd_valid || e_wd_ready;
+  assign out_take = out_load && (hold_valid || send);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= !out_load && (hold_valid || send);
+  end
+
+  lce_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (send),
+    .test_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= send_data;
+    hold_strb <= send_strb;
+    hold_last <= job_done;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_wd_valid <= 1'b0;
       e_wd_last  <= 1'b0;
       e_wd_strb  <= 32'd0;
-    end else if (send) begin
-      e_wd_valid <= 1'b1;
-      e_wd_last  <= job_done;
-      e_wd_strb  <= current_is_line ? 32'hFFFF_FFFF : (32'h0000_00FF << (8 * current_offset));
-    end else if (send_load) begin
-      e_wd_valid <= 1'b0;
+    end else if (out_load) begin
+      e_wd_valid <= hold_valid || send;
+      e_wd_last  <= hold_valid ? hold_last : job_done;
+      e_wd_strb  <= hold_valid ? hold_strb : send_strb;
     end
   end
 
   lce_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (send),
+    .en      (out_take),
     .test_en (scan_en),
     .gclk    (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    e_wd_data <= current_is_line ? beat_data : ({192'd0, current_word} << (64 * current_offset));
+    e_wd_data <= hold_valid ? hold_data : send_data;
   end
 
-  assign idle = (count == 2'd0) && queue_empty && !e_wd_valid;
+  assign idle = (count == 2'd0) && queue_empty && !e_wd_valid && !hold_valid;
 
 endmodule

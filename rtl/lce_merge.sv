@@ -202,6 +202,15 @@ module lce_merge #(
     .idle          (line_idle)
   );
 
-  assign idle = table_idle && line_idle;
+  // The idle flag is registered to keep the merge registers off the
+  // engine's idle reduction. It rises one cycle late and falls in time,
+  // because an entry or a register is only taken through an allocation,
+  // a drain or a load seen in the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle <= 1'b0;
+    else
+      idle <= table_idle && line_idle && !alloc && !drain_valid && !load;
+  end
 
 endmodule

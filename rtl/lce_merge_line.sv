@@ -114,100 +114,161 @@ module lce_merge_line #(
   assign full_value = &flag_union;
 
   // ---------------------------------------------------------------
-  // two merge registers
+  // beats written per entry
   // ---------------------------------------------------------------
-  // Old lines are loaded into either register and merged in place, one
-  // beat a cycle from the macros' read port. The decompressor waits only
-  // when both registers are taken.
-  logic [1:0]     held;
-  logic [3:0]     held_entry [2];
-  logic [2:0]     issued     [2];
-  logic [2:0]     merged     [2];
-  logic [1:0]     complete;
-  logic [1:0]     needs_read;
-  logic [1023:0]  line_q     [2];
-  logic           first;
-  logic           take_return;
-  logic           take_direct;
-  logic           load_target;
-  logic [1:0]     loading;
+  // A merge register reads only the beats that hold written bytes. Every
+  // new entry drains all four beats, so each bit is rewritten before use.
+  logic [3:0]  written [16];
+  logic        flag_any;
 
-  logic           read_pending;
-  logic           read_target;
-  logic [1:0]     read_beat;
+  assign flag_any = |flag_mask;
 
-  assign return_ready = !held[0] || !held[1];
-  assign take_return = return_valid && return_ready;
-  assign take_direct = direct_valid && return_ready && !return_valid;
-  assign load = take_return || take_direct;
-  assign load_entry = take_return ? return_entry : direct_entry;
-  assign load_target = held[0];
-  assign loading = {load && load_target, load && !load_target};
-
-  for (genvar index = 0; index < 2; index++) begin : g_state
-    assign complete[index] = held[index] && (merged[index] == 3'd4);
-    assign needs_read[index] = held[index] && (issued[index] != 3'd4);
+  always_ff @(posedge clk) begin
+    if (flag_pending)
+      written[flag_entry][flag_beat] <= (flag_join && written[flag_entry][flag_beat]) || flag_any;
   end
 
-  // reads serve the older register first
-  logic  issue_target;
-  logic  issue_any;
-  logic  blocked;
-  logic  issue;
-  logic  [3:0] issue_entry;
-  logic  [1:0] issue_beat;
+  // ---------------------------------------------------------------
+  // merge registers
+  // ---------------------------------------------------------------
+  // Old lines are loaded into the registers in arrival order and merged
+  // in place, one beat a cycle from the macros' read port. Lines leave in
+  // the same order. The decompressor waits only when every register is
+  // taken.
+  localparam int REGS = 3;
 
-  assign issue_target = needs_read[first] ? first : !first;
-  assign issue_any = needs_read[0] || needs_read[1];
+  logic [REGS-1:0]  held;
+  logic [3:0]       held_entry [REGS];
+  logic [3:0]       wanted     [REGS];
+  logic [REGS-1:0]  zero;
+  logic [REGS-1:0]  complete;
+  logic [REGS-1:0]  needs_read;
+  logic [1023:0]    line_q     [REGS];
+  logic [1:0]       head;
+  logic [1:0]       tail;
+  logic             room;
+  logic             take_return;
+  logic             take_direct;
+  logic [REGS-1:0]  loading;
+  logic [3:0]       load_wanted;
+
+  logic             read_pending;
+  logic [1:0]       read_target;
+  logic [1:0]       read_beat;
+
+  function automatic logic [1:0] step(input logic [1:0] index);
+    return (index == 2'(REGS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign room = !held[tail];
+  assign take_return = return_valid && room;
+  assign take_direct = direct_valid && room && !return_valid;
+  assign load = take_return || take_direct;
+  assign load_entry = take_return ? return_entry : direct_entry;
+
+  for (genvar index = 0; index < REGS; index++) begin : g_load
+    assign loading[index] = load && (tail == 2'(index));
+    assign needs_read[index] = |wanted[index];
+  end
+
+  // A join whose flags land in the load cycle is added here.
+  always_comb begin
+    load_wanted = written[load_entry];
+    if (flag_pending && (flag_entry == load_entry) && flag_any)
+      load_wanted[flag_beat] = 1'b1;
+    if (take_direct)
+      load_wanted = 4'hF;
+  end
+
+  // reads serve the oldest register first
+  logic        issue_any;
+  logic [1:0]  issue_target;
+  logic        blocked;
+  logic        issue;
+  logic [3:0]  issue_entry;
+  logic [1:0]  issue_beat;
+  logic [3:0]  issue_wanted;
+
+  always_comb begin
+    logic [1:0] index;
+    issue_any = 1'b0;
+    issue_target = head;
+    index = head;
+    for (int count = 0; count < REGS; count++) begin
+      if (!issue_any && needs_read[index]) begin
+        issue_any = 1'b1;
+        issue_target = index;
+      end
+      index = step(index);
+    end
+  end
+
   assign issue_entry = held_entry[issue_target];
-  assign issue_beat = issued[issue_target][1:0];
+  assign issue_wanted = wanted[issue_target];
+
+  always_comb begin
+    if (issue_wanted[0])
+      issue_beat = 2'd0;
+    else if (issue_wanted[1])
+      issue_beat = 2'd1;
+    else if (issue_wanted[2])
+      issue_beat = 2'd2;
+    else
+      issue_beat = 2'd3;
+  end
 
   // Reads wait until the entry's own drain has written its flags, and
   // give the flag port to a joining store.
   assign blocked = (drain_valid && (drain_entry == issue_entry)) || (flag_pending && (flag_entry == issue_entry)) || (drain_valid && drain_join);
   assign issue = issue_any && !blocked;
 
-  // handoff of the older complete register
-  logic  out_target;
+  // The oldest register leaves when complete. Completion and the next
+  // head are decided a cycle ahead, so the compressor's input mux and tag
+  // select come straight from flops.
+  logic [REGS-1:0]  complete_next;
+  logic [REGS-1:0]  entry_busy;
+  logic [REGS-1:0]  release_now;
+  logic [REGS-1:0]  held_next;
+  logic [1:0]       head_next;
 
-  assign out_target = complete[first] ? first : !first;
-  assign handoff = (complete[0] || complete[1]) && !store_select && comp_ready;
-  assign handoff_entry = held_entry[out_target];
+  assign handoff = complete[head] && !store_select && comp_ready;
+  assign head_next = handoff ? step(head) : head;
+
+  for (genvar index = 0; index < REGS; index++) begin : g_next
+    assign release_now[index] = handoff && (head == 2'(index));
+    assign held_next[index] = loading[index] || (held[index] && !release_now[index]);
+    assign entry_busy[index] = (drain_valid && (drain_entry == held_entry[index])) || (flag_pending && (flag_entry == held_entry[index]));
+    assign complete_next[index] = held[index] && !release_now[index] && !loading[index] && !needs_read[index] && !entry_busy[index];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held         <= 2'b00;
-      first        <= 1'b0;
+      held         <= '0;
+      complete     <= '0;
+      head         <= 2'd0;
+      tail         <= 2'd0;
       read_pending <= 1'b0;
-      read_target  <= 1'b0;
+      read_target  <= 2'd0;
       read_beat    <= 2'd0;
-      for (int index = 0; index < 2; index++) begin
-        issued[index] <= 3'd0;
-        merged[index] <= 3'd0;
-      end
+      for (int index = 0; index < REGS; index++)
+        wanted[index] <= 4'h0;
     end else begin
-      for (int index = 0; index < 2; index++) begin
+      held     <= held_next;
+      complete <= complete_next;
+      head     <= head_next;
+      if (load)
+        tail <= step(tail);
+
+      for (int index = 0; index < REGS; index++) begin
         if (loading[index]) begin
-          held[index]   <= 1'b1;
-          issued[index] <= 3'd0;
-          merged[index] <= 3'd0;
+          wanted[index] <= load_wanted;
         end else begin
-          if (handoff && (out_target == 1'(index)))
-            held[index] <= 1'b0;
-          if (issue && (issue_target == 1'(index)))
-            issued[index] <= issued[index] + 3'd1;
-          if (read_pending && (read_target == 1'(index)))
-            merged[index] <= merged[index] + 3'd1;
+          if (issue && (issue_target == 2'(index)))
+            wanted[index][issue_beat] <= 1'b0;
+          if (held[index] && flag_pending && (flag_entry == held_entry[index]) && flag_any)
+            wanted[index][flag_beat] <= 1'b1;
         end
       end
-
-      // the older register is the one loaded first
-      if (handoff && (out_target == first) && held[!first])
-        first <= !first;
-      else if (load && !held[0] && !held[1])
-        first <= load_target;
-      else if (handoff && (out_target == first) && !held[!first] && load)
-        first <= load_target;
 
       read_pending <= issue;
       read_target  <= issue_target;
@@ -216,11 +277,31 @@ module lce_merge_line #(
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      if (loading[index])
+    for (int index = 0; index < REGS; index++) begin
+      if (loading[index]) begin
         held_entry[index] <= load_entry;
+        zero[index]       <= take_direct;
+      end
     end
+    if (loading[head_next])
+      handoff_entry <= load_entry;
+    else
+      handoff_entry <= held_entry[head_next];
   end
+
+  // The decompressor's ready is a copy of the register state, kept apart
+  // so that it can be placed near the decompressor.
+  logic accept_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      accept_q <= 1'b1;
+    else
+      accept_q <= !held_next[load ? step(tail) : tail];
+  end
+
+  assign return_ready = accept_q;
 
   assign data_ren = {4{issue}};
   assign data_raddr = {issue_entry, issue_beat};
@@ -228,17 +309,21 @@ module lce_merge_line #(
   assign flag_raddr = (drain_valid && drain_join) ? {drain_entry, drain_beat} : {issue_entry, issue_beat};
 
   // registers, one clock gate a beat
-  for (genvar index = 0; index < 2; index++) begin : g_register
+  // A register without an old line reads all four beats and fills the
+  // unwritten bytes with zeros, so the load itself needs no data select.
+  for (genvar index = 0; index < REGS; index++) begin : g_register
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
       logic          beat_clock;
       logic          merge_now;
       logic [255:0]  beat_q;
+      logic [255:0]  beat_old;
       logic [255:0]  merged_beat;
 
-      assign merge_now = read_pending && (read_target == 1'(index)) && (read_beat == beat);
+      assign merge_now = read_pending && (read_target == 2'(index)) && (read_beat == beat);
+      assign beat_old = zero[index] ? 256'd0 : beat_q;
 
       for (genvar byte_index = 0; byte_index < 32; byte_index++) begin : g_byte
-        assign merged_beat[8*byte_index +: 8] = flag_rdata[byte_index] ? data_rdata[8*byte_index +: 8] : beat_q[8*byte_index +: 8];
+        assign merged_beat[8*byte_index +: 8] = flag_rdata[byte_index] ? data_rdata[8*byte_index +: 8] : beat_old[8*byte_index +: 8];
       end
 
       lce_clock_gate u_beat_gate (
@@ -249,10 +334,10 @@ module lce_merge_line #(
       );
 
       always_ff @(posedge beat_clock) begin
-        if (loading[index])
-          beat_q <= take_return ? return_data[256*beat +: 256] : 256'd0;
-        else
+        if (merge_now)
           beat_q <= merged_beat;
+        else
+          beat_q <= return_data[256*beat +: 256];
       end
 
       assign line_q[index][256*beat +: 256] = beat_q;
@@ -264,10 +349,24 @@ module lce_merge_line #(
   // ---------------------------------------------------------------
   // A full line from the assembly buffer goes first. The select is a
   // flip-flop, the valid may come late.
-  assign comp_valid = store_select ? store_valid : (complete[0] || complete[1]);
-  assign comp_line = store_select ? store_line : line_q[out_target];
-  assign comp_tag = store_select ? store_tag : {held_entry[out_target], 1'b1, tag_buffer, tag_addr};
+  // one copy of the head pointer per beat of the mux
+  for (genvar beat = 0; beat < 4; beat++) begin : g_out
+    logic [1:0] out_copy;
 
-  assign idle = (held == 2'b00) && !flag_pending;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        out_copy <= 2'd0;
+      else
+        out_copy <= head_next;
+    end
+
+    assign comp_line[256*beat +: 256] = store_select ? store_line[256*beat +: 256] : line_q[out_copy][256*beat +: 256];
+  end
+
+  assign comp_valid = store_select ? store_valid : complete[head];
+  assign comp_tag = store_select ? store_tag : {handoff_entry, 1'b1, tag_buffer, tag_addr};
+
+  assign idle = (held == '0) && !flag_pending;
 
 endmodule

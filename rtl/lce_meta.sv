@@ -117,7 +117,6 @@ module lce_meta #(
   output logic              evt_zero_read,
   output logic              evt_meta_hit,
   output logic              evt_meta_miss,
-  output logic              evt_writeback,
   output logic              evt_prefetch
 );
 
@@ -168,7 +167,7 @@ module lce_meta #(
   logic        wake;
 
   assign drain_mode = cmd_drain || bist_req;
-  assign open = !sweeping && !sweep_pending && !drain_mode && !bist_active;
+  assign open = !sweeping && !sweep_pending && !drain_mode && !bist_active && !bist_seen;
   assign clear = sweep_start;
 
   // ---------------------------------------------------------------
@@ -262,7 +261,7 @@ module lce_meta #(
   logic [1:0]   outcome_kind;
   logic         drop_valid;
   logic         flush_apply;
-  logic [28:0]  fill_region;
+  logic [28:0]  fill_region_next;
   logic         fill_match;
   logic [15:0]  fill_mask;
   logic [63:0]  fill_buffer_word;
@@ -462,7 +461,6 @@ module lce_meta #(
     return result;
   endfunction
 
-  assign fill_region = fill_write_region;
   assign fill_merged = fill_match ? overlay(fill_write_word, fill_buffer_word, fill_mask) : fill_write_word;
   assign fill_apply = op_fill;
   assign fill_way = fill_write_way;
@@ -487,10 +485,14 @@ module lce_meta #(
     end else if (op_fill) begin
       tag_ce[fill_write_way[1]] = 1'b1;
       tag_we[fill_write_way[1]] = 1'b1;
-      if (fill_write_way[0])
-        tag_wdata[64*fill_write_way[1] +: 64] = {fill_tag_half, fill_partner_half};
-      else
-        tag_wdata[64*fill_write_way[1] +: 64] = {fill_partner_half, fill_tag_half};
+      for (int macro = 0; macro < 2; macro++) begin
+        if (fill_write_way[1] == 1'(macro)) begin
+          if (fill_write_way[0])
+            tag_wdata[64*macro +: 64] = {fill_tag_half, fill_partner_half};
+          else
+            tag_wdata[64*macro +: 64] = {fill_partner_half, fill_tag_half};
+        end
+      end
       state_ce[fill_write_way] = 1'b1;
       state_we[fill_write_way] = 1'b1;
       state_wdata = fill_merged;
@@ -844,7 +846,7 @@ module lce_meta #(
     .drop_index      (aux_index),
     .flush_valid     (flush_apply),
     .flush_index     (aux_index),
-    .fill_region     (fill_region),
+    .fill_ahead      (fill_region_next),
     .fill_match      (fill_match),
     .fill_mask       (fill_mask),
     .fill_word       (fill_buffer_word),
@@ -892,6 +894,7 @@ module lce_meta #(
     .data_sector           (fill_sector),
     .write_valid           (fill_write_valid),
     .write_region          (fill_write_region),
+    .write_region_next     (fill_region_next),
     .write_way             (fill_write_way),
     .write_partner         (fill_write_partner),
     .write_word            (fill_write_word),
@@ -969,9 +972,20 @@ module lce_meta #(
   // ---------------------------------------------------------------
   // After core reset, after BIST and for META_LOAD every tag is cleared
   // and the core's copy of META_BASE is loaded.
+  // META_LOAD starts on the idle state of the cycle before, so the sweep's
+  // clear stays off the idle reduction of every unit. While the drain holds
+  // the ports closed and no flush runs, nothing can start in between.
   logic load_start;
+  logic load_idle;
 
-  assign load_start = cmd_meta_load && !meta_loaded && !sweeping && !sweep_for_load && sts_idle;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      load_idle <= 1'b0;
+    else
+      load_idle <= sts_idle;
+  end
+
+  assign load_start = cmd_meta_load && cmd_drain && !meta_loaded && !sweeping && !sweep_for_load && !flush_run && load_idle;
   assign sweep_start = !sweeping && (sweep_pending || load_start);
 
   always_ff @(posedge clk) begin
@@ -1107,6 +1121,5 @@ module lce_meta #(
   // remaining events
   // ---------------------------------------------------------------
   assign evt_store_line = commit_valid;
-  assign evt_writeback = meta_ready && meta_write;
 
 endmodule

@@ -43,6 +43,7 @@ module lce_meta_fill (
   // tag and state write of a completed fill
   output logic          write_valid,
   output logic [28:0]   write_region,
+  output logic [28:0]   write_region_next,
   output logic [1:0]    write_way,
   output logic [22:0]   write_partner,
   output logic [63:0]   write_word,
@@ -100,10 +101,6 @@ module lce_meta_fill (
 
   assign write_slot = !arrived[0];
   assign write_valid = |arrived;
-  assign write_region = slot_region[write_slot];
-  assign write_way = slot_way[write_slot];
-  assign write_partner = slot_partner[write_slot];
-  assign write_word = slot_word[write_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -136,6 +133,39 @@ module lce_meta_fill (
         slot_word[slot] <= data_sector[64*slot_region[slot][1:0] +: 64];
     end
   end
+
+  // ---------------------------------------------------------------
+  // write head
+  // ---------------------------------------------------------------
+  // The slot to be written next and its fields are registered one cycle
+  // ahead, so the state and tag write data start at flip-flops and not at
+  // a slot select. A slot is allocated only while free and never arrives
+  // in that cycle, so the pick needs no allocation term.
+  logic         next_arrived0;
+  logic         next_slot;
+  logic [28:0]  head_region;
+  logic [1:0]   head_way;
+  logic [22:0]  head_partner;
+  logic [63:0]  head_word;
+
+  assign next_arrived0 = (arrived[0] && !(write_take && !write_slot)) || (data_valid && !data_slot);
+  assign next_slot = !next_arrived0;
+
+  always_ff @(posedge clk) begin
+    head_region  <= slot_region[next_slot];
+    head_way     <= slot_way[next_slot];
+    head_partner <= slot_partner[next_slot];
+    if (data_valid && (data_slot == next_slot))
+      head_word <= data_sector[64*slot_region[next_slot][1:0] +: 64];
+    else
+      head_word <= slot_word[next_slot];
+  end
+
+  assign write_region = head_region;
+  assign write_region_next = slot_region[next_slot];
+  assign write_way = head_way;
+  assign write_partner = head_partner;
+  assign write_word = head_word;
 
   // ---------------------------------------------------------------
   // young ways

@@ -63,8 +63,8 @@ module lce_meta_sub (
   input  logic         flush_valid,
   input  logic [1:0]   flush_index,
 
-  // fill of a region
-  input  logic [28:0]  fill_region,
+  // fill of a region, whose region is given one cycle ahead
+  input  logic [28:0]  fill_ahead,
   output logic         fill_match,
   output logic [15:0]  fill_mask,
   output logic [63:0]  fill_word,
@@ -148,6 +148,7 @@ module lce_meta_sub (
   logic [ENTRIES-1:0] needs_lookup;
   logic [ENTRIES-1:0] needs_write;
   logic [ENTRIES-1:0] known;
+  logic [ENTRIES-1:0] fill_hit_ahead;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_view
     assign is_free[entry] = (state[entry] == FREE);
@@ -156,7 +157,7 @@ module lce_meta_sub (
     assign lock_hit[entry] = !is_free[entry] && (region[entry] == lock_region);
     assign decide_hit[entry] = !is_free[entry] && (region[entry] == decide_region);
     assign aux_hit[entry] = is_resolved[entry] && (region[entry][6:0] == decide_region[6:0]) && (way[entry] == decide_way);
-    assign fill_hit[entry] = (state[entry] == MASKED) && (region[entry] == fill_region);
+    assign fill_hit[entry] = fill_hit_ahead[entry];
     assign masked_hit[entry] = (state[entry] == MASKED) && (region[entry] == {decide_way_tag, decide_region[6:0]});
     assign needs_lookup[entry] = (state[entry] == MASKED) && (lookup[entry] == LOOKUP_NEED);
     assign needs_write[entry] = is_resolved[entry] && sub_dirty[entry] && (pending[entry] == 6'd0);
@@ -277,9 +278,10 @@ module lce_meta_sub (
         pending[entry] <= 6'd0;
         lookup[entry]  <= LOOKUP_NONE;
       end
-      sub_dirty <= '0;
-      mem_dirty <= '0;
-      counted   <= '0;
+      sub_dirty      <= '0;
+      mem_dirty      <= '0;
+      counted        <= '0;
+      fill_hit_ahead <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         logic [1:0]  next_state;
@@ -289,6 +291,7 @@ module lce_meta_sub (
         logic        next_mem_dirty;
         logic [1:0]  next_lookup;
         logic [5:0]  next_pending;
+        logic        next_fill_region;
         logic        committed;
 
         next_state = state[entry];
@@ -299,6 +302,7 @@ module lce_meta_sub (
         next_lookup = lookup[entry];
         next_pending = pending[entry];
         committed = commit_valid && (commit_index == 2'(entry));
+        next_fill_region = (region[entry] == fill_ahead);
 
         if (lock_take && !lock_match && (lock_index == 2'(entry))) begin
           next_state = MASKED;
@@ -309,6 +313,7 @@ module lce_meta_sub (
           next_pending = 6'd1;
           counted[entry] <= 1'b0;
           region[entry] <= lock_region;
+          next_fill_region = (lock_region == fill_ahead);
         end else begin
           // a store that locks the entry in this cycle keeps it
           if (drop_valid && (drop_index == 2'(entry)) && !(lock_take && lock_match && (lock_index == 2'(entry))))
@@ -346,7 +351,10 @@ module lce_meta_sub (
             next_lookup = LOOKUP_NEED;
 
           if (committed) begin
-            next_word[4*commit_line +: 4] = commit_code;
+            for (int line = 0; line < 16; line++) begin
+              if (commit_line == 4'(line))
+                next_word[4*line +: 4] = commit_code;
+            end
             if (next_state == RESOLVED) begin
               next_sub_dirty = 1'b1;
               next_mem_dirty = 1'b1;
@@ -373,6 +381,10 @@ module lce_meta_sub (
         mem_dirty[entry] <= next_mem_dirty;
         lookup[entry]    <= next_lookup;
         pending[entry]   <= next_pending;
+
+        // The next cycle's fill is matched here against the entry as it
+        // will stand, so a fill's state write data starts at flip-flops.
+        fill_hit_ahead[entry] <= (next_state == MASKED) && next_fill_region;
       end
     end
   end

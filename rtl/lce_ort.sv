@@ -9,10 +9,15 @@ module lce_ort (
   input  logic [4:0]  lookup_id,
   output logic [3:0]  lookup_code,
   output logic        lookup_meta,
+  output logic        lookup_merge,
+  output logic [5:0]  lookup_dest,
 
-  // finished line and its destination
+  // finished line, with the destination its lookup returned
   input  logic        line_valid,
   input  logic [4:0]  line_id,
+  input  logic        line_meta,
+  input  logic        line_merge,
+  input  logic [5:0]  line_dest,
   output logic        line_ready,
   input  logic        read_ready,
   input  logic        merge_ready,
@@ -118,18 +123,22 @@ module lce_ort (
   // ---------------------------------------------------------------
   // lookups
   // ---------------------------------------------------------------
-  // The decompressor reads the code while the line decodes; the entry is
-  // released only when the finished line is taken.
+  // The decompressor reads the code and destination while the line
+  // decodes and holds them with the line. An entry is written only while
+  // it is free and released only when the finished line is taken, so the
+  // held copy stays current.
   assign lookup_code = code[lookup_id];
   assign lookup_meta = kind_meta[lookup_id];
+  assign lookup_merge = kind_merge[lookup_id];
+  assign lookup_dest = dest[lookup_id];
 
-  assign line_ready = kind_meta[line_id] || (kind_merge[line_id] ? merge_ready : read_ready);
-  assign read_valid = line_valid && !kind_meta[line_id] && !kind_merge[line_id];
-  assign merge_valid = line_valid && kind_merge[line_id];
-  assign meta_valid = line_valid && kind_meta[line_id];
-  assign read_id = dest[line_id];
-  assign merge_entry = dest[line_id][3:0];
-  assign meta_slot = dest[line_id][0];
+  assign line_ready = line_meta || (line_merge ? merge_ready : read_ready);
+  assign read_valid = line_valid && !line_meta && !line_merge;
+  assign merge_valid = line_valid && line_merge;
+  assign meta_valid = line_valid && line_meta;
+  assign read_id = line_dest;
+  assign merge_entry = line_dest[3:0];
+  assign meta_slot = line_dest[0];
 
   assign idle = (valid == '0);
 

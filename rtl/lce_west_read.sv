@@ -46,11 +46,23 @@ module lce_west_read (
   logic [2:0]        count;
   logic [2:0]        count_next;
   logic [2:0]        slot;
+  logic [2:0]        tail;
+  logic              head_waited;
+  logic              rotate;
+  logic              shift;
 
   assign push = w_rd_valid && w_rd_ready;
   assign w_rd_ready = ready_q && rst_n;
   assign count_next = count + {2'b00, push} - {2'b00, head_go};
   assign slot = head_go ? count - 3'd1 : count;
+  assign tail = count - 3'd1;
+
+  // A head that has stood settled for two cycles without going moves to
+  // the back, so a read held at dispatch does not stop the reads behind
+  // it. Reads are not ordered among themselves, and each entry keeps its
+  // own order flag against the store.
+  assign rotate = head_settled && head_waited && !head_go && (count > 3'd1);
+  assign shift = head_go || rotate;
 
   // A read taken with or after the last beat of a store that is not yet
   // dispatched is younger than that store.
@@ -69,7 +81,10 @@ module lce_west_read (
         if (push && (slot == 3'(index))) begin
           entry_valid[index]   <= 1'b1;
           entry_younger[index] <= younger_in;
-        end else if (head_go) begin
+        end else if (rotate && (tail == 3'(index))) begin
+          entry_valid[index]   <= 1'b1;
+          entry_younger[index] <= entry_younger[0] && !store_go;
+        end else if (shift) begin
           entry_valid[index]   <= (index < DEPTH - 1) ? entry_valid[index + 1] : 1'b0;
           entry_younger[index] <= (index < DEPTH - 1) ? entry_younger[index + 1] && !store_go : 1'b0;
         end else if (store_go) begin
@@ -85,7 +100,10 @@ module lce_west_read (
       if (push && (slot == 3'(index))) begin
         entry_addr[index] <= w_rd_addr;
         entry_id[index]   <= w_rd_id;
-      end else if (head_go && (index < DEPTH - 1)) begin
+      end else if (rotate && (tail == 3'(index))) begin
+        entry_addr[index] <= entry_addr[0];
+        entry_id[index]   <= entry_id[0];
+      end else if (shift && (index < DEPTH - 1)) begin
         entry_addr[index] <= entry_addr[index + 1];
         entry_id[index]   <= entry_id[index + 1];
       end
@@ -110,10 +128,12 @@ module lce_west_read (
       store_behind   <= 1'b0;
       head_same_line <= 1'b0;
       head_changed   <= 1'b0;
+      head_waited    <= 1'b0;
     end else begin
       store_behind   <= |older_hit;
       head_same_line <= (entry_addr[0] == store_addr);
-      head_changed   <= head_go || (push && (count == 3'd0));
+      head_changed   <= shift || (push && (count == 3'd0));
+      head_waited    <= head_settled && !shift;
     end
   end
 

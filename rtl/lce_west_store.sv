@@ -106,8 +106,11 @@ module lce_west_store (
     .gclk    (head_clock)
   );
 
+  // The head loads from the skid exactly when the skid is full, so the
+  // select is the skid's own flag. The move decision, which waits for a
+  // full line's dispatch, then reaches only the clock gate.
   always_ff @(posedge head_clock) begin
-    if (head_from_skid) begin
+    if (skid_valid) begin
       head_beat <= skid_beat;
       head_last <= skid_last;
       head_addr <= skid_addr;
