@@ -353,6 +353,27 @@ module lce_tb;
       fail($sformatf("west port ready %0d cycles after core reset, inside the sweep", core_high_edges));
   end
 
+  // Without traffic a BIST run closes the west ports once, from its
+  // drain until the sweep after it.
+  bit west_was_open = 1'b0;
+  int bist_closes = 0;
+
+  always @(posedge clk) begin
+    if (bist_expected && !traffic_on && rst_n) begin
+      if (west_was_open && !(w_st_ready && w_rd_ready)) begin
+        bist_closes++;
+        if (bist_closes == 2)
+          fail("west ports opened and closed again during a BIST run without traffic");
+      end
+    end else
+      bist_closes = 0;
+    west_was_open = w_st_ready && w_rd_ready;
+  end
+
+  always @(posedge clk)
+    if (test_mode && !rst_n && (w_st_ready || w_rd_ready || e_rr_ready))
+      fail($sformatf("ready high with rst_n low in test mode: w_st %b w_rd %b e_rr %b", w_st_ready, w_rd_ready, e_rr_ready));
+
   always @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
       ctl_low_edges++;
@@ -729,6 +750,7 @@ module lce_tb;
     logic [10:0] pass;
     int polls;
     bist_expected = 1'b1;
+    bist_closes = 0;
     tap_control(select, 1'b1, previous);
     polls = 0;
     do begin
@@ -1341,6 +1363,22 @@ module lce_tb;
       wait_settled(3000);
     end
     note($sformatf("read and store accepted in one cycle: %0d times", u_slice.same_cycle));
+
+    // a zero line leaves the compressor while an older write waits for
+    // e_req, and the fabric opens a few cycles either side of it
+    for (int delay = 0; delay < 12; delay++) begin
+      line = AREA_POOL + 33'(320 + 3 * delay);
+      fab_req_ready_pct = 0;
+      push_store(line, gen_line(GEN_RAW), '1);
+      push_store(line + 33'd1, gen_line(GEN_BD16), '1);
+      push_store(line + 33'd2, '0, '1);
+      cycles(8 + delay);
+      fab_req_ready_pct = 100;
+      wait_settled(3000);
+    end
+    for (int i = 0; i < 36; i++)
+      push_read(AREA_POOL + 33'(320 + i));
+    wait_settled(4000);
     drain_check("ordering end");
   endtask
 
@@ -1726,6 +1764,21 @@ module lce_tb;
       push_read(pool[i]);
     wait_settled(4000);
     drain_check("after drained reset");
+
+    // test mode bypasses the reset synchronizers, so the ready outputs
+    // fall with the port reset itself
+    traffic_on = 1'b1;
+    cycles(300);
+    traffic_on = 1'b0;
+    test_mode = 1'b1;
+    core_reset(8);
+    cycles(4);
+    test_mode = 1'b0;
+    wait_west_open(400);
+    traffic_on = 1'b1;
+    cycles(400);
+    traffic_on = 1'b0;
+    drain_check("after core reset in test mode");
   endtask
 
   // ===============================================================
@@ -1777,6 +1830,19 @@ module lce_tb;
     u_tap.shift_dr(32, 64'h0, captured);
     if (captured[31:0] !== IDCODE_VALUE)
       fail("IDCODE not selected after Test-Logic-Reset");
+
+    // Update-DR and Update-IR straight after capture, with no shift
+    tap_control(11'h4C3, 1'b0, previous);
+    u_tap.capture_update_dr();
+    tap_control(11'h000, 1'b0, previous);
+    if (previous !== {11'h4C3, 1'b0})
+      fail($sformatf("MBIST_CTRL holds %h after an update with no shift, expected %h", previous, {11'h4C3, 1'b0}));
+    tap_select(IR_BYPASS);
+    u_tap.capture_update_ir();
+    tap_ir = IR_IDCODE;
+    u_tap.shift_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("Update-IR with no shift selected a register that shifts out %h, expected IDCODE", captured[31:0]));
 
     // every macro, then two of them, with the length of each run
     note("BIST of every macro");
@@ -1892,9 +1958,15 @@ module lce_tb;
     reg_access(1'b1, REG_META_HI, 32'hFFFF_FF5A, 4'b1110, data, resp);
     reg_expect(REG_META_LO, 32'h0034_0000);
     reg_expect(REG_META_HI, 32'h0000_00FF);
+    reg_access(1'b1, REG_META_LO, 32'hAABB_CCDD, 4'b1011, data, resp);
+    reg_expect(REG_META_LO, 32'hAA34_CCC0);
     reg_access(1'b1, REG_META_HI, 32'h0000_005A, 4'b0001, data, resp);
     reg_access(1'b1, REG_CTRL, 32'h0000_0300, 4'b0001, data, resp);
     reg_expect(REG_META_HI, 32'h0000_005A);
+    reg_expect(REG_CTRL, 32'h0000_0F00);
+    reg_access(1'b1, REG_CTRL, 32'h0000_0507, 4'b0010, data, resp);
+    reg_expect(REG_CTRL, 32'h0000_0500);
+    reg_access(1'b1, REG_CTRL, 32'h0000_0F06, 4'b1110, data, resp);
     reg_expect(REG_CTRL, 32'h0000_0F00);
     program_meta_base(META_MAIN);
     reg_expect(REG_CORE_META_LO, {META_MAIN[26:0], 5'd0});

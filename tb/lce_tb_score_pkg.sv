@@ -80,6 +80,7 @@ package lce_tb_score_pkg;
     longint      accepted;
     bit          partial;
     bit          optional;     // a store with no byte enabled need not go east
+    longint      written;      // cycle its data went east, -1 before
   } version_t;
 
   version_t    lines [longint][$];
@@ -335,6 +336,7 @@ package lce_tb_score_pkg;
       v.accepted = cycle;
       v.partial = 1'b0;
       v.optional = 1'b0;
+      v.written = -1;
       lines[longint'(line)].push_back(v);
       code_history[longint'(line)] = v.codes;
     endfunction
@@ -408,6 +410,7 @@ package lce_tb_score_pkg;
       v.accepted = cycle;
       v.partial = (mask != '1);
       v.optional = (mask == '0);
+      v.written = -1;
       lines[longint'(line)].push_back(v);
       code_history[longint'(line)] |= v.codes;
       if (traced(line))
@@ -557,6 +560,7 @@ package lce_tb_score_pkg;
                  lines[longint'(line)][match].seq, lines[longint'(line)][match].accepted);
       for (int k = 0; k < match; k++)
         void'(lines[longint'(line)].pop_front());
+      lines[longint'(line)][0].written = cycle;
       seq = lines[longint'(line)][0].seq;
       if (candidates.exists(longint'(line)))
         for (int k = candidates[longint'(line)].size() - 1; k >= 0; k--)
@@ -668,8 +672,11 @@ package lce_tb_score_pkg;
         else if (!lines[key][$].codes[code] && !(lines[key][$].codes == 0))
           fail($sformatf("memory state of line %h is code %0d, expected one of %h", line, code, lines[key][$].codes));
         // Earlier stores may have been merged into later ones; the last
-        // one must have gone east unless it is a zero line.
-        if (lines[key].size() > 1 && !lines[key][$].codes[CODE_ZERO] && !lines[key][$].optional)
+        // one must have gone east unless it is a zero line. A write that
+        // left after it was accepted with the same content counts for it,
+        // because a store may rewrite bytes with the values they hold.
+        if (lines[key].size() > 1 && !lines[key][$].codes[CODE_ZERO] && !lines[key][$].optional
+            && !(lines[key][$].value == lines[key][0].value && lines[key][0].written >= lines[key][$].accepted))
           fail($sformatf("store of line %h (version %0d) never reached the east port", line, lines[key][$].seq));
         // collapse to the memory version
         while (lines[key].size() > 1)

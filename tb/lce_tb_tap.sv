@@ -168,6 +168,29 @@ module lce_tb_tap
     step(1'b0, 1'b0, tdo);
   endtask
 
+  // Capture-DR to Update-DR through Exit1-DR, with no shift
+  task automatic capture_update_dr();
+    logic tdo;
+    aborted = 1'b0;
+    step(1'b1, 1'b0, tdo);
+    step(1'b0, 1'b0, tdo);
+    step(1'b1, 1'b0, tdo);
+    step(1'b1, 1'b0, tdo);
+    step(1'b0, 1'b0, tdo);
+  endtask
+
+  // Capture-IR to Update-IR through Exit1-IR, with no shift
+  task automatic capture_update_ir();
+    logic tdo;
+    aborted = 1'b0;
+    step(1'b1, 1'b0, tdo);
+    step(1'b1, 1'b0, tdo);
+    step(1'b0, 1'b0, tdo);
+    step(1'b1, 1'b0, tdo);
+    step(1'b1, 1'b0, tdo);
+    step(1'b0, 1'b0, tdo);
+  endtask
+
   // Shift IR with a check of the IEEE 1149.1 capture pattern (01 in the low bits).
   task automatic load_ir(input logic [3:0] ir);
     logic [3:0] captured;
