@@ -438,7 +438,8 @@ lookup that matches the tag of a way that a fill targets is a miss, so a
 request to the victim's region waits and is served by a fill of its own. A
 miss that finds no free slot, a second miss to a set that is filling, or a
 miss with no eligible way waits, and its data is unaffected. A prefetch that
-misses with no free fill slot is dropped.
+misses in the same way waits as well, and at most two prefetches wait. A
+later prefetch trigger is then dropped.
 
 8.4 Same merge entry
 --------------------

@@ -181,11 +181,13 @@ a store candidate that has been held for two cycles gives the read one cycle,
 so a short stall of the store costs the reads no more than the stall itself.
 
 A read that has stood at the head of the queue for two cycles without
-dispatching moves to the back of the queue, so that a read held behind a
-store or a merge entry does not stop the reads behind it. Reads are not
-ordered among themselves. Each queue entry keeps its own order flag against
-the store in the assembly buffer, and the store still waits for every older
-read of its line, wherever that read stands in the queue.
+dispatching moves to the back of the queue, so that a read held behind a store
+or a merge entry does not stop the reads behind it. A read of the gathered
+store's line that is older than the store stays at the head, because the store
+waits for it. Reads are not ordered among themselves. Each queue entry keeps
+its own order flag against the store in the assembly buffer, and the store
+still waits for every older read of its line, wherever that read stands in the
+queue.
 
 A request whose line matches an earlier request in flight, where either one is
 a store, is held at dispatch until the earlier one has issued its east request
@@ -372,11 +374,14 @@ last store.
 Region + 1 is prefetched at a demand miss of a region, and at the first lookup
 of a region that was itself reached by a prefetch. A prefetch makes its own
 lookup. If its region hits or is already being filled, it only arms the next
-step. If it misses it takes a free fill slot, and it is dropped when there is
-none. One prefetch waits at a time, and later triggers are dropped while it
-waits. The margin for a sequential read stream at one line every 4 cycles is
-below, counted from the first read of a region, with a dirty victim written
-back first.
+step. If it misses it takes a free fill slot. A prefetch that misses and
+cannot start its fill (no free slot, a fill in flight to its set, or no
+eligible way) waits in one of two prefetch entries and is looked up again
+after the next event that wakes a parked read, so a stream keeps its lead
+while both fill slots are busy. A trigger is dropped when both entries are
+taken or one of them already holds its region. The margin for a sequential
+read stream at one line every 4 cycles is below, counted from the first read
+of a region, with a dirty victim written back first.
 
 =====  =========================================================
 cycle  event

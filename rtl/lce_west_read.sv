@@ -60,8 +60,12 @@ module lce_west_read (
   // A head that has stood settled for two cycles without going moves to
   // the back, so a read held at dispatch does not stop the reads behind
   // it. Reads are not ordered among themselves, and each entry keeps its
-  // own order flag against the store.
-  assign rotate = head_settled && head_waited && !head_go && (count > 3'd1);
+  // own order flag against the store. A head that the gathered store waits
+  // for stays, so the store is not held for a further turn of the queue.
+  logic              head_holds_store;
+
+  assign head_holds_store = head_same_line && !entry_younger[0] && store_open;
+  assign rotate = head_settled && head_waited && !head_go && !head_holds_store && (count > 3'd1);
   assign shift = head_go || rotate;
 
   // A read taken with or after the last beat of a store that is not yet
