@@ -96,6 +96,7 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP
 # ------------------------------------------------------------------
 # routing and final report
 # ------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(LCE_ROOT)/flow/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(LCE_ROOT)/flow/pre_final_report.tcl
 
 # The stage reports' metrics take minutes each at this size.
