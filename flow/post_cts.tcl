@@ -46,6 +46,12 @@ foreach entry $::lce_macro_clocks {
 puts "post cts: [llength $::lce_macro_clocks] SRAM clock pins on register leaves"
 
 # ------------------------------------------------------------------
+# scan chains by clock leaf
+# ------------------------------------------------------------------
+source $::env(LCE_ROOT)/scripts/scan_reorder.tcl
+detailed_placement
+
+# ------------------------------------------------------------------
 # ctl_clk against clk
 # ------------------------------------------------------------------
 # ctl_clk and clk are timed as one synchronous pair, but each gets a tree of
