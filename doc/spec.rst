@@ -558,6 +558,15 @@ synchronous path. Commands from ``ctl_clk`` to ``clk`` are levels with an
 acknowledge, because a one-cycle ``ctl_clk`` pulse is seen on two ``clk``
 edges and a one-cycle ``clk`` event can fall between two ``ctl_clk`` edges.
 
+Each of ``clk`` and ``ctl_clk`` gets a tree of its own from its port. The
+``ctl_clk`` tree has about 150 sinks against about 21,000 on ``clk``, so it
+comes out some 260 ps shorter. Buffers are added at the root of the shorter
+tree until the mean register arrivals of the two agree within half a
+buffer's delay, so the register crossings between them need no hold repair.
+Port budgets count from each clock's mean register arrival. A clock gate is
+clocked above its gated subtree, about 200 ps before its flops, and its
+enable must therefore come straight from a register, never from a port.
+
 The crossings between ``tck`` and ``clk`` are the BIST start and macro select
 (start through a two-flop synchronizer, select captured on the synchronized
 start's rise) and the done and pass flags (two-flop synchronizers into
@@ -641,7 +650,11 @@ signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
 
 Every flop on ``clk`` and ``ctl_clk`` is a scan flop (ASAP7 ``SDFH``, with an
 inverting output). The flops are stitched into 16 chains, balanced within 8
-flops and ordered by placement after global placement. A ``DLLx1`` lockup
+flops and ordered by placement after global placement. Once the clock tree
+is built, each run of one clock within a chain is reordered so that flops on
+one leaf of the tree follow each other, which leaves hold to repair only
+where the chain changes leaf. Chain membership and the lockup latches stay as
+stitched, and no chain ends on a synchronizer's first stage. A ``DLLx1`` lockup
 latch sits wherever a chain passes between ``clk`` and ``ctl_clk``. It is
 clocked by the launching domain's clock and is transparent while that clock is
 low, so the capturing flop sees the data held for a further half cycle, which
