@@ -326,7 +326,10 @@ The set index is line address bits 10 to 4, and the tag is line address bits
 32 to 11. A lookup takes three stages. In M0 the two tag macros and the four
 state macros are read at the set index. In M1, the macros' read cycle, the
 tags are compared and the hit way and a victim way are registered. In M2 the
-outcome is decided against the current tables. A fill or a state write to a
+outcome is decided against the current tables. The lookup's region is matched
+against the update buffer entries and the fill slots while it is in M1, with
+each entry and slot as it will stand in M2, so the decision starts from
+registered match bits. A fill or a state write to a
 set while a lookup of that set is in M1 makes the lookup retry. Pseudo-LRU
 bits (3 per set) and dirty bits (one per way and set) are flip-flops, because
 a tag word holds two ways and a whole-word write would otherwise overwrite the

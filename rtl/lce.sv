@@ -118,6 +118,7 @@ module lce (
   logic              store_pending;
   logic              store_arriving_full;
   logic              comp_select_store;
+  logic              comp_select_next;
   logic [32:0]       store_addr;
   logic              store_full;
   logic [1023:0]     store_line;
@@ -403,6 +404,7 @@ module lce (
     .query_code        (query_code),
     .comp_ready        (comp_in_ready),
     .comp_select_store (comp_select_store),
+    .comp_select_next  (comp_select_next),
     .commit_valid      (commit_valid),
     .commit_code       (commit_code),
     .commit_tag        (commit_tag),
@@ -490,6 +492,7 @@ module lce (
     .return_data   (line_data),
     .return_ready  (return_merge_ready),
     .store_select  (comp_select_store),
+    .select_ahead  (comp_select_next),
     .store_valid   (full_go),
     .store_addr    (store_addr),
     .store_line    (store_line),

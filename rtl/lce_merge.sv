@@ -48,6 +48,7 @@ module lce_merge #(
 
   // full line from the assembly buffer
   input  logic              store_select,
+  input  logic              select_ahead,
   input  logic              store_valid,
   input  logic [32:0]       store_addr,
   input  logic [1023:0]     store_line,
@@ -178,6 +179,7 @@ module lce_merge #(
     .tag_addr      (tag_addr),
     .tag_buffer    (tag_buffer),
     .store_select  (store_select),
+    .select_ahead  (select_ahead),
     .store_valid   (store_valid),
     .store_line    (store_line),
     .store_tag     (store_tag),

@@ -38,6 +38,7 @@ module lce_merge_line #(
 
   // compressor input, shared with the assembly buffer
   input  logic              store_select,
+  input  logic              select_ahead,
   input  logic              store_valid,
   input  logic [1023:0]     store_line,
   input  logic [TAG_W-1:0]  store_tag,
@@ -349,9 +350,10 @@ module lce_merge_line #(
   // ---------------------------------------------------------------
   // A full line from the assembly buffer goes first. The select is a
   // flip-flop, the valid may come late.
-  // one copy of the head pointer per beat of the mux
+  // one copy of the head pointer and of the select per beat of the mux
   for (genvar beat = 0; beat < 4; beat++) begin : g_out
     logic [1:0] out_copy;
+    logic       select_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -361,7 +363,15 @@ module lce_merge_line #(
         out_copy <= head_next;
     end
 
-    assign comp_line[256*beat +: 256] = store_select ? store_line[256*beat +: 256] : line_q[out_copy][256*beat +: 256];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        select_copy <= 1'b0;
+      else
+        select_copy <= select_ahead;
+    end
+
+    assign comp_line[256*beat +: 256] = select_copy ? store_line[256*beat +: 256] : line_q[out_copy][256*beat +: 256];
   end
 
   assign comp_valid = store_select ? store_valid : complete[head];

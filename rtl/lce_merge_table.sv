@@ -146,7 +146,6 @@ module lce_merge_table (
   // ---------------------------------------------------------------
   // work selection
   // ---------------------------------------------------------------
-  logic [ENTRIES-1:0] wants_code;
   logic [ENTRIES-1:0] wants_fetch;
   logic [ENTRIES-1:0] wants_direct;
   logic [4:0]         query_first;
@@ -159,18 +158,68 @@ module lce_merge_table (
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_select
     logic skip_fetch;
     assign skip_fetch = (code[entry] == 4'd1) || (beats_full[entry] == 4'hF);
-    assign wants_code[entry] = (state[entry] == OPEN) && !code_valid[entry];
     assign wants_fetch[entry] = (state[entry] == OPEN) && code_valid[entry] && !fetch_issued[entry] && !skip_fetch;
     assign wants_direct[entry] = (state[entry] == OPEN) && code_valid[entry] && !fetch_issued[entry] && skip_fetch;
   end
 
-  assign query_first = first_of_sixteen(wants_code);
   assign fetch_first = first_of_sixteen(wants_fetch);
   assign direct_first = first_of_sixteen(wants_direct);
 
+  // The entry that wants its old code is picked a cycle ahead, from the
+  // entries as they will stand, once with and once without the entry
+  // queried now. The answer of the query selects between the two, so the
+  // query and the code write start at flip-flops. An entry without its
+  // code is never loaded, handed off or committed, so only an allocation
+  // adds to the set.
+  logic [ENTRIES-1:0] code_wanted;
+  logic [ENTRIES-1:0] code_asked;
+  logic [1:0]         buffer_next [ENTRIES];
+  logic [3:0]         line_next   [ENTRIES];
+  logic [4:0]         keep_first;
+  logic [4:0]         skip_first;
+  logic [4:0]         keep_first_q;
+  logic [4:0]         skip_first_q;
+  logic [1:0]         keep_buffer_q;
+  logic [1:0]         skip_buffer_q;
+  logic [3:0]         keep_line_q;
+  logic [3:0]         skip_line_q;
+  logic               answered_q;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_query
+    logic allocated;
+    assign allocated = alloc && (free_entry == 4'(entry));
+    assign code_wanted[entry] = allocated || ((state[entry] == OPEN) && !code_valid[entry]);
+    assign code_asked[entry] = (query_first[3:0] == 4'(entry));
+    assign buffer_next[entry] = allocated ? alloc_buffer : buffer[entry];
+    assign line_next[entry] = allocated ? store_addr[3:0] : addr[entry][3:0];
+  end
+
+  assign keep_first = first_of_sixteen(code_wanted);
+  assign skip_first = first_of_sixteen(code_wanted & ~code_asked);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_first_q <= 5'd0;
+      skip_first_q <= 5'd0;
+      answered_q   <= 1'b0;
+    end else begin
+      keep_first_q <= keep_first;
+      skip_first_q <= skip_first;
+      answered_q   <= query_valid && query_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    keep_buffer_q <= buffer_next[keep_first[3:0]];
+    skip_buffer_q <= buffer_next[skip_first[3:0]];
+    keep_line_q   <= line_next[keep_first[3:0]];
+    skip_line_q   <= line_next[skip_first[3:0]];
+  end
+
+  assign query_first = answered_q ? skip_first_q : keep_first_q;
   assign query_valid = query_first[4];
-  assign query_buffer = buffer[query_first[3:0]];
-  assign query_line = addr[query_first[3:0]][3:0];
+  assign query_buffer = answered_q ? skip_buffer_q : keep_buffer_q;
+  assign query_line = answered_q ? skip_line_q : keep_line_q;
 
   assign fetch_valid = fetch_first[4];
   assign fetch_entry = fetch_first[3:0];

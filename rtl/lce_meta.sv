@@ -55,6 +55,7 @@ module lce_meta #(
   output logic [3:0]        query_code,
   input  logic              comp_ready,
   output logic              comp_select_store,
+  output logic              comp_select_next,
 
   // new state of a stored line
   input  logic              commit_valid,
@@ -217,6 +218,7 @@ module lce_meta #(
     .lock_take           (lock_take),
     .comp_ready          (comp_ready),
     .comp_select_store   (comp_select_store),
+    .comp_select_next    (comp_select_next),
     .store_go            (store_go),
     .full_go             (full_go),
     .merge_alloc         (merge_alloc),
@@ -247,7 +249,6 @@ module lce_meta #(
   logic         sub_lookup_take;
   logic [3:0]   stage_exclude;
   logic [3:0]   stage_mem_dirty;
-  logic [28:0]  decide_region;
   logic [3:0]   decide_line;
   logic         decide_known;
   logic [3:0]   decide_code;
@@ -261,7 +262,8 @@ module lce_meta #(
   logic [1:0]   outcome_kind;
   logic         drop_valid;
   logic         flush_apply;
-  logic [28:0]  fill_region_next;
+  logic [28:0]  fill_slot_region [2];
+  logic         fill_slot_next;
   logic         fill_match;
   logic [15:0]  fill_mask;
   logic [63:0]  fill_buffer_word;
@@ -367,6 +369,7 @@ module lce_meta #(
   logic [1:0]   m1_index;
   logic         m1_counted;
   logic [3:0]   m1_skip;
+  logic [28:0]  m1_match_region;
 
   logic         m2_valid;
   logic [2:0]   m2_source;
@@ -557,6 +560,14 @@ module lce_meta #(
     end
   end
 
+  // The decision-stage matches get their own copy of the region, so
+  // their load stays off the set index that picks the victim.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (op_lookup)
+      m1_match_region <= op_region;
+  end
+
   logic [3:0]   way_valid;
   logic [21:0]  way_tag [4];
   logic [63:0]  way_word [4];
@@ -611,7 +622,7 @@ module lce_meta #(
   logic [21:0]  m2_aux_tag;
   logic [63:0]  m2_aux_word;
   logic [22:0]  m2_partner;
-  logic         m2_aux_dirty;
+  logic [3:0]   m2_way_dirty;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
@@ -641,7 +652,7 @@ module lce_meta #(
       m2_aux_tag   <= way_tag[aux_way];
       m2_aux_word  <= way_word[aux_way];
       m2_partner   <= {way_valid[aux_way ^ 2'd1], way_tag[aux_way ^ 2'd1]};
-      m2_aux_dirty <= stage_dirty[aux_way];
+      m2_way_dirty <= stage_dirty;
     end
   end
 
@@ -674,7 +685,6 @@ module lce_meta #(
   assign is_flush = m2_valid && (m2_source == SOURCE_FLUSH);
   assign live = m2_valid && !m2_stale;
 
-  assign decide_region = m2_region;
   assign decide_line = m2_line;
   assign decide_aux_way = m2_aux_way;
 
@@ -683,7 +693,9 @@ module lce_meta #(
   assign code_known = decide_known || hit_ok;
   assign code = decide_known ? decide_code : m2_hit_word[4*m2_line +: 4];
 
-  assign writeback = m2_aux_valid && m2_aux_dirty;
+  // The victim's dirty flag is selected here rather than before the
+  // register, to keep the late victim choice off the flag read.
+  assign writeback = m2_aux_valid && m2_way_dirty[m2_aux_way];
   // A victim way still held by a clean update buffer entry is released
   // first and the lookup retried, so no store can lock that entry in the
   // cycle its way is given away.
@@ -825,7 +837,7 @@ module lce_meta #(
     .stage_set       (stage_set),
     .stage_exclude   (stage_exclude),
     .stage_mem_dirty (stage_mem_dirty),
-    .decide_region   (decide_region),
+    .stage_region    (m1_match_region),
     .decide_line     (decide_line),
     .decide_known    (decide_known),
     .decide_code     (decide_code),
@@ -846,7 +858,8 @@ module lce_meta #(
     .drop_index      (aux_index),
     .flush_valid     (flush_apply),
     .flush_index     (aux_index),
-    .fill_ahead      (fill_region_next),
+    .fill_regions    (fill_slot_region),
+    .fill_slot_ahead (fill_slot_next),
     .fill_match      (fill_match),
     .fill_mask       (fill_mask),
     .fill_word       (fill_buffer_word),
@@ -873,7 +886,7 @@ module lce_meta #(
     .stage_busy            (stage_busy),
     .stage_way             (stage_way),
     .stage_young           (stage_young),
-    .decide_region         (decide_region),
+    .stage_region          (m1_match_region),
     .decide_set_busy       (decide_set_busy),
     .decide_set_way        (decide_set_way),
     .decide_region_pending (decide_region_pending),
@@ -894,7 +907,8 @@ module lce_meta #(
     .data_sector           (fill_sector),
     .write_valid           (fill_write_valid),
     .write_region          (fill_write_region),
-    .write_region_next     (fill_region_next),
+    .slot_regions          (fill_slot_region),
+    .write_slot_next       (fill_slot_next),
     .write_way             (fill_write_way),
     .write_partner         (fill_write_partner),
     .write_word            (fill_write_word),

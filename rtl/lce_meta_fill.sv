@@ -13,8 +13,8 @@ module lce_meta_fill (
   output logic [1:0]    stage_way,
   output logic [3:0]    stage_young,
 
-  // fills seen by the decision stage
-  input  logic [28:0]   decide_region,
+  // fills seen by the decision stage, matched from the lookup stage
+  input  logic [28:0]   stage_region,
   output logic          decide_set_busy,
   output logic [1:0]    decide_set_way,
   output logic          decide_region_pending,
@@ -43,7 +43,8 @@ module lce_meta_fill (
   // tag and state write of a completed fill
   output logic          write_valid,
   output logic [28:0]   write_region,
-  output logic [28:0]   write_region_next,
+  output logic [28:0]   slot_regions [2],
+  output logic          write_slot_next,
   output logic [1:0]    write_way,
   output logic [22:0]   write_partner,
   output logic [63:0]   write_word,
@@ -75,6 +76,8 @@ module lce_meta_fill (
   logic [63:0]       slot_word    [SLOTS];
   logic              alloc_slot;
   logic              write_slot;
+  logic [SLOTS-1:0]  decide_set_match;
+  logic [SLOTS-1:0]  decide_region_match;
 
   assign alloc_slot = busy[0];
   assign slot_free = !busy[0] || !busy[1];
@@ -90,12 +93,32 @@ module lce_meta_fill (
         stage_busy = 1'b1;
         stage_way = slot_way[slot];
       end
-      if (busy[slot] && (slot_region[slot][6:0] == decide_region[6:0])) begin
+      if (busy[slot] && decide_set_match[slot]) begin
         decide_set_busy = 1'b1;
         decide_set_way = slot_way[slot];
       end
-      if (busy[slot] && (slot_region[slot] == decide_region))
+      if (busy[slot] && decide_region_match[slot])
         decide_region_pending = 1'b1;
+    end
+  end
+
+  // The decision stage's region is matched while it is in the lookup
+  // stage, against each slot's region as it will stand, so the decision
+  // logic starts at flip-flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      decide_set_match    <= '0;
+      decide_region_match <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (alloc && (alloc_slot == 1'(slot))) begin
+          decide_set_match[slot]    <= (alloc_region[6:0] == stage_region[6:0]);
+          decide_region_match[slot] <= (alloc_region == stage_region);
+        end else begin
+          decide_set_match[slot]    <= (slot_region[slot][6:0] == stage_region[6:0]);
+          decide_region_match[slot] <= (slot_region[slot] == stage_region);
+        end
+      end
     end
   end
 
@@ -162,7 +185,8 @@ module lce_meta_fill (
   end
 
   assign write_region = head_region;
-  assign write_region_next = slot_region[next_slot];
+  assign slot_regions = slot_region;
+  assign write_slot_next = next_slot;
   assign write_way = head_way;
   assign write_partner = head_partner;
   assign write_word = head_word;

@@ -33,6 +33,7 @@ module lce_meta_order (
 
   input  logic         comp_ready,
   output logic         comp_select_store,
+  output logic         comp_select_next,
 
   // dispatch
   output logic         store_go,
@@ -191,11 +192,13 @@ module lce_meta_order (
   // the compressor, merged lines pass, because they may be what it waits
   // for. The select is a flip-flop, so the dispatch decision stays off the
   // compressor's line inputs.
+  assign comp_select_next = store_arriving_full || (cand_store && store_full && !hold_store && free_valid && lock_ok && !store_go);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       comp_select_store <= 1'b0;
     else
-      comp_select_store <= store_arriving_full || (cand_store && store_full && !hold_store && free_valid && lock_ok && !store_go);
+      comp_select_store <= comp_select_next;
   end
 
   // ---------------------------------------------------------------

@@ -36,8 +36,10 @@ module lce_meta_sub (
   output logic [3:0]   stage_exclude,
   output logic [3:0]   stage_mem_dirty,
 
+  // region of the lookup stage, matched for the decision stage
+  input  logic [28:0]  stage_region,
+
   // region and way seen by the decision stage
-  input  logic [28:0]  decide_region,
   input  logic [3:0]   decide_line,
   output logic         decide_known,
   output logic [3:0]   decide_code,
@@ -63,8 +65,9 @@ module lce_meta_sub (
   input  logic         flush_valid,
   input  logic [1:0]   flush_index,
 
-  // fill of a region, whose region is given one cycle ahead
-  input  logic [28:0]  fill_ahead,
+  // fill of a region, whose slot is given one cycle ahead
+  input  logic [28:0]  fill_regions [2],
+  input  logic         fill_slot_ahead,
   output logic         fill_match,
   output logic [15:0]  fill_mask,
   output logic [63:0]  fill_word,
@@ -149,16 +152,18 @@ module lce_meta_sub (
   logic [ENTRIES-1:0] needs_write;
   logic [ENTRIES-1:0] known;
   logic [ENTRIES-1:0] fill_hit_ahead;
+  logic [ENTRIES-1:0] decide_match;
+  logic [ENTRIES-1:0] decide_set_match;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_view
     assign is_free[entry] = (state[entry] == FREE);
     assign is_resolved[entry] = (state[entry] == RESOLVED);
     assign droppable[entry] = is_resolved[entry] && !sub_dirty[entry] && (pending[entry] == 6'd0);
     assign lock_hit[entry] = !is_free[entry] && (region[entry] == lock_region);
-    assign decide_hit[entry] = !is_free[entry] && (region[entry] == decide_region);
-    assign aux_hit[entry] = is_resolved[entry] && (region[entry][6:0] == decide_region[6:0]) && (way[entry] == decide_way);
+    assign decide_hit[entry] = !is_free[entry] && decide_match[entry];
+    assign aux_hit[entry] = is_resolved[entry] && decide_set_match[entry] && (way[entry] == decide_way);
     assign fill_hit[entry] = fill_hit_ahead[entry];
-    assign masked_hit[entry] = (state[entry] == MASKED) && (region[entry] == {decide_way_tag, decide_region[6:0]});
+    assign masked_hit[entry] = (state[entry] == MASKED) && decide_set_match[entry] && (region[entry][28:7] == decide_way_tag);
     assign needs_lookup[entry] = (state[entry] == MASKED) && (lookup[entry] == LOOKUP_NEED);
     assign needs_write[entry] = is_resolved[entry] && sub_dirty[entry] && (pending[entry] == 6'd0);
     assign known[entry] = is_resolved[entry] || ((state[entry] == MASKED) && mask[entry][decide_line]);
@@ -173,6 +178,30 @@ module lce_meta_sub (
           stage_exclude[way[entry]] = 1'b1;
         if (mem_dirty[entry])
           stage_mem_dirty[way[entry]] = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // decision stage matches
+  // ---------------------------------------------------------------
+  // The lookup stage's region is matched against each entry's region as
+  // it will stand, so the decision stage reads the result from
+  // flip-flops. A lookup always moves on to the decision stage in the
+  // next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      decide_match     <= '0;
+      decide_set_match <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (lock_take && !lock_match && (lock_index == 2'(entry))) begin
+          decide_match[entry]     <= (lock_region == stage_region);
+          decide_set_match[entry] <= (lock_region[6:0] == stage_region[6:0]);
+        end else begin
+          decide_match[entry]     <= (region[entry] == stage_region);
+          decide_set_match[entry] <= (region[entry][6:0] == stage_region[6:0]);
+        end
       end
     end
   end
@@ -302,7 +331,7 @@ module lce_meta_sub (
         next_lookup = lookup[entry];
         next_pending = pending[entry];
         committed = commit_valid && (commit_index == 2'(entry));
-        next_fill_region = (region[entry] == fill_ahead);
+        next_fill_region = fill_slot_ahead ? (region[entry] == fill_regions[1]) : (region[entry] == fill_regions[0]);
 
         if (lock_take && !lock_match && (lock_index == 2'(entry))) begin
           next_state = MASKED;
@@ -313,7 +342,7 @@ module lce_meta_sub (
           next_pending = 6'd1;
           counted[entry] <= 1'b0;
           region[entry] <= lock_region;
-          next_fill_region = (lock_region == fill_ahead);
+          next_fill_region = fill_slot_ahead ? (lock_region == fill_regions[1]) : (lock_region == fill_regions[0]);
         end else begin
           // a store that locks the entry in this cycle keeps it
           if (drop_valid && (drop_index == 2'(entry)) && !(lock_take && lock_match && (lock_index == 2'(entry))))
