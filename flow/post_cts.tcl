@@ -8,19 +8,40 @@ source $::env(LCE_ROOT)/scripts/scan_domain.tcl
 # ------------------------------------------------------------------
 # Each SRAM clock pin joins the leaf net of the nearest register that the
 # same clock reaches through buffers alone, so the macro is clocked with the
-# flops around it.
+# flops around it. A leaf below a clock gate is never taken, since the macros
+# run on the free clock.
+proc lce_free_clock_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [lce_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 set leaves {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
-    set driver [lce_driver $net]
-    if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set source [lce_free_clock_source $net]
+    if {$source eq ""} {
         continue
     }
     lassign [[$inst findITerm CLK] getAvgXY] found x y
-    lappend leaves [list $x $y $net [lce_clock_source $net]]
+    lappend leaves [list $x $y $net $source]
 }
 foreach entry $::lce_macro_clocks {
     lassign $entry iterm root
