@@ -134,7 +134,8 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
 # Repair stops on its own only when the worst endpoint improves; where the
 # RTL leaves an endpoint out of reach, it otherwise goes round for hours.
-repair_timing_helper -max_iterations 1500
+# In run 05 the worst slack stopped moving after about 570 iterations.
+repair_timing_helper -max_iterations 600
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

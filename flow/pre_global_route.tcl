@@ -7,6 +7,6 @@
 if {[info commands ::lce_repair_timing_uncapped] eq ""} {
     rename ::repair_timing_helper ::lce_repair_timing_uncapped
     proc ::repair_timing_helper {args} {
-        ::lce_repair_timing_uncapped -max_iterations 1500 {*}$args
+        ::lce_repair_timing_uncapped -max_iterations 600 {*}$args
     }
 }
