@@ -249,7 +249,7 @@ module lce_meta #(
   logic         sub_lookup_take;
   logic [3:0]   stage_exclude;
   logic [3:0]   stage_mem_dirty;
-  logic [3:0]   decide_line;
+  logic [15:0]  decide_line_select;
   logic         decide_known;
   logic [3:0]   decide_code;
   logic [1:0]   decide_aux_way;
@@ -375,6 +375,7 @@ module lce_meta #(
   logic [2:0]   m2_source;
   logic [28:0]  m2_region;
   logic [3:0]   m2_line;
+  logic [15:0]  m2_line_select;
   logic [5:0]   m2_id;
   logic [3:0]   m2_order;
   logic [1:0]   m2_index;
@@ -638,6 +639,7 @@ module lce_meta #(
       m2_source    <= m1_source;
       m2_region    <= m1_region;
       m2_line      <= m1_line;
+      m2_line_select <= 16'd1 << m1_line;
       m2_id        <= m1_id;
       m2_order     <= m1_order;
       m2_index     <= m1_index;
@@ -667,6 +669,7 @@ module lce_meta #(
   logic         hit_ok;
   logic         code_known;
   logic [3:0]   code;
+  logic [3:0]   hit_code;
   logic         writeback;
   logic         can_alloc;
   logic         wants_fill;
@@ -685,13 +688,21 @@ module lce_meta #(
   assign is_flush = m2_valid && (m2_source == SOURCE_FLUSH);
   assign live = m2_valid && !m2_stale;
 
-  assign decide_line = m2_line;
+  assign decide_line_select = m2_line_select;
   assign decide_aux_way = m2_aux_way;
 
   // a hit on a way that became a victim since the lookup is a miss
   assign hit_ok = m2_hit && !(decide_set_busy && (decide_set_way == m2_hit_way));
   assign code_known = decide_known || hit_ok;
-  assign code = decide_known ? decide_code : m2_hit_word[4*m2_line +: 4];
+  // The line is decoded in M1, so each select flop drives only a few
+  // nibble gates instead of a buffer tree ahead of the code compare.
+  always_comb begin
+    hit_code = 4'd0;
+    for (int line = 0; line < 16; line++)
+      hit_code = hit_code | (m2_hit_word[4*line +: 4] & {4{m2_line_select[line]}});
+  end
+
+  assign code = decide_known ? decide_code : hit_code;
 
   // The victim's dirty flag is selected here rather than before the
   // register, to keep the late victim choice off the flag read.
@@ -838,7 +849,7 @@ module lce_meta #(
     .stage_exclude   (stage_exclude),
     .stage_mem_dirty (stage_mem_dirty),
     .stage_region    (m1_match_region),
-    .decide_line     (decide_line),
+    .decide_line_select (decide_line_select),
     .decide_known    (decide_known),
     .decide_code     (decide_code),
     .decide_way      (decide_aux_way),

@@ -220,9 +220,13 @@ module lce_meta_order (
     end
   end
 
+  // The first free entry follows the dispatch address whether or not a
+  // request is taken, and holds it once taken. Its enable then comes from
+  // the valid flops alone, which keeps the dispatch decision off the
+  // address flops.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (take && (order_index == 4'(entry)))
+      if (free[entry] && (order_index == 4'(entry)))
         addr[entry] <= dispatch_addr;
     end
   end

@@ -40,7 +40,7 @@ module lce_meta_sub (
   input  logic [28:0]  stage_region,
 
   // region and way seen by the decision stage
-  input  logic [3:0]   decide_line,
+  input  logic [15:0]  decide_line_select,
   output logic         decide_known,
   output logic [3:0]   decide_code,
   input  logic [1:0]   decide_way,
@@ -154,6 +154,7 @@ module lce_meta_sub (
   logic [ENTRIES-1:0] fill_hit_ahead;
   logic [ENTRIES-1:0] decide_match;
   logic [ENTRIES-1:0] decide_set_match;
+  logic [3:0]         line_code [ENTRIES];
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_view
     assign is_free[entry] = (state[entry] == FREE);
@@ -166,7 +167,16 @@ module lce_meta_sub (
     assign masked_hit[entry] = (state[entry] == MASKED) && decide_set_match[entry] && (region[entry][28:7] == decide_way_tag);
     assign needs_lookup[entry] = (state[entry] == MASKED) && (lookup[entry] == LOOKUP_NEED);
     assign needs_write[entry] = is_resolved[entry] && sub_dirty[entry] && (pending[entry] == 6'd0);
-    assign known[entry] = is_resolved[entry] || ((state[entry] == MASKED) && mask[entry][decide_line]);
+    assign known[entry] = is_resolved[entry] || ((state[entry] == MASKED) && |(mask[entry] & decide_line_select));
+  end
+
+  // line codes by one-hot select
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      line_code[entry] = 4'd0;
+      for (int line = 0; line < 16; line++)
+        line_code[entry] = line_code[entry] | (word[entry][4*line +: 4] & {4{decide_line_select[line]}});
+    end
   end
 
   always_comb begin
@@ -250,7 +260,7 @@ module lce_meta_sub (
 
   assign decide_first = first_of_four(decide_hit);
   assign decide_known = decide_first[2] && known[decide_first[1:0]];
-  assign decide_code = word[decide_first[1:0]][4*decide_line +: 4];
+  assign decide_code = line_code[decide_first[1:0]];
 
   // A region with codes not yet merged into its word keeps its way until
   // the entry resolves, so no write-back carries a word without them.
