@@ -1,5 +1,5 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 01-first-placement,detailed placement,-0.898,-3924.0,-0.009,0,,16754,115359
 02-placement-after-rtl-timing,detailed placement,-0.222,-348.3,-0.010,0,,16203,106828
-03-first-clock-tree,global route (repair stopped),-0.257,-307.3,-0.057,0,,,128334
-05-reordered-chains,global route (repair stopped),-0.107,-81.7,-0.068,0,,,132094
+03-first-clock-tree,global route (repair stopped),-0.257,-307.3,-0.057,0,,,128341
+05-reordered-chains,global route (repair stopped),-0.107,-81.7,-0.068,0,,,125824
