@@ -54,7 +54,7 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(FLOW_CHECK) --stage place --odb $(FLOW_RESULTS)/3_place.odb \
-	    --chains $(FLOW_BUILD)/scan/chains.txt
+	    --chains $(FLOW_BUILD)/scan/chains_placed.txt
 
 cts: place
 	$(ORFS) cts
@@ -76,7 +76,7 @@ ci-place: floorplan
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/ci_place.tcl RUN_LOG_NAME_STEM=ci_place
 	tail -n 1 $(FLOW_LOGS)/ci_place.log | grep -qx 'CI_PLACE PASS'
 	$(FLOW_CHECK) --stage global_place --odb $(FLOW_RESULTS)/3_3_place_gp.odb \
-	    --chains $(FLOW_BUILD)/scan/chains.txt
+	    --chains $(FLOW_BUILD)/scan/chains_placed.txt
 
 # ------------------------------------------------------------------
 # hand-off views, one session for each corner

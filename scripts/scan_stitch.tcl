@@ -195,6 +195,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# The order is reordered by clock leaf after the tree, which rewrites
+# chains.txt; the placement-time order stays beside it for the checks of
+# the placed database.
+file copy -force $scan_dir/chains.txt $scan_dir/chains_placed.txt
+
 global_connect
 
 set longest  [tcl::mathfunc::max {*}$lengths]
