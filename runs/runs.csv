@@ -3,3 +3,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 02-placement-after-rtl-timing,detailed placement,-0.222,-348.3,-0.010,0,,16203,106828
 03-first-clock-tree,global route (repair stopped),-0.257,-307.3,-0.057,0,,,128341
 05-reordered-chains,global route (repair stopped),-0.107,-81.7,-0.068,0,,,125824
+06-first-full-pass,detailed placement,-0.054,-25.2,-0.009,,,,110305
+07-placement-d5b88db,detailed placement,-0.091,-14.4,-0.009,,,,110311
