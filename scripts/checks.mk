@@ -36,4 +36,5 @@ check-bist-netlist:
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/bist_netlist_sim.py $(CHECKS_NETLIST)
 
 check-figures:
-	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/own_figures.py --database $(CHECKS_DB) --floorplan $(CHECKS_PLAN_DB)
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/own_figures.py --database $(CHECKS_DB) --floorplan $(CHECKS_PLAN_DB) \
+	    --views $(CHECKS_FLOW)/views
