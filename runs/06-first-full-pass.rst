@@ -79,7 +79,14 @@ The first attempt at the repair after global routing started at -57.4 ps
 with 1,751 failing setup endpoints, then its hold repair added 1,835
 buffers over 1,000 iterations while the total hold slack stayed at
 -524.6 ps. It was stopped, and the route stage was run again with setup-only
-repair (commit 34774f2).
+repair (commit 34774f2). That took 21 minutes, and brought the worst slack
+from -57.4 to -42.4 ps and the total from -25.4 to -8.4 ns, with 827 failing
+endpoints, all with global-route parasitics. Global routing had no overflow::
+
+    M2              974227        399738           41.03%             0 /  0 /  0
+    M3             1396939        709735           50.81%             0 /  0 /  0
+    M4             1069630        329361           30.79%             0 /  0 /  0
+    M5             1052332        271855           25.83%             0 /  0 /  0
 
 5 Run 07: placement of commit d5b88db
 -------------------------------------
