@@ -88,7 +88,15 @@ endpoints, all with global-route parasitics. Global routing had no overflow::
     M4             1069630        329361           30.79%             0 /  0 /  0
     M5             1052332        271855           25.83%             0 /  0 /  0
 
-5 Run 07: placement of commit d5b88db
+5 Detailed routing and what was not run
+---------------------------------------
+
+Detailed routing started 16:13 on 7 threads. Its first iteration was half done
+after 17 minutes, with 9,921 violations so far and 33 GB of memory. The GDS,
+the final report, the hand-off views, the full sign-off run and the own
+checks on the final netlist had not been run when this record was written.
+
+6 Run 07: placement of commit d5b88db
 -------------------------------------
 
 Run 07 placed the RTL of commit d5b88db with the same flow, up to detailed

@@ -16,7 +16,10 @@ design review and the integration notes are in doc/.
 The block is **not signed off**. The RTL, testbench, constraints for all four modes,
 the flow to GDS with its hooks, hand-off views and the project's own checks exist at
 full size. Run 06 is the first run meant to reach GDS and the full sign-off run; its
-record (runs/06-first-full-pass.rst) gives what it has reached. Figures below name their run,
+record (runs/06-first-full-pass.rst) gives what it has reached. At this commit it had
+passed global routing with no overflow and -42.4 ps of setup slack with global-route
+parasitics, and was in detailed routing. Its GDS, the full `signoff run`, the hand-off
+views and the own checks on its final netlist have not been run yet. Figures below name their run,
 and bench figures come from `signoff run signoff/lce.toml --only lock,design,bench` on
 commit d5b88db, whose RTL and bench this README's commit carries.
 
