@@ -173,25 +173,27 @@ module lce_decompressor (
   // select copies
   // ------------------------------------------------------------------
   // The width selects of cycle 1 are copied for every two words, the
-  // buffer select of the base for every four and the unpack selects of
-  // cycle 2 for every four. Synthesis must not merge the copies back,
+  // buffer select of the base for every word and the unpack selects of
+  // cycle 2 for every four. The base select had one copy for every four
+  // words until run 07's placed report showed its fan-out buffering at
+  // the head of the adder (group_base_from -> sum_high_down, -91.3 ps). Synthesis must not merge the copies back,
   // because each select would otherwise fan out to the whole line.
   localparam int PAIRS  = lce_pkg::WORDS / 2;
   localparam int GROUPS = lce_pkg::WORDS / 4;
 
-  logic [1:0][GROUPS-1:0] group_base_from;
+  logic [1:0][lce_pkg::WORDS-1:1] word_base_from;
   logic [1:0][PAIRS-1:0]  pair_delta8;
   logic [1:0][PAIRS-1:0]  pair_delta16;
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_base_select
+  for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_base_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        group_base_from[0][group] <= 1'b1;
-        group_base_from[1][group] <= 1'b0;
+        word_base_from[0][word] <= 1'b1;
+        word_base_from[1][word] <= 1'b0;
       end else begin
-        group_base_from[0][group] <= ~decode_select_next;
-        group_base_from[1][group] <= decode_select_next;
+        word_base_from[0][word] <= ~decode_select_next;
+        word_base_from[1][word] <= decode_select_next;
       end
     end
   end
@@ -222,7 +224,7 @@ module lce_decompressor (
   // so each lane adds 16 bits and only records whether the upper half is
   // the base's own, one up or one down. Cycle 2 picks the upper half.
   logic [31:0] base;
-  logic [15:0] base_low   [GROUPS];
+  logic [15:0] base_low   [1:lce_pkg::WORDS-1];
   logic [15:0] low_sum    [1:lce_pkg::WORDS-1];
   logic        high_up    [1:lce_pkg::WORDS-1];
   logic        high_down  [1:lce_pkg::WORDS-1];
@@ -231,13 +233,12 @@ module lce_decompressor (
   assign base = decode_select ? buffer_data[1][31:0] : buffer_data[0][31:0];
   assign ort_id = decode_select ? buffer_id[1] : buffer_id[0];
 
-  for (genvar group = 0; group < GROUPS; group++) begin : g_base
-    assign base_low[group] = ({16{group_base_from[0][group]}} & buffer_data[0][15:0])
-                           | ({16{group_base_from[1][group]}} & buffer_data[1][15:0]);
+  for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_base
+    assign base_low[word] = ({16{word_base_from[0][word]}} & buffer_data[0][15:0])
+                          | ({16{word_base_from[1][word]}} & buffer_data[1][15:0]);
   end
 
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_adder
-    localparam int GROUP = word / 4;
     localparam int PAIR  = word / 2;
 
     logic [15:0] delta_option [2];
@@ -255,7 +256,7 @@ module lce_decompressor (
     end
 
     assign delta = delta_option[0] | delta_option[1];
-    assign sum = {1'b0, base_low[GROUP]} + {1'b0, delta};
+    assign sum = {1'b0, base_low[word]} + {1'b0, delta};
     assign low_sum[word] = sum[15:0];
     assign high_up[word] = sum[16] & ~delta[15];
     assign high_down[word] = ~sum[16] & delta[15];

@@ -350,8 +350,11 @@ module lce_merge_line #(
   // ---------------------------------------------------------------
   // A full line from the assembly buffer goes first. The select is a
   // flip-flop, the valid may come late.
-  // one copy of the head pointer and of the select per beat of the mux
-  for (genvar beat = 0; beat < 4; beat++) begin : g_out
+  // One copy of the head pointer and of the select for every 32-bit word
+  // of the mux. With one copy a beat, run 07's placed report showed five
+  // buffer levels on out_copy ahead of the compressor's lanes
+  // (out_copy -> u_comp.c1_lane, -63.3 ps).
+  for (genvar word = 0; word < 32; word++) begin : g_out
     logic [1:0] out_copy;
     logic       select_copy;
 
@@ -371,7 +374,7 @@ module lce_merge_line #(
         select_copy <= select_ahead;
     end
 
-    assign comp_line[256*beat +: 256] = select_copy ? store_line[256*beat +: 256] : line_q[out_copy][256*beat +: 256];
+    assign comp_line[32*word +: 32] = select_copy ? store_line[32*word +: 32] : line_q[out_copy][32*word +: 32];
   end
 
   assign comp_valid = store_select ? store_valid : complete[head];
