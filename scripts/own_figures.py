@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 from scan_shift_sim import (BUILD, CHAINS, KIT, RESULTS, ROOT, CheckError, Netlist, cell_kind,
-                            cell_models, need_file, run_tool, trace_chain)
+                            cell_models, need_file, run_tool, trace_chain, unchained_flops)
 
 FLOORPLAN_DB = RESULTS / "2_floorplan.odb"
 FINAL_DB = RESULTS / "6_final.odb"
@@ -260,13 +260,21 @@ def measure(args, work):
     netlist = Netlist(need_file(netlist_path, "netlist written from the database"), directions)
     lengths = []
     broken = []
+    traced = {}
     for chain in range(CHAINS):
         elements, _, problems = trace_chain(netlist, chain)
         if problems:
             broken.append(f"chain {chain} {problems[0]}")
+        traced[chain] = elements
         lengths.append(sum(1 for inst in elements if cell_kind(inst.cell) == "scan_flop"))
     whole = CHAINS - len(broken)
     figures["scan_chains"] = figure(whole, f"{CHAINS}", whole == CHAINS)
+    missing, shared = unchained_flops(netlist, traced)
+    figures["scan_flops_off_chain"] = figure(len(missing) + len(shared), "0", not missing and not shared)
+    if missing:
+        notes.append(f"{len(missing)} scan flops are on no chain, e.g. {missing[0]}")
+    if shared:
+        notes.append(f"{len(shared)} scan flops are on more than one chain, e.g. {shared[0]}")
     spread = max(lengths) - min(lengths)
     figures["scan_chain_longest"] = figure(max(lengths), "reported", None)
     figures["scan_chain_shortest"] = figure(min(lengths), "reported", None)

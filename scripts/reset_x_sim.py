@@ -6,6 +6,7 @@ import argparse
 import json
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from scan_shift_sim import (BENCHES, BUILD, FINAL_NETLIST, KIT, MACRO_MODELS, ROOT, CheckError,
@@ -84,8 +85,12 @@ def check(args, work):
     windows = {}
     unknown = []
     tap = {}
-    for case in ("all", "trst"):
-        output = simulate(work, binary, [f"+case={case}"], args.timeout, f"reset_{case}")
+    # the two cases run side by side, one simulator thread each
+    cases = ("all", "trst")
+    with ThreadPoolExecutor(max_workers=len(cases)) as pool:
+        outputs = list(pool.map(
+            lambda case: simulate(work, binary, [f"+case={case}"], args.timeout, f"reset_{case}"), cases))
+    for case, output in zip(cases, outputs):
         ended = False
         for line in output.splitlines():
             line = line.strip()

@@ -583,6 +583,18 @@ def check_structure(netlist, elements, rows):
     return problems
 
 
+def unchained_flops(netlist, traced):
+    """Scan flops of the netlist on no traced chain, and those on more than one."""
+    owners = {}
+    for chain, elements in traced.items():
+        for instance in elements:
+            owners.setdefault(instance.name, []).append(chain)
+    missing = sorted(plain_name(instance.name) for instance in netlist.instances.values()
+                     if cell_kind(instance.cell) == "scan_flop" and instance.name not in owners)
+    shared = sorted(plain_name(name) for name, chains in owners.items() if len(chains) > 1)
+    return missing, shared
+
+
 # ------------------------------------------------------------------
 # simulation
 # ------------------------------------------------------------------
@@ -652,8 +664,10 @@ def check(args, work):
     lengths = {}
     parities = {}
     summary = {}
+    traced = {}
     for chain in range(CHAINS):
         elements, inverted, problems = trace_chain(netlist, chain)
+        traced[chain] = elements
         problems += check_structure(netlist, elements, rows[chain])
         listed_flops = sum(1 for row in rows[chain] if not row["latch"])
         listed_inversion = rows[chain][-1]["inverted"]
@@ -668,6 +682,14 @@ def check(args, work):
         lengths[chain] = listed_flops
         parities[chain] = inverted if not problems else listed_inversion
         summary[chain] = (listed_flops, flops, latches, inverted)
+
+    # A flop left out of both the netlist's chain and the chain file passes
+    # the trace and the shift, so every scan flop must be found on a chain.
+    missing, shared = unchained_flops(netlist, traced)
+    if missing:
+        failures.append(f"{len(missing)} scan flops are on no chain, e.g. {missing[0]}")
+    if shared:
+        failures.append(f"{len(shared)} scan flops are on more than one chain, e.g. {shared[0]}")
 
     # Two-state Verilator, from random register contents: a bit that does not
     # arrive where it should shows as a wrong value, not as an unknown.
@@ -716,6 +738,8 @@ def check(args, work):
             failures.append(f"chain {chain}: nothing was checked")
         elif errors or unknown:
             failures.append(f"chain {chain}: {errors} of {checked} shifted bits wrong, {unknown} unknown")
+    scan_flops = sum(1 for instance in netlist.instances.values() if cell_kind(instance.cell) == "scan_flop")
+    print(f"scan flops in the netlist {scan_flops}, on no chain {len(missing)}, on several {len(shared)}")
     print()
     return failures
 
