@@ -166,6 +166,7 @@ module lce_meta_fill (
   // in that cycle, so the pick needs no allocation term.
   logic         next_arrived0;
   logic         next_slot;
+  logic [63:0]  word_option  [SLOTS];
   logic [28:0]  head_region;
   logic [1:0]   head_way;
   logic [22:0]  head_partner;
@@ -174,14 +175,20 @@ module lce_meta_fill (
   assign next_arrived0 = (arrived[0] && !(write_take && !write_slot)) || (data_valid && !data_slot);
   assign next_slot = !next_arrived0;
 
+  // Each slot's next word is formed beside the slot pick, which then only
+  // selects between the two. Run 08's placed report had the pick ahead of
+  // the sector select (arrived -> write_word, -76.8 ps).
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_word_option
+    assign word_option[slot] = (data_valid && (data_slot == 1'(slot)))
+                             ? data_sector[64*slot_region[slot][1:0] +: 64]
+                             : slot_word[slot];
+  end
+
   always_ff @(posedge clk) begin
     head_region  <= slot_region[next_slot];
     head_way     <= slot_way[next_slot];
     head_partner <= slot_partner[next_slot];
-    if (data_valid && (data_slot == next_slot))
-      head_word <= data_sector[64*slot_region[next_slot][1:0] +: 64];
-    else
-      head_word <= slot_word[next_slot];
+    head_word    <= word_option[next_slot];
   end
 
   assign write_region = head_region;
