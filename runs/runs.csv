@@ -5,3 +5,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 05-reordered-chains,global route (repair stopped),-0.107,-81.7,-0.068,0,,,125824
 06-first-full-pass,detailed placement,-0.054,-25.2,-0.009,,,,110305
 07-placement-d5b88db,detailed placement,-0.091,-14.4,-0.009,,,,110311
+08-placed-bound,detailed placement,-0.077,-1.99,-0.009,,,,110491
+08-placed-bound,clock tree with repair,-0.051,,-0.076,,,,127187
+09-full-pass,detailed placement,-0.039,-1.36,-0.008,,,,110262

@@ -32,7 +32,7 @@ The table gives the customer's targets against what has been measured so far.
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps | -54.3 ps at detailed placement with ideal clocks; -37.7 ps after the tree's repair, placement parasitics (not met) | run 06 |
-| placed timing bound | -47 ps | -54.3 ps (run 06, commit e45efe1); -91.3 ps (run 07, commit d5b88db) (not met) | runs 06, 07 |
+| placed timing bound | -47 ps | -38.7 ps at detailed placement, ideal clocks (commit 0f573ae; met in this placement) | run 09 |
 | hold at FF | 0 ps slack | -80 ps on one scan input after the tree's repair, in the flow's own view (sign-off not yet run) | run 06 |
 | store throughput | 4.0 cycles a line | 4.074 workload, 4.138 uncompressed peak (not met) | bench |
 | read return throughput | 4.0 cycles a line | 4.012 workload, 4.159 uncompressed peak (not met) | bench |
