@@ -79,17 +79,48 @@ ci-place: floorplan
 	    --chains $(FLOW_BUILD)/scan/chains_placed.txt
 
 # ------------------------------------------------------------------
+# timing repair on the routed database
+# ------------------------------------------------------------------
+# The ECO build is a folder of its own, filled from the routed run in
+# ECO_FROM, so the routed run stays as it was and sign-off reads either.
+ECO_FROM    ?= $(FLOW_ROOT)/build/flow
+ECO_RESULTS  = $(ECO_FROM)/results/asap7/lce/base
+
+.PHONY: eco
+
+eco:
+	mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/scan
+	cp -r $(ECO_FROM)/views $(ECO_FROM)/plan $(FLOW_BUILD)/
+	cp $(ECO_FROM)/scan/*.txt $(FLOW_BUILD)/scan/
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/
+	cp $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_0_routed.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_0_routed.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report do-gds
+
+# ------------------------------------------------------------------
 # hand-off views, one session for each corner
 # ------------------------------------------------------------------
 FLOW_VIEWS ?= $(FLOW_BUILD)/handoff
 
-.PHONY: handoff sources
+.PHONY: handoff handoff-views sources
 
 handoff: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
+
+# The views alone, for a run that was built by other targets (make eco).
+# The flow's run target does not pass the tool's exit status on, so the
+# views are looked for afterwards.
+handoff-views:
+	rm -f $(FLOW_VIEWS)/lce_slow.lib $(FLOW_VIEWS)/lce_fast.lib $(FLOW_VIEWS)/lce.lef
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow \
 	    CORNERS=slow LCE_VIEWS=$(FLOW_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast \
 	    CORNERS=fast LCE_VIEWS=$(FLOW_VIEWS)
+	test -s $(FLOW_VIEWS)/lce_slow.lib && test -s $(FLOW_VIEWS)/lce_fast.lib && test -s $(FLOW_VIEWS)/lce.lef
 
 # ------------------------------------------------------------------
 # supply feed points for sign-off, from the floorplan

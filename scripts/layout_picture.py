@@ -2,8 +2,10 @@
 # layout_picture.py   small PNG of a placed or routed DEF
 # ------------------------------------------------------------------
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=X.def -rd png=X.png [-rd width=600]
-# Only cell outlines and M1 are drawn, so the picture shows where the cells
-# sit; the supply grid would cover everything else at this size.
+#         [-rd layers=M5,M6,M7]
+# By default only cell outlines and M1 are drawn, so the picture shows where
+# the cells sit; the supply grid would cover everything else at this size.
+# A routed database with fill is better shown by its upper routing layers.
 import os
 import sys
 
@@ -20,6 +22,7 @@ LEFS = ["asap7_tech_1x_201209.lef",
 source = globals().get("def")
 target = globals().get("png")
 width = int(globals().get("width", 600))
+shown = globals().get("layers", "OUTLINE,M1").split(",")
 if not source or not target or not os.path.isfile(source):
     sys.exit("layout_picture: give -rd def=FILE.def -rd png=FILE.png")
 
@@ -39,7 +42,8 @@ view.set_config("grid-visible", "false")
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
-    node.visible = node.source.startswith("OUTLINE") or node.source.startswith("M1 ")
+    node.visible = any(node.source.startswith(name + " ") or node.source.startswith(name + "/")
+                       or node.source == name for name in shown)
     layers.next()
 
 outline = view.cellview(0).cell.dbbox()

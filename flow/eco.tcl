@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------
+# eco.tcl   timing repair on the routed database
+# ------------------------------------------------------------------
+# Run through the flow's environment (make eco) in a build folder of its
+# own, which holds a copy of the routed run's 6_1_fill.odb as 6_0_routed.odb.
+# It writes 6_1_fill.odb again, so the flow's final report and GDS stream
+# follow unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block   [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# parasitics
+# ------------------------------------------------------------------
+# The kit has one extraction rule set, so each corner reads the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_0_routed.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/6_0_routed.spef
+}
+
+proc lce_eco_report {stage} {
+    set file [open $::env(REPORTS_DIR)/6_0_eco_$stage.rpt w]
+    foreach corner $::env(CORNERS) {
+        set setup [sta::worst_slack -scene $corner -max]
+        set hold  [sta::worst_slack -scene $corner -min]
+        puts $file [format "%-6s setup %8.1f ps  hold %8.1f ps" $corner $setup $hold]
+        puts [format "eco %s: %-6s setup %8.1f ps  hold %8.1f ps" $stage $corner $setup $hold]
+    }
+    puts $file [format "setup tns %.1f ps  hold tns %.1f ps" [sta::total_negative_slack -max] \
+                    [sta::total_negative_slack -min]]
+    close $file
+}
+lce_eco_report before
+
+# ------------------------------------------------------------------
+# repair
+# ------------------------------------------------------------------
+# Existing cells are locked, so that only new and resized cells move.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300
+repair_timing -setup -max_iterations 300
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# ------------------------------------------------------------------
+# detailed route, fill and supplies
+# ------------------------------------------------------------------
+detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_0_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/6_0_eco.spef
+}
+lce_eco_report after
+
+orfs_write_db $results/6_1_fill.odb
+file copy -force $results/6_0_routed.sdc $results/6_1_fill.sdc
