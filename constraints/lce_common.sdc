@@ -124,10 +124,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # rst_n and ctl_rst_n are asserted asynchronously and, outside the test
 # modes, each passes a two-flop synchronizer. They keep a bound of one
-# period of their clock and have no hold check.
-set_max_delay $lce_clk_period -ignore_clock_latency -from [get_ports rst_n]
+# period of their clock and have no hold check. A test mode may set a
+# longer bound (lce_reset_bound).
+if {[info exists lce_reset_bound]} {
+    set rst_bound     $lce_reset_bound
+    set ctl_rst_bound $lce_reset_bound
+} else {
+    set rst_bound     $lce_clk_period
+    set ctl_rst_bound $lce_ctl_period
+}
+set_max_delay $rst_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay $lce_ctl_period -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_max_delay $ctl_rst_bound -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports ctl_rst_n]
 
 # trst_n clears the TAP asynchronously, with tck possibly stopped, so its

@@ -53,6 +53,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# test_mode is held by case analysis in the flow's constraints, and a held
+# net gets no slew repair, yet sign-off limits its slew in every mode.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300
 repair_timing -setup -max_iterations 300
 detailed_placement

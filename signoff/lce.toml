@@ -5,6 +5,10 @@ include  = ["signoff/lce.limits.toml", "signoff/lce.sources.toml"]
 design   = "design.json"
 patience = 4
 
+# clk and ctl_clk come from one clock generator with aligned rising edges,
+# so the paths between them are timed and need no synchronizer.
+related_clocks = [["clk", "ctl_clk"]]
+
 # The flow's build folder; a separate run is judged with -D flow=FOLDER.
 [vars]
 flow = "build/flow"
@@ -64,6 +68,58 @@ reason = "scan flops are swapped in and chains stitched in placement order after
 what   = "constant_output"
 names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "only OKAY and SLVERR are answered, so the low response bit is always 0"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitch puts where a chain passes between clk and ctl_clk"
+
+# ------------------------------------------------------------------
+# clock-domain crossings
+# ------------------------------------------------------------------
+# In capture mode test_mode bypasses the reset synchronizers, so the
+# tester drives every reset from its port against the capture clocks.
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_n", "ctl_rst_n", "trst_n"]
+reason = "reset synchronizers bypassed in test mode; the resets are tester-driven ports timed by the capture constraints"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync_core.stage1"]
+reason = "two-flop reset synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_rst_sync_ctl.stage1"]
+reason = "two-flop reset synchronizer of the ctl_clk domain"
+
+# IEEE 1149.1 clears the TAP asynchronously, so trst_n reaches every TAP
+# flop unsynchronized. The tester releases it with tck stopped or TMS high.
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset of every tck flop, released with tck stopped or TMS high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.mbist_done", "u_mbist.mbist_pass"]
+reason = "BIST done and pass into tck through two flops; pass settles before done rises and is read only with done"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.control"]
+to     = ["u_mbist.u_start_sync.stage1"]
+reason = "BIST start, a level held in the TAP's control register for the whole run"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.control"]
+to     = ["u_mbist.select"]
+reason = "macro select, taken when the synchronized start rises and held by the TAP through the run"
 
 # ------------------------------------------------------------------
 # port budgets beyond the specification's
