@@ -88,15 +88,106 @@ endpoints, all with global-route parasitics. Global routing had no overflow::
     M4             1069630        329361           30.79%             0 /  0 /  0
     M5             1052332        271855           25.83%             0 /  0 /  0
 
-5 Detailed routing and what was not run
----------------------------------------
+5 Detailed routing
+------------------
 
-Detailed routing started 16:13 on 7 threads. Its first iteration was half done
-after 17 minutes, with 9,921 violations so far and 33 GB of memory. The GDS,
-the final report, the hand-off views, the full sign-off run and the own
-checks on the final netlist had not been run when this record was written.
+Detailed routing was run again from the global-route database on 7
+threads, beside other runs, and took 3 h 13 min with a peak of 43.4 GB.
+The violations fell slowly over the first four iterations and then ran on
+to the last iteration with a few left::
 
-6 Run 07: placement of commit d5b88db
+    [INFO DRT-0199]   Number of violations = 45956.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 7188.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 5201.      (iteration 2)
+    [INFO DRT-0199]   Number of violations = 3.         (last)
+    Viol/Layer          M4
+    Metal Spacing        3
+
+Most of the first violations were end-of-line keep-outs and spacing on
+M2 and M3, which carry 57% of the wire. Fill, the final report with
+extraction and the GDS stream took another 16 minutes.
+
+.. image:: 06-routed.png
+
+The picture shows M6 and M7 only, since fill covers every row.
+
+6 Own checks on the final netlist
+---------------------------------
+
+``make own-checks CHECKS_FLOW=build/flow/run06`` ran on ``6_final.v`` and
+``6_final.odb``. Scan shift passed through all 16 chains (22,804 scan
+flops, none off a chain, 8 lockup latches) in 195 s, the four-state reset
+simulation in 134 s, and BIST through the TAP, with done and pass for all
+11 macros after two polls, in 214 s. The layout figures below fail on the
+instance count alone. Their clock figures use placement parasitics.
+
+=======================  ============================  ================
+figure                   value                         limit
+=======================  ============================  ================
+utilization at start     48.05%                        47 to 49%
+instances                126,054                       45,000 to 55,000
+SLVT share               7.29%                         at most 28%
+hold buffer area         4.87% (12,349 buffers)        under 8%
+chain spread             1 flop                        at most 8
+clk port skew            111.3 ps                      reported
+ctl_clk port skew        10.5 ps                       reported
+=======================  ============================  ================
+
+The hand-off views were written by ``make handoff-views``, one session a
+corner. The clock-to-output of ``w_st_ready`` reads 756 ps in the slow view
+and 424 ps in the fast one.
+
+7 Sign-off
+----------
+
+``signoff run signoff/lce.toml -D flow=build/flow/run06`` ran at commit
+1d90793 beside other jobs, and took about 95 minutes, most of it in the
+constraint audits of the four modes. Lock, design, size, equiv, placement,
+macros, grid, power, drc, lvs, corners, parasitics, sdc, constrained and
+exceptions passed. Structure and crossings failed on configuration only
+and pass with commit e7504d1. The remaining misses follow.
+
+- slack: setup at SS, the merge output select::
+
+      fail setup/func/SS: -0.083981 ns (at least 0), u_merge.u_line.g_out[0].out_copy[0]$_DFF_P_/QN
+           to u_comp.c1_lane[0][101]$_DFF_P_/D; 730 of 46883 endpoints miss, by 9.103 ns in all
+
+  Commit 77f3500 copies that select for every 32-bit word. Hold misses
+  on scan inputs at every corner (-85.5 ps at SS from ``scan_in[3]``,
+  -64.3 ps at FF on ``u_mbist.bist_addr[2]``, 403 endpoints at FF). In
+  capture mode the resets reached every register within one cycle
+  (-541.8 ps); commit e7504d1 bounds them by the shift period.
+- clocks: port skew on ``clk`` of 80.1 ps against 47.2 ps (14 of 3,563
+  port registers) and a clock slew at TT of 150 ps against 60 ps on 34
+  pins, the worst on ``u_mbist.bist_addr[2]``, the register that hold
+  repair could not mend after the tree.
+- electrical: slew on the ``test_mode`` port net, up to 517 ps at SS
+  against 320 ps. The flow holds ``test_mode`` by case analysis, so the
+  net got no port buffer and no slew repair.
+- ir: VSS drop 3.06% against 2.4%, near the bottom edge, 30 um below the
+  first VSS bump row; VDD passes. The macros' power is the specification's
+  figure on typical-only views, so this is an estimate.
+- rtl: run 06 is three RTL commits older than the RTL it was compared to.
+- bench, coverage, mutants and gatesim: the peak run, as listed before.
+
+8 ECO
+-----
+
+``make eco ECO_FROM=build/flow/run06 FLOW_BUILD=build/flow/run06e`` was
+started once. Its extraction gave sign-off's figures within 0.1 ps::
+
+    eco before: slow   setup    -84.0 ps  hold    -83.9 ps
+    eco before: fast   setup    160.3 ps  hold    -64.3 ps
+
+Repair found 4,001 hold endpoints and inserted 3,564 buffers (-83.9 to
+-5.4 ps in its own view), then setup repair reached +0.1 ps, and 7,710
+nets were routed again. New nets were timed with wire-load models, so
+these figures are the tool's own. Detailed routing of the ECO took 38 GB
+beside the sign-off run and was stopped in its first iteration, so the
+ECO has no GDS and no sign-off yet. Its slew repair then ran with
+``test_mode`` held, and has since been changed to release it.
+
+9 Run 07: placement of commit d5b88db
 -------------------------------------
 
 Run 07 placed the RTL of commit d5b88db with the same flow, up to detailed

@@ -8,3 +8,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 08-placed-bound,detailed placement,-0.077,-1.99,-0.009,,,,110491
 08-placed-bound,clock tree with repair,-0.051,,-0.076,,,,127187
 09-full-pass,detailed placement,-0.039,-1.36,-0.008,,,,110262
+06-first-full-pass,global route (setup repair),-0.042,-8.4,,0,,,
+06-first-full-pass,detailed route and sign-off,-0.084,-9.1,-0.086,0,3,,126054
+09-full-pass,clock tree with repair,-0.029,,-0.072,,,,
+09-full-pass,global route (setup repair),-0.031,-1.06,,0,,,
