@@ -645,6 +645,11 @@ mode         ``clk``  ``ctl_clk``  tck    case analysis
 The uncertainty is 28 ps for setup and 8 ps for hold in every mode. Setup is
 signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
 
+In the test modes the reset synchronizers are bypassed, so ``rst_n`` and
+``ctl_rst_n`` reach every register directly. The tester must change them only
+in shift cycles and hold them through every capture pulse, so in capture mode
+they are bounded by the 10 ns shift period and not by one capture cycle.
+
 4 Test
 ======
 
