@@ -142,7 +142,8 @@ and 424 ps in the fast one.
 
 ``signoff run signoff/lce.toml -D flow=build/flow/run06`` ran at commit
 1d90793 beside other jobs, and took about 95 minutes, most of it in the
-constraint audits of the four modes. Lock, design, size, equiv, placement,
+constraint audits of the four modes, and ended in SIGNOFF FAIL. Lock,
+design, size, equiv, placement,
 macros, grid, power, drc, lvs, corners, parasitics, sdc, constrained and
 exceptions passed. Structure and crossings failed on configuration only
 and pass with commit e7504d1. The remaining misses follow.
@@ -167,6 +168,8 @@ and pass with commit e7504d1. The remaining misses follow.
 - ir: VSS drop 3.06% against 2.4%, near the bottom edge, 30 um below the
   first VSS bump row; VDD passes. The macros' power is the specification's
   figure on typical-only views, so this is an estimate.
+- routing: the 3 M4 spacing markers that the router left, each between
+  an SRAM's ``rdata[0]`` pin and the next macro at y = 232.2 um.
 - rtl: run 06 is three RTL commits older than the RTL it was compared to.
 - bench, coverage, mutants and gatesim: the peak run, as listed before.
 

@@ -45,11 +45,12 @@ The table gives the customer's targets against what has been measured.
 | scan chains | 16, within 8 flops | 1,425 or 1,426 flops each; shift simulation passes on the final netlist | run 06 |
 | hold buffers | under 8% of cell area | 4.87% | run 06 |
 | static IR drop | 2.4% at the workload's power | VDD passes, VSS 3.06% (estimate: typical-only macro power) (not met) | run 06 |
-| DRC, LVS | clean | pass (DRC on 94 of 468 windows; LVS traced to cell pins, the kit has no device deck) | run 06 |
+| DRC, LVS | clean | DRC and LVS pass (DRC on 94 of 468 windows; LVS traced to cell pins, the kit has no device deck); the routing check finds 3 M4 spacing markers | run 06 |
 
 ## Sign-off of run 06
 
-`signoff run signoff/lce.toml -D flow=build/flow/run06 --record` gave the results below.
+`signoff run signoff/lce.toml -D flow=build/flow/run06 --record` ended in SIGNOFF FAIL with
+the results below, and wrote runs/signoff.csv.
 Structure and crossings failed on missing configuration (the lockup latches and the
 crossing entries); with those added at commit e7504d1 both pass on run 06 (`--only
 structure,crossings`).
@@ -58,7 +59,7 @@ structure,crossings`).
 |---|---|
 | pass | lock, design, size, equiv, placement, macros, grid, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions, structure and crossings (after e7504d1) |
 | not applicable | frozen, rebuilt, antenna (the kit has no antenna rules) |
-| open or failed | bench, coverage, mutants and gatesim (the peak run only), slack, clocks, electrical, rtl (run 06 is older than the RTL), ir |
+| open or failed | bench, goals, coverage, mutants and gatesim (the peak run and the workload's throughput), slack, clocks, electrical, routing (3 M4 spacing markers at SRAM pins, left by the router), rtl (run 06 is older than the RTL), ir |
 
 The misses in slack are setup at SS (-84.0 ps, the merge output select that commit
 77f3500 copies per word), hold on scan inputs at every corner, and in capture mode
