@@ -21,7 +21,8 @@ The RTL has moved on by three commits since run 06, each for a placed report: ru
 places the RTL of commit 0f573ae within the placed bound and passed the tree and global
 routing, but its detailed routing did not fit in this session beside the sign-off run,
 so no GDS of the current RTL exists yet. Bench figures come from `signoff run
-signoff/lce.toml --only lock,design,bench` on commit 0f573ae.
+signoff/lce.toml --only lock,design,bench` on commit 0f573ae. CI (`make ci`) passed
+on a fresh clone of commit 1d90793 in 30 minutes.
 
 **RTL freeze** was declared at commit d5b88db. Commits 77f3500 and 0f573ae came
 after it, each for a group named in a placed report (runs 07 and 08). Later RTL
@@ -58,7 +59,7 @@ structure,crossings`).
 | result | checks |
 |---|---|
 | pass | lock, design, size, equiv, placement, macros, grid, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions, structure and crossings (after e7504d1) |
-| not applicable | frozen, rebuilt, antenna (the kit has no antenna rules) |
+| not applicable | frozen, rebuilt, levels, faults, antenna (the kit has no antenna rules), record (its figures were written by this run) |
 | open or failed | bench, goals, coverage, mutants and gatesim (the peak run and the workload's throughput), slack, clocks, electrical, routing (3 M4 spacing markers at SRAM pins, left by the router), rtl (run 06 is older than the RTL), ir |
 
 The misses in slack are setup at SS (-84.0 ps, the merge output select that commit
