@@ -74,7 +74,19 @@ of 1,434 or 1,435).
 
 .. image:: 08-placed-bound.png
 
-4 Not checked
+4 Run 09 after placement
+------------------------
+
+Run 09 went on through the tree and global routing on 7 threads. After the
+tree's repair the flow's own two-corner view read -29.1 ps setup and
+-71.9 ps hold. Global routing had no overflow, and its setup repair ended
+at -30.7 ps (WNS at ``u_decomp.g_buffer[0].u_cg_low.u_icg/ENA``, a clock
+gate enable) after 5 min 21 s. Detailed routing was started twice and
+stopped both times, first while run 06 still held 43 GB in its own
+detailed routing and then to give run 06's sign-off run the memory, so
+run 09 has no GDS.
+
+5 Not checked
 -------------
 
 The placed figures vary between placements of nearly equal RTL: groups
