@@ -65,7 +65,9 @@ structure,crossings`).
 The misses in slack are setup at SS (-84.0 ps, the merge output select that commit
 77f3500 copies per word), hold on scan inputs at every corner, and in capture mode
 the resets, which reached every register within one 943 ps cycle; capture now bounds
-them by the 10 ns shift period (commit e7504d1, not yet timed by sign-off). Clocks
+them by the 10 ns shift period (commit e7504d1). A slack-only run with those
+constraints was stopped at landing; its capture report at SS, read before then, has
+-84.0 ps on the merge output select and no reset path among the misses. Clocks
 misses port skew on `clk` (80 ps against 47 ps, 14 of 3,563 port registers) and clock
 slew at TT on 34 pins (150 ps against 60 ps). Electrical misses slew on the
 `test_mode` port net, which the flow's case analysis kept out of buffering. The ECO
