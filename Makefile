@@ -59,8 +59,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Coverage runs from RTL freeze on. Mutants join once every bench run passes.
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/ci-bench
 
 ci-model: model-test
 

@@ -109,7 +109,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench under `signoff` (lock, design, bench), model tests, flow through global placement with its checks, `signoff --early` on the placed database |
+| `make ci` | the test command: bench and coverage under `signoff` (lock, design, bench, coverage), model tests, flow through global placement with its checks, `signoff --early` on the placed database |
 | `make bench` | `signoff run signoff/lce.toml --only lock,design,bench` |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make synth floorplan place cts route final` | the flow stages, a database after each (`FLOW_BUILD=` gives a separate build folder) |
