@@ -817,7 +817,9 @@ centre.
 
 The six metadata macros stand in two rows of three in the north band, next to
 the metadata pipeline, the ORT and the CSR, because that logic is narrow and
-address-bound. The five merge-buffer macros stand along the south edge below
+address-bound. The two rows stand 0.192 um apart, because each macro's lowest pin
+(rd_out[0]) lies 48 nm above its bottom edge and would break M4 spacing against
+an abutting macro below. The five merge-buffer macros stand along the south edge below
 the merge unit, in a group of three and a group of two with a gap between
 them, to spread their power. Every macro is placed unrotated, because its pins
 are all on its left edge on M4, and that edge faces a channel at least 8 um

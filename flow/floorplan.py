@@ -24,6 +24,11 @@ ROW_HEIGHT = 0.27
 M4_PITCH = 0.048
 DIE_STEP = 0.54
 
+# The tag and state macros' lowest pin (rd_out[0]) lies 48 nm above their
+# bottom edge, so an abutting macro below it breaks M4 spacing at that pin.
+# A gap narrower than a row keeps cells out of it.
+ROW_GAP = 4 * M4_PITCH
+
 SRAM = "fakeram7_128x64"
 REGFILE = "fakeregfile_64x64"
 
@@ -130,8 +135,8 @@ def main():
     # macros
     # ------------------------------------------------------------------
     # Pins of both macros sit on their left edge, so R0 keeps them facing west
-    # into a channel of CHANNEL um. Metadata macros: two abutting rows of three
-    # in the north band. Merge macros: along the south edge, three and two.
+    # into a channel of CHANNEL um. Metadata macros: two rows of three in the
+    # north band, ROW_GAP apart. Merge macros: along the south edge, three and two.
     sram_width, sram_height = sizes[SRAM]
     file_width, file_height = sizes[REGFILE]
     core_width = core[2] - core[0]
@@ -140,7 +145,7 @@ def main():
     band = 3 * (CHANNEL + sram_width)
     band_left = core[0] + (core_width - band) / 2
     top_row = snap_down(core[3] - sram_height, M4_PITCH)
-    second_row = snap_down(top_row - sram_height, M4_PITCH)
+    second_row = snap_down(top_row - sram_height - ROW_GAP, M4_PITCH)
     for row_y in (top_row, second_row):
         for column in range(3):
             x = snap_down(band_left + column * (CHANNEL + sram_width) + CHANNEL, SITE_WIDTH)
