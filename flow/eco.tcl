@@ -54,6 +54,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+set ::lce_eco_nets [dict create]
+source $::env(LCE_ROOT)/flow/eco_clock.tcl
+
 # test_mode is held by case analysis in the flow's constraints, and a held
 # net gets no slew repair, yet sign-off limits its slew in every mode.
 unset_case_analysis [get_ports test_mode]
@@ -81,6 +84,7 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+set touched [dict merge $touched $::lce_eco_nets]
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -93,7 +97,9 @@ global_route -end_incremental
 # ------------------------------------------------------------------
 # detailed route, fill and supplies
 # ------------------------------------------------------------------
-detailed_route -output_drc $reports/6_0_eco_drc.rpt -verbose 1
+# In run 06, 3 markers at abutting SRAM pins outlasted every iteration and
+# held the router for all of the flow's 64, so the ECO stops after 16.
+detailed_route -output_drc $reports/6_0_eco_drc.rpt -droute_end_iter 16 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
