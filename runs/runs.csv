@@ -12,3 +12,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 06-first-full-pass,detailed route and sign-off,-0.084,-9.1,-0.086,0,3,,126054
 09-full-pass,clock tree with repair,-0.029,,-0.072,,,,
 09-full-pass,global route (setup repair),-0.031,-1.06,,0,,,
+09-full-pass,detailed route and sign-off,-0.024,-0.13,-0.072,0,3,,124776
