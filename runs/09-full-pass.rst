@@ -159,15 +159,23 @@ into, and the ECO's hold margin of 15 ps covers most of it. The clock step split
 40 ps from the mean arrival but no leaf within 25 um near the mean for
 any of them, so it moved none. Repair then found 8 slew violations
 (10 buffers), 3,080 hold endpoints (2,906 buffers) and 22 setup endpoints,
-and 5,882 nets were routed again. Detailed routing of the ECO shared the
-machine with the sign-off run and was paused whenever memory ran short.
+and 5,882 nets were to be routed again. Detailed routing of the ECO shared
+the machine with the sign-off run and was paused whenever memory ran short.
+Once alone, its first iteration read every guide of the design (1,304,655,
+against 1,286,503 in the full route) and reported 1,993,845 violations at
+30%, while its memory passed 54 GB and went to swap, so it was stopped. The
+ECO of run 06 had stopped in the same phase. The ECO stage therefore has
+no routed result yet; the next step is to find which nets carry those
+violations, on a copy of the database written just before its detailed
+routing.
 
 6 Not checked
 -------------
 
 The sign-off run was not repeated after the pending rows were brought up
 to date, so no run has yet shown that every miss of run 09 matches a row.
-The hand-off views were not written for run 09. The grid change for the
+The hand-off views of run 09 were written by ``make handoff-views``, one
+session a corner, and were not read back. The grid change for the
 rail ends and the floorplan gap between the metadata macro rows have not
 been through a routed run; the gap has been through the floorplan stage
 and its check only. The ECO's clock step was tried on the global-route

@@ -78,8 +78,10 @@ abutted the row below; the floorplan sets the rows apart from the next full run 
 
 The ECO stage (`make eco`) repairs hold, setup and slew on the routed database, and
 now also splits clock leaves with a sink over 70 ps and moves port registers that are
-far from the mean clock arrival to a nearby leaf of the same clock. It was started on
-run 09 as run 09e; no figure after an ECO has been signed off.
+far from the mean clock arrival to a nearby leaf of the same clock. On run 09 its
+repair placed 2,906 hold buffers, but its detailed routing read the whole design,
+reported about two million violations in its first iteration and outgrew the memory,
+so it was stopped, as on run 06. No figure after an ECO exists yet.
 
 ## Closed and open
 
@@ -89,7 +91,7 @@ every unit at full size, the self-checking testbench with twelve runs, constrain
 for the func, shift, capture and bist modes, the flow to GDS with scan stitched after
 global placement and reordered by clock leaf after the tree, `ctl_clk` balanced to
 `clk`, SRAM clock pins on the register tree, hand-off views (one session a corner, of
-run 06), the placed timing bound (run 09), GDS and a full sign-off run of the current
+run 09), the placed timing bound (run 09), GDS and a full sign-off run of the current
 RTL (run 09), and the project's own checks on run 09's final netlist: scan shift
 through all 16 chains, four-state reset, BIST through the TAP with done and pass for
 all 11 macros, all pass; the layout figures pass but for the instance count.
