@@ -888,13 +888,19 @@ layer  use                width     pitch    note
 =====  =================  ========  =======  ======================================
 M1     rails              0.018 um  0.54 um  follow the rows
 M2     rails              0.018 um  0.54 um  follow the rows
-M5     straps             0.12 um   5.4 um   also at 1.08 um over the macros, whose
+M5     straps             0.12 um   2.7 um   also at 1.08 um over the macros, whose
                                              supply pins are on M4
 M6     straps             0.288 um  5.4 um
 M7     straps             0.544 um  10.8 um
 M8     power-only straps  1.6 um    12.0 um
 M9     power-only straps  1.6 um    12.0 um  supply pins, fed by the bumps
 =====  =================  ========  =======  ======================================
+
+The M5 pitch sets how far the rails carry current. A row that ends at a macro
+halo is fed from one side only, and the leaf clock buffers of the macro pins
+stand at such row ends. With M5 at 5.4 um the VSS drop peaked there in runs
+06 and 09; at 2.7 um an estimate on run 09's final database put the peak at
+about a third, at the cost of 6% of the M5 tracks.
 
 7 Power and IR drop
 ===================

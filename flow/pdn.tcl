@@ -18,7 +18,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # signal-layer straps
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# The M1 and M2 rails are 18 nm wide, so a row that ends at a macro halo is
+# fed over its last few um from one side only, and leaf clock buffers sit
+# there. M5 every 2.7 um halves that rail length; at 5.4 um the VSS drop
+# peaked at such row ends in runs 06 and 09.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 

@@ -123,9 +123,7 @@ last sites of rows that end at a macro's halo. The M1 and M2 rails are
 through M5 straps every 5.4 um, so a row end beside a halo is fed from one
 side only, over up to 5.4 um of rail. The second hot spot of run 06, a
 trunk buffer beside a tag macro's west edge (16.1 mV), has the same
-layout. Denser M5 straps, or a strap pair at each halo edge, would
-shorten those rail ends. Neither has been tried, and a change to the grid
-should be judged with an IR analysis of a placed database first.
+layout. Denser M5 straps shorten those rail ends, and section 5 measures them.
 
 The 3 M4 spacing markers lie at ``rd_out[0]`` of the tag and state macros
 of the upper row. That pin is 48 nm above the macro's bottom edge, and the
@@ -141,7 +139,48 @@ The port skew misses are port registers on late leaves, such as
 ``u_decomp.pair_delta16`` on leaves 366 and 367, about 80 ps after the
 mean of all ``clk`` registers at placement.
 
-5 ECO
+5 Grid trial
+------------
+
+``scripts/grid_ir_estimate.tcl`` solved the static drop of run 09's final
+database twice, once on its own grid and once with the grid built again
+with M5 every 2.7 um, from the instance power of run 09's sign-off run.
+The solver's own 50 um bump array, the kit's layer resistances and no
+macro power stand in for sign-off's setup, so only the ratio between the
+two counts. The script fails on a power table whose instances are not in
+the database, as a trial showed.
+
+===========================  ==========  ==========
+worst drop (own estimate)    M5 5.4 um   M5 2.7 um
+===========================  ==========  ==========
+VSS                          6.92 mV     2.35 mV
+VSS at clkbuf_leaf_393       6.24 mV     2.35 mV
+VDD                          6.54 mV     2.60 mV
+===========================  ==========  ==========
+
+The worst VSS point on the present grid is a trunk buffer at a row end
+beside a tag macro (``clkbuf_5_23_0_clk_regs``). Global routing of run 09's
+tree database with the denser grid (ORFS ``do-5_1_grt``) found no overflow.
+M5 lost 6.2% of its tracks and M3 4.8% to the extra vias, and the usage
+rose as below.
+
+=====  =============  =============
+layer  M5 5.4 um      M5 2.7 um
+=====  =============  =============
+M3     49.88%         50.87%
+M4     29.89%         29.63%
+M5     25.53%         28.41%
+total  30.42%         31.31%
+=====  =============  =============
+
+Setup before the repair after global routing read -91.8 ps on 425
+endpoints, against -85.0 ps on 403 with the present grid, on the same
+placement and tree. The grid of flow/pdn.tcl has M5 every 2.7 um from the
+next full run on.
+At sign-off's 17.7 mV the same ratio would give about 7 mV (1.0%), but that
+is a scaled estimate, not a sign-off figure.
+
+6 ECO
 -----
 
 ``make eco ECO_FROM=build/flow/run09 FLOW_BUILD=build/flow/run09e`` (with
@@ -169,7 +208,7 @@ no routed result yet; the next step is to find which nets carry those
 violations, on a copy of the database written just before its detailed
 routing.
 
-6 Not checked
+7 Not checked
 -------------
 
 The sign-off run was not repeated after the pending rows were brought up
