@@ -103,9 +103,10 @@ until the read's east grant, a rule that the Murphi model checks), the size (abo
 and a half times the 50,000-instance estimate, most of it line-wide registers), the
 metadata channel bound of the design review, which stays open because the ports are
 fixed, and run 09's sign-off misses above. Coverage runs in CI and stays open while the
-peak run fails; mutants join CI once every bench run passes. Next: the ECO stage on run
-09 and a sign-off run of its result, a grid change for the rail ends beside the macros,
-judged at placement, and the next full run with the floorplan of commit 84a3761.
+peak run fails; mutants join CI once every bench run passes. Next: the next full run, with
+the metadata macro rows set apart (commit 84a3761) and M5 straps every 2.7 um for the
+rail ends beside the macros (commit 1489758, whose own estimate on run 09 puts the drop
+at about a third), then the ECO stage once its detailed routing is understood.
 
 ## Tools
 
