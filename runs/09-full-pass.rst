@@ -175,7 +175,7 @@ total  30.42%         31.31%
 
 Setup before the repair after global routing read -91.8 ps on 425
 endpoints, against -85.0 ps on 403 with the present grid, on the same
-placement and tree. The grid of flow/pdn.tcl has M5 every 2.7 um from the
+placement and tree, and after it -30.2 ps against -30.7 ps. The grid of flow/pdn.tcl has M5 every 2.7 um from the
 next full run on.
 At sign-off's 17.7 mV the same ratio would give about 7 mV (1.0%), but that
 is a scaled estimate, not a sign-off figure.
