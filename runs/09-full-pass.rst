@@ -204,9 +204,13 @@ Once alone, its first iteration read every guide of the design (1,304,655,
 against 1,286,503 in the full route) and reported 1,993,845 violations at
 30%, while its memory passed 54 GB and went to swap, so it was stopped. The
 ECO of run 06 had stopped in the same phase. The ECO stage therefore has
-no routed result yet; the next step is to find which nets carry those
-violations, on a copy of the database written just before its detailed
-routing.
+no routed result yet. The guide count suggests that the router took every
+net as new while the untouched nets kept their wires, which would make
+each net short against itself. That has not been confirmed; the next step
+is to count the violations by net on a copy of the database written just
+before the ECO's detailed routing, and, if so, to destroy every signal wire
+and route the whole block from the guides, which costs a full detailed
+route (about 2 hours on 12 threads).
 
 7 Not checked
 -------------
