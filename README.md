@@ -26,7 +26,10 @@ later (commit 6b443e3) and is open there while the peak run fails.
 The whole level has not been rebuilt by one `make signoff` from a clean checkout. Run
 09 was built stage by stage with the same flow targets, from committed files and a
 frozen copy of the RTL of commit 0f573ae, and the sign-off run and own checks were run
-by hand on its results.
+by hand on its results. The floorplan and grid changes that came after run 09
+(commits 84a3761 and 1489758) have been through the CI flow steps (floorplan, global
+placement with its checks, `signoff --early`) in a scratch build, and not yet through
+routing.
 
 **RTL freeze** was declared at commit d5b88db. Commits 77f3500 and 0f573ae came
 after it, each for a group named in a placed report (runs 07 and 08). Later RTL
