@@ -215,8 +215,12 @@ route (about 2 hours on 12 threads).
 7 Not checked
 -------------
 
-The sign-off run was not repeated after the pending rows were brought up
-to date, so no run has yet shown that every miss of run 09 matches a row.
+The full sign-off run was not repeated after the pending rows were
+brought up to date. A partial run (``--only rtl,ir,goals``) afterwards gave
+rtl PASS (6 of 6) and ir OPEN under its row; goals had no bench figures in
+that run, since bench was left out of it, and reported an error for each
+goal. Slack, clocks, electrical and routing have not been run against the
+new rows, so no run has yet shown that every miss of run 09 matches one.
 The hand-off views of run 09 were written by ``make handoff-views``, one
 session a corner, and were not read back. The grid change for the
 rail ends and the floorplan gap between the metadata macro rows have not
