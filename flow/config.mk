@@ -71,6 +71,11 @@ export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# repair_design works to 80% of the kit's 320 ps slew limit, because
+# buffer trees of high-fanout nets repaired to the full limit came out at
+# up to 0.366 ns at SS once routed (run 09).
+export SLEW_MARGIN        = 20
+
 # Each repair works on the worst 5% of failing endpoints. While the RTL is
 # hundreds of picoseconds short, repair of all of them runs for hours.
 export TNS_END_PERCENT    = 5

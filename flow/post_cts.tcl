@@ -125,6 +125,41 @@ for {set round 0} {$round < 8} {incr round} {
 detailed_placement
 
 # ------------------------------------------------------------------
+# test_mode port net
+# ------------------------------------------------------------------
+# test_mode is held by case analysis in the flow, so repair_design leaves
+# its net alone, and the port on the bottom edge drives loads near the top
+# (0.491 ns of slew at SS in run 09). Buffers at the port and then every
+# 100 um towards the loads' centroid take the wire instead.
+set test_port [[ord::get_db_block] findBTerm test_mode]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set box [$test_port getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+set load_x 0.0
+set load_y 0.0
+set loads [[$test_port getNet] getITerms]
+foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set load_x [expr {$load_x + $x / double($unit) / [llength $loads]}]
+    set load_y [expr {$load_y + $y / double($unit) / [llength $loads]}]
+}
+set reach [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
+set stages [expr {max(1, int(ceil($reach / 100.0)))}]
+set test_net [[$test_port getNet] getName]
+for {set index 0} {$index < $stages} {incr index} {
+    set share [expr {double($index) / $stages}]
+    insert_buffer -net $test_net -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [expr {$port_x + $share * ($load_x - $port_x)}] \
+                        [expr {$port_y + $share * ($load_y - $port_y)}]] \
+        -buffer_name lce_test_mode_buffer_$index -net_name lce_test_mode_net_$index
+    set buffer [[lindex [[[ord::get_db_block] findNet $test_net] getITerms] 0] getInst]
+    set test_net [[[$buffer findITerm Y] getNet] getName]
+}
+puts "post cts: $stages buffers on test_mode over [format %.0f $reach] um"
+detailed_placement
+
+# ------------------------------------------------------------------
 # constraints against the built tree, then repair
 # ------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now.
