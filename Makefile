@@ -37,10 +37,10 @@ model:
 # ------------------------------------------------------------------
 # The whole level from a clean checkout: flow to GDS, hand-off views, the
 # sign-off command and the project's own checks. Every step runs, and the
-# target fails if any did.
+# target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: handoff sources
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/lce || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/lce $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks CHECKS_FLOW=$(FLOW_BUILD) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"

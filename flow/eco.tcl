@@ -85,14 +85,26 @@ foreach inst [$block getInsts] {
     }
 }
 set touched [dict merge $touched $::lce_eco_nets]
-foreach net [dict values $touched] {
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental
+
+# Every signal and clock wire goes, and the whole block is routed again from
+# the guides. With only the changed nets' wires destroyed, the router read
+# every guide of the block and reported 1,993,845 markers at 30% of its
+# first pass, past 54 GB (run 09).
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+puts "eco: $destroyed wires destroyed"
+write_db $results/6_0_eco_guided.odb
 
 # ------------------------------------------------------------------
 # detailed route, fill and supplies
