@@ -171,6 +171,11 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 # RTL leaves an endpoint out of reach, it otherwise goes round for hours.
 # In run 05 the worst slack stopped moving after about 570 iterations.
 repair_timing_helper -max_iterations 600
+
+# One pass leaves hold misses, mostly scan shift paths between leaves
+# (1,687 endpoints, -71.9 ps at SS in run 09). A second pass on that
+# database cleared them in 89 s with 1,813 more buffers.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
