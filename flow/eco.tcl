@@ -64,6 +64,10 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300
 repair_timing -setup -max_iterations 300
+
+# As after the tree, one hold pass leaves endpoints behind, and setup repair
+# can take back some of the margin.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300
 detailed_placement
 
 set touched [dict create]
