@@ -29,7 +29,7 @@ proc lce_scan_successor {net {depth 0}} {
         if {($pin eq "SI" && [string match SDFH* $master])
             || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
             lappend found $inst
-        } elseif {$pin eq "A" && [string match BUF* $master] && $depth < 4} {
+        } elseif {$pin eq "A" && [string match BUF* $master] && $depth < 16} {
             set next [lce_scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
             if {$next ne ""} {
                 lappend found $next
@@ -125,6 +125,18 @@ proc lce_order_run {run} {
     set order {}
     foreach key [lsort -command [list lce_by_first $first] [dict keys $groups]] {
         set order [concat $order [dict get $groups $key]]
+    }
+
+    # A synchronizer's first stage that ends a run would feed the lockup
+    # latch behind it, and sign-off allows it no load but its second stage
+    # (run 10), so it goes to the front of the run.
+    set turned 0
+    while {$turned < [llength $order] && [lce_is_first_stage [lindex $order end 0]]} {
+        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+        incr turned
+    }
+    if {$turned > 0 && $turned == [llength $order]} {
+        error "scan reorder: a run of synchronizer first stages alone"
     }
     return $order
 }
