@@ -13,6 +13,12 @@ design review and the integration notes are in doc/.
 
 ## Status
 
+Run 10 is the first build of the whole level by one `make signoff`, from a
+fresh clone of commit 6b0c955 (RTL of commit 0f573ae). It reached GDS with no
+routing markers, and its sign-off run had not finished when this status was
+written; runs/10-make-signoff.rst has the figures so far. The rest of this
+section describes run 09 until run 10's record is complete.
+
 The block is **not signed off**. Run 09 takes the current RTL (commit 0f573ae) through
 detailed routing to GDS, and `signoff run` has been run on it in full at commit 2b2a5f3.
 It ended in SIGNOFF FAIL; the results are below, each miss stands in signoff/pending
