@@ -68,15 +68,120 @@ spacing markers of runs 06 and 09.
 
 The picture shows M6 and M7 only, since fill covers every row.
 
-3 Sign-off
+3 Own checks on the final netlist
+---------------------------------
+
+``make signoff`` ran ``make own-checks`` on run 10's ``6_final.v`` and
+``6_final.odb`` after the sign-off run. Scan shift passed through all 16
+chains in 195 s, the four-state reset simulation in 135 s, and BIST
+through the TAP, with done and pass for all 11 macros, in 154 s. The
+layout figures fail on the instance count alone.
+
+=======================  ============================  ============================  ================
+figure                   run 09                        run 10                        limit
+=======================  ============================  ============================  ================
+utilization at start     47.97%                        47.97%                        47 to 49%
+instances                124,776                       128,506                       45,000 to 55,000
+SLVT share               8.07%                         7.79%                         at most 28%
+hold buffer area         4.38% (11,098 buffers)        5.68% (14,592 buffers)        under 8%
+chain spread             1 flop                        1 flop                        at most 8
+clk port skew            90.0 ps                       93.3 ps                       reported
+ctl_clk port skew        5.1 ps                        7.0 ps                        reported
+=======================  ============================  ============================  ================
+
+The placed timing bound was read from ``3_place.odb`` as for runs 07 to 09
+(SS, ideal clocks, ``constraints/lce_func.sdc``, placement parasitics):
+-11.4 ps worst and -0.17 ns in all, against -38.7 ps for run 09 and the
+bound of -47 ps.
+
+4 Sign-off
 ----------
 
-The sign-off run inside ``make signoff`` had not finished when this record
-was first written, and its results are not in this version of it. The
-checks that had reported by then: electrical passes in every mode and
-corner and ir passes (both against pending rows of run 09 that no longer
-apply), crossings fails on ``reset/ctl_rst_n`` (the synchronizer's first
-stage feeds ``scan_lockup_9_718``, fixed in the flow by commit 983f4d5
-for the next run), slack is open with setup -36.1 ps at SS on 120
-endpoints and hold -8.5 ps at SS, -22.0 ps at FF, and clocks fails on port
-skew (59.1 ps at SS) and clock slew at TT (132.4 ps on 41 pins).
+The sign-off run inside ``make signoff`` ran from about 08:38 to 10:30 on
+the machine's clock (1 h 51 min), ended in SIGNOFF FAIL, and the target
+reported ``MAKE SIGNOFF FAIL: signoff own-checks`` after 320 minutes in
+all. The results by check are below.
+
+===============  ==============================================================
+result           checks
+===============  ==============================================================
+pass             design, size, equiv, structure, placement, macros, grid,
+                 power, drc, lvs, corners, parasitics, sdc, constrained,
+                 exceptions, rtl
+failed           crossings; clocks (new figures); electrical, ir and routing
+                 only on their run 09 rows, which nothing fails under now;
+                 record (hold moved by more than 2% of the period)
+open             bench, coverage, mutants, gatesim, goals, slack
+not applicable   lock (no lock beside a clone outside the project's tree),
+                 frozen, antenna, rebuilt, levels, faults
+===============  ==============================================================
+
+The main figures against run 09 follow.
+
+======================  ===================  ===================
+figure                  run 09               run 10
+======================  ===================  ===================
+setup, SS               -24.4 ps, 19         -36.1 ps, 120
+hold, SS                -71.6 ps, 52         -8.5 ps, 13
+hold, TT                -59.9 ps, 145        -11.1 ps, 17
+hold, FF                -54.9 ps, 301        -22.0 ps, 248
+clk port skew, SS       49.3 ps, 1 reg       59.1 ps, 6 regs
+clk port skew, TT, FF   passed               56.4 ps, 4 regs
+clock slew, TT          121.9 ps, 15 pins    132.4 ps, 41 pins
+data slew, SS           0.491 ns, 161 pins   passed
+VSS drop                2.52%                1.85%
+VDD drop                passed               1.59%
+routing markers         3                    0
+power                   76.05 mW             76.56 mW
+======================  ===================  ===================
+
+The limits are 0 ps of slack, 47.1 ps of port skew, 60 ps of clock slew
+at TT, 320 ps of slew and 2.4% of drop. The IR figures rest on the
+typical-only macro views and are estimates. The tool's lines::
+
+    FAIL  crossings    12 of 13 items passed, 961 s
+        fail reset/ctl_rst_n: ctl_rst_n to u_rst_sync_ctl.stage1: stage 1 of 2 (u_rst_sync_ctl.stage1)
+             must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_9_718,
+             u_rst_sync_ctl.stage2
+    fail setup/func/SS: -0.036096 ns (at least 0), u_merge.u_table.beats_full[1][15]$_DFFE_PP_/QN
+         to u_east.e_req_addr[19]$_SDFFE_PN0P_/D; 120 of 47177 endpoints miss, by 0.9329 ns in all
+    fail hold/func/FF: -0.021964 ns (at least 0), u_west.u_store.g_slot[2].data_q[118]$_DFF_P_/QN
+         to u_mdata1.u_ram/wdata_in[54]; 248 of 47151 endpoints miss, by 1.85 ns in all
+    fail port_skew/func/SS/clk: 0.059071 ns (at most 0.04715),
+         u_merge.u_line.g_register[0].g_beat[0].beat_q[85]$_DFFE_PP_/CLK at 0.4521, mean 0.393;
+         6 of 3561 port registers over
+    fail slew/func/TT: 132.41 ps (at most 60), u_merge.u_line.g_out[17].out_copy[0]$_DFF_P_/CLK;
+         41 of 23074 pins over
+    ir drop/VSS | 1.851 % (at most 2.4), 13 mV at clkbuf_leaf_392_clk_regs (50.382, 15.66)
+
+5 Causes and fixes
+------------------
+
+The crossings miss is the scan reorder's. It groups each run of one clock
+between lockup latches by leaf, and left ``u_rst_sync_ctl.stage1`` last in
+its ``ctl_clk`` run, so that the first stage fed the lockup latch into the
+``clk`` run as well as its second stage. In run 09 it sat inside the run,
+where it feeds only the next flop's scan input, which the check allows.
+Commit 983f4d5 moves a first stage that would end a run to the front of
+it. The reorder run again on run 10's tree database put it behind
+``scan_lockup_9_701``. For run 10 itself the ECO has to swap it with its
+neighbour.
+
+Hold is now mostly SRAM inputs at FF (223 of 248 endpoints) and input
+ports at SS and TT (12 of 13 and 13 of 17), all within 22 ps. Setup
+misses on more endpoints than in run 09 but on the same group. The worst
+path runs through ``place15967``, a BUFx6f driving a 62-load select net,
+whose far load adds 0.217 ns of wire to an OA211x2, and its capture leaf is
+65 ps earlier than the launch leaf. Both are for the ECO's repair on the
+routed database. The clock slew and port skew misses are again on leaves
+whose few registers are scattered, which the ECO's leaf split addresses.
+
+6 Not checked
+-------------
+
+The ECO stage has not been run on run 10; its whole-block routing from
+the guides (commit 6f0d8c3) has not been run on any database. The
+reorder fix was tried on run 10's tree database only, not in a full run.
+The hand-off views of run 10 were written one session a corner and were
+not read back. CI was not run on the commits of this run; it last passed
+on commit 1d90793.

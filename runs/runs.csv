@@ -13,3 +13,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 09-full-pass,clock tree with repair,-0.029,,-0.072,,,,
 09-full-pass,global route (setup repair),-0.031,-1.06,,0,,,
 09-full-pass,detailed route and sign-off,-0.024,-0.13,-0.072,0,3,,124776
+10-make-signoff,detailed placement,-0.011,-0.17,,,,,
+10-make-signoff,clock tree with repair,-0.000,,0.013,,,,
+10-make-signoff,global route (setup repair),-0.003,-0.67,,0,,,
+10-make-signoff,detailed route and sign-off,-0.036,-0.93,-0.022,0,0,18752,128506
