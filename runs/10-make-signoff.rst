@@ -176,8 +176,17 @@ whose far load adds 0.217 ns of wire to an OA211x2, and its capture leaf is
 routed database. The clock slew and port skew misses are again on leaves
 whose few registers are scattered, which the ECO's leaf split addresses.
 
+``signoff run signoff/lce.toml -D flow=build/flow/run10 --only lock,slack
+--record``, run afterwards from the project's own tree (where lock passes),
+wrote run 10's setup (-0.036096 ns) and hold (-0.021964 ns) slack into
+runs/signoff.csv in 22 minutes.
+
 6 Not checked
 -------------
+
+The pending rows were brought up to run 10 while that run was under way,
+and no sign-off run has read them yet, so it is not shown that each miss
+of run 10 matches its new row.
 
 The ECO stage has not been run on run 10; its whole-block routing from
 the guides (commit 6f0d8c3) has not been run on any database. The

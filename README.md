@@ -74,10 +74,12 @@ slew at TT (132.4 ps on 41 pins) are worse, both on leaves whose few registers
 are scattered. The crossings miss comes from the scan reorder after the tree,
 which left `u_rst_sync_ctl.stage1` last in its `ctl_clk` run; commit 983f4d5
 fixes the reorder for the next run. The record check failed only because hold
-moved by more than 2% of the period, and a run of `signoff run ... --only
-lock,slack --record` from the project's own tree was started to renew
-runs/signoff.csv with run 10's figures; runs/signoff.csv still holds run 09's
-until it lands.
+moved by more than 2% of the period. `signoff run signoff/lce.toml -D
+flow=build/flow/run10 --only lock,slack --record` from the project's own tree
+(lock passed, slack open, 22 minutes) then wrote run 10's setup and hold slack
+into runs/signoff.csv. It read the pending rows of run 09, since it started
+before they were brought up to date, so no run has yet shown every run 10 miss
+matched by its new row.
 
 The ECO stage (`make eco`) repairs hold, setup and slew on the routed database,
 splits clock leaves with a sink over 70 ps and moves port registers that are far
