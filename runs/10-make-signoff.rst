@@ -192,5 +192,5 @@ The ECO stage has not been run on run 10; its whole-block routing from
 the guides (commit 6f0d8c3) has not been run on any database. The
 reorder fix was tried on run 10's tree database only, not in a full run.
 The hand-off views of run 10 were written one session a corner and were
-not read back. CI was not run on the commits of this run; it last passed
-on commit 1d90793.
+not read back. CI (``make ci``) passed on a fresh clone of commit 7f75e36
+in 27 minutes, after this run.

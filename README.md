@@ -22,8 +22,8 @@ The sign-off ended in SIGNOFF FAIL, with the results below. Each miss stands in
 signoff/pending with run 10's figure, and the rows that run 10 no longer needs
 (slew, IR drop and the M4 markers) are removed. The records of runs 06 and 09,
 the earlier full passes, stay in runs/. Bench figures come from the same
-sign-off run. CI (`make ci`) passed on a fresh clone of commit 1d90793 in 30
-minutes; coverage joined its bench step later (commit 6b443e3) and is open there
+sign-off run. CI (`make ci`) passed on a fresh clone of commit 7f75e36 in 27
+minutes (4 passed, 0 failed); coverage is part of its bench step and is open there
 while the peak run fails.
 
 **RTL freeze** was declared at commit d5b88db. Commits 77f3500 and 0f573ae came
