@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set ::lce_eco_nets [dict create]
+# A synchronizer's first stage ahead of a lockup latch changes place with the
+# flop before it; chains.txt is written again.
+source $::env(LCE_ROOT)/scripts/scan_sync_swap.tcl
 source $::env(LCE_ROOT)/flow/eco_clock.tcl
 
 # test_mode is held by case analysis in the flow's constraints, and a held

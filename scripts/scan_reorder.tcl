@@ -8,7 +8,7 @@
 # is reordered so that flops on the same leaf net follow each other, and a
 # hold miss can only remain where the chain changes leaf. Chain membership,
 # lockup latches and the last flop of each chain stay as they were.
-source [file join [file dirname [info script]] scan_domain.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 set block    [ord::get_db_block]
 set scan_dir $::env(LCE_BUILD)/scan
@@ -16,75 +16,8 @@ set scan_dir $::env(LCE_BUILD)/scan
 # ------------------------------------------------------------------
 # chains as stitched
 # ------------------------------------------------------------------
-# Each chain is traced from its scan_in port through the netlist, so that
-# the reorder reads what the database holds and can run on it again.
-# The scan input that a net feeds, directly or through buffers that repair
-# put on the way.
-proc lce_scan_successor {net {depth 0}} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {($pin eq "SI" && [string match SDFH* $master])
-            || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
-            lappend found $inst
-        } elseif {$pin eq "A" && [string match BUF* $master] && $depth < 16} {
-            set next [lce_scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-            if {$next ne ""} {
-                lappend found $next
-            }
-        }
-    }
-    if {[llength $found] > 1} {
-        error "scan reorder: [$net getName] feeds [llength $found] scan inputs"
-    }
-    return [lindex $found 0]
-}
-
-set rows {}
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-    }
-    set members {}
-    for {set inst [lce_scan_successor $net]} {$inst ne ""} {set inst [lce_scan_successor $net]} {
-        if {[string match scan_lockup_* [$inst getName]]} {
-            set clock [lce_clock_source [[$inst findITerm CLK] getNet]]
-            set net [[$inst findITerm Q] getNet]
-        } else {
-            set clock [lce_inst_clock $inst]
-            set net [[$inst findITerm QN] getNet]
-        }
-        lappend members [list $inst $clock]
-        if {[llength $members] > 100000} {
-            error "scan reorder: chain $chain does not end"
-        }
-    }
-    if {![llength $members]} {
-        error "scan reorder: chain $chain has no flops"
-    }
-    dict set rows $chain $members
-}
-set header "# chain\tposition\tinstance\tcell\tclock\tinverted"
-
-proc lce_scan_in_pin {inst} {
-    set pin [$inst findITerm SI]
-    if {$pin eq "NULL"} {
-        set pin [$inst findITerm D]
-    }
-    return $pin
-}
-
-proc lce_scan_out_net {inst} {
-    set pin [$inst findITerm QN]
-    if {$pin eq "NULL"} {
-        set pin [$inst findITerm Q]
-    }
-    return [$pin getNet]
-}
+set rows [lce_scan_trace]
+set header $::lce_scan_header
 
 # The input that the chain's last element feeds on its way to scan_out, found
 # back from the port through the buffers in front of it.
