@@ -71,6 +71,13 @@ export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Setup repair after the tree and after global routing works to 25 ps
+# (flow/post_cts.tcl, flow/pre_global_route.tcl); the floorplan's repair,
+# before any wire exists, keeps the flow's margin of 0. In run 10 the worst
+# setup path went from -3.2 ps after global routing to -36.1 ps at SS once
+# routed, and 120 endpoints missed.
+export LCE_SETUP_MARGIN = 25
+
 # repair_design works to 80% of the kit's 320 ps slew limit, because
 # buffer trees of high-fanout nets repaired to the full limit came out at
 # up to 0.366 ns at SS once routed (run 09).

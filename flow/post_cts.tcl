@@ -160,6 +160,19 @@ puts "post cts: $stages buffers on test_mode over [format %.0f $reach] um"
 detailed_placement
 
 # ------------------------------------------------------------------
+# long clock leaves
+# ------------------------------------------------------------------
+# In run 10, 41 clock pins broke the 60 ps slew limit at TT after routing,
+# and 6 port registers the port skew limit at SS, on leaves whose few
+# registers lay far apart. Placement parasitics understate the routed leaf
+# wire, so leaves are split here from 60 ps at the slow corner, below the
+# 70 ps that the ECO stage takes on the routed database.
+source $::env(LCE_ROOT)/scripts/clock_leaf_split.tcl
+estimate_parasitics -placement
+lce_split_slow_leaves 60.0 lce_leaf_split "post cts"
+detailed_placement
+
+# ------------------------------------------------------------------
 # constraints against the built tree, then repair
 # ------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now.
@@ -167,15 +180,31 @@ read_sdc $::env(LCE_SDC)
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
+# SRAM inputs at FF carried 223 of run 10's 248 hold misses after routing,
+# by up to 22 ps, where this stage had left every endpoint at 13 ps or
+# more. For the repair here the macro clock pins carry 28 ps of hold
+# uncertainty, 20 ps over the 8 ps of every clock in the common
+# constraints, so that SRAM inputs get 35 ps of margin. It is taken off
+# again before the flow writes its constraints.
+set lce_sram_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"]] {
+    if {[get_property $pin lib_pin_name] in {clk wclk rclk}} {
+        lappend lce_sram_clock_pins $pin
+    }
+}
+puts "post cts: [llength $lce_sram_clock_pins] SRAM clock pins with 28 ps of hold uncertainty"
+set_clock_uncertainty -hold 28 $lce_sram_clock_pins
+
 # Repair stops on its own only when the worst endpoint improves; where the
 # RTL leaves an endpoint out of reach, it otherwise goes round for hours.
 # In run 05 the worst slack stopped moving after about 570 iterations.
-repair_timing_helper -max_iterations 600
+repair_timing_helper -max_iterations 600 -setup_margin $::env(LCE_SETUP_MARGIN)
 
 # One pass leaves hold misses, mostly scan shift paths between leaves
 # (1,687 endpoints, -71.9 ps at SS in run 09). A second pass on that
 # database cleared them in 89 s with 1,813 more buffers.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $lce_sram_clock_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

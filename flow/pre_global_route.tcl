@@ -9,6 +9,7 @@
 if {[info commands ::lce_repair_timing_uncapped] eq ""} {
     rename ::repair_timing_helper ::lce_repair_timing_uncapped
     proc ::repair_timing_helper {args} {
-        ::lce_repair_timing_uncapped -setup -max_iterations 600 {*}$args
+        ::lce_repair_timing_uncapped -setup -max_iterations 600 {*}$args \
+            -setup_margin $::env(LCE_SETUP_MARGIN)
     }
 }
