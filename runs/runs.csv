@@ -17,3 +17,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 10-make-signoff,clock tree with repair,-0.000,,0.013,,,,
 10-make-signoff,global route (setup repair),-0.003,-0.67,,0,,,
 10-make-signoff,detailed route and sign-off,-0.036,-0.93,-0.022,0,0,18752,128506
+11-tree-margins,clock tree with repair,-0.019,,0.015,,,,
+11-tree-margins,global route (setup repair),-0.019,-0.093,-0.012,0,,,

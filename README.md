@@ -13,6 +13,13 @@ design review and the integration notes are in doc/.
 
 ## Status
 
+Run 11 (runs/11-tree-margins.rst) rebuilt the level on a new machine with the
+tree-stage changes of commit 59e4be1 and is routed with no markers; its
+sign-off and own checks were under way when this paragraph was written, so
+every figure below is still run 10's. After global routing run 11 read -19.0 ps
+of setup at SS (clock gate enables) and -12.2 ps of hold at FF (SRAM address
+pins), both worse than run 10 at that stage.
+
 The block is **not signed off**. Run 10 is the first build of the whole level by
 one `make signoff` from a clean checkout: a fresh clone of commit 6b0c955 (RTL of
 commit 0f573ae, unchanged since run 09), built with `FLOW_THREADS=12` in an empty
