@@ -128,7 +128,7 @@ run    checks                                                          time     
 A      lock, design, bench, coverage, mutants, gatesim, goals          9 min       PARTIAL
 B      size, equiv, rtl, structure, crossings, frozen                  30 min      FAIL
 C      placement, macros, grid, routing, antenna, power, ir, drc, lvs  45 min      PARTIAL
-D      corners, parasitics, slack, clocks, electrical, sdc,            running     running
+D      corners, parasitics, slack, clocks, electrical, sdc,            116 min     FAIL
        constrained, exceptions, rebuilt, levels, faults, record
 =====  ==============================================================  ==========  ===============
 
@@ -138,11 +138,13 @@ The results by check:
 result           checks
 ===============  ==============================================================
 pass             lock, design, size, equiv, structure, placement, macros, grid,
-                 routing, power, ir, drc, lvs, corners, parasitics, electrical
+                 routing, power, ir, drc, lvs, corners, parasitics, electrical,
+                 sdc, constrained, exceptions
 failed           rtl (new); crossings and slack only on rows that nothing fails
                  under now
-open             bench, coverage, mutants, gatesim, goals, slack
-not applicable   frozen, antenna, rebuilt, record (written, not compared)
+open             bench, coverage, mutants, gatesim, goals, slack, clocks
+not applicable   frozen, antenna, rebuilt, levels, faults, record (written, not
+                 compared)
 ===============  ==============================================================
 
 The main figures against run 10:
@@ -154,6 +156,10 @@ setup, SS               -36.1 ps, 120        -18.6 ps, 22
 hold, SS                -8.5 ps, 13          passed
 hold, TT                -11.1 ps, 17         passed
 hold, FF                -22.0 ps, 248        -17.1 ps, 15
+clk port skew, SS       59.1 ps, 6 regs      57.1 ps, 42 regs
+clk port skew, TT       56.4 ps, 4 regs      54.1 ps, 42 regs
+clk port skew, FF       56.4 ps, 4 regs      56.2 ps, 34 regs
+clock slew, TT          132.4 ps, 41 pins    71.5 ps, 14 pins
 crossings               reset/ctl_rst_n      passed
 rtl                     passed               1,713 names unpaired
 routing markers         0                    0
@@ -171,6 +177,11 @@ an estimate. The tool's lines::
         fail hold/func/FF: -0.01709 ns (at least 0), u_mbist.bist_addr[4]$_SDFF_PN0_/QN
              to u_mdata0.u_ram/waddr_in[4]; 15 of 47151 endpoints miss, by 0.08525 ns in all
         fail pending/hold/func/SS: nothing fails under the pending row lce:slack:hold/func/SS: remove the row
+    OPEN  clocks       31 of 44 items passed, 6933 s
+        fail port_skew/func/SS/clk: 0.05712 ns (at most 0.04715), u_decomp.pair_delta8[16]$_DFF_P_/CLK
+             at 0.4413, mean 0.3841; 42 of 3561 port registers over
+        fail slew/func/TT: 71.547 ps (at most 60), u_merge.u_line.g_out[17].out_copy[0]$_DFF_P_/CLK;
+             14 of 23074 pins over
     FAIL  crossings    13 of 14 items passed, 211 s
         fail pending/reset/ctl_rst_n: nothing fails under the pending row lce:crossings:reset/ctl_rst_n: remove the row
     FAIL  rtl          3 of 6 items passed, 1779 s
@@ -190,8 +201,12 @@ pins' extra hold uncertainty at the tree cleared the data pins of run 10's
 misses, but these paths lost it to setup repair after global routing. Setup fell from 120 endpoints to 22 on
 the merge table to east request group, the group of runs 09 and 10. The
 crossings miss is gone: the reorder fix put the ``ctl_clk`` synchronizer's
-first stage at the front of its run. The clocks, sdc, constrained, exceptions, levels, faults and record
-checks had not ended when this record was committed.
+first stage at the front of its run. Clock slew at TT fell from
+132.4 ps on 41 pins to 71.5 ps on 14 with the leaf split after the tree.
+Port skew at SS fell only from 59.1 to 57.1 ps and now misses on 42
+registers rather than 6: the split moves part of a leaf onto a new buffer,
+which shifts those registers' arrival, and the tree stage does not yet
+hold port registers near the mean.
 
 The rtl check is new. Its pairing of registers by name failed: the
 synthesized netlist of this machine names ``u_comp.c1_lane``, an unpacked

@@ -10,11 +10,11 @@ lce,core_area_um2,42123.8
 lce,die_area_um2,43953.9
 lce,excepted_endpoints,13612
 lce,exceptions,19
-lce,hold_slack_ns,-0.021964
+lce,hold_slack_ns,-0.01709
 lce,max_delays_ns,32.829
 lce,period_ns,0.943
 lce,power_mw,76.7462
-lce,setup_slack_ns,-0.036096
+lce,setup_slack_ns,-0.018608
 lce,synth_cells,111210
 lce,timed_endpoints,191321
 lce,wire_length_um,1.06218e+06

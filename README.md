@@ -23,7 +23,9 @@ that they would end within the session, and the project's own checks. Commit
 hold margin in the tree stage's repair, and repairs setup to 25 ps after the tree
 and global routing. Against run 10, setup at SS went from -36.1 ps on 120
 endpoints to -18.6 ps on 22, hold at SS and TT passes, hold at FF went from
--22.0 ps on 248 endpoints to -17.1 ps on 15, and the crossings miss is gone.
+-22.0 ps on 248 endpoints to -17.1 ps on 15, clock slew at TT from 132.4 ps on
+41 pins to 71.5 ps on 14, port skew at SS from 59.1 ps on 6 registers to 57.1 ps
+on 42, and the crossings miss is gone.
 The rtl check, which passed on run 10, fails on run 11: register names of this
 machine's synthesized netlist do not pair with the RTL's (below). Each miss
 stands in signoff/pending with run 11's figure, and the rows that nothing fails
@@ -64,18 +66,18 @@ has the grouping, the tool's lines and the figures against run 10.
 
 | result | checks |
 |---|---|
-| pass | lock, design, size, equiv, structure, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, electrical |
+| pass | lock, design, size, equiv, structure, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, electrical, sdc, constrained, exceptions |
 | failed | rtl (register names of the synthesized netlist do not pair with the RTL's); crossings and slack only on pending rows that nothing fails under now |
-| open | bench, coverage, mutants, gatesim, goals (the peak run and the workload's throughput), slack (setup at SS, hold at FF) |
-| not applicable | frozen, antenna (the kit has no antenna rules), rebuilt, record (figures written, not compared) |
+| open | bench, coverage, mutants, gatesim, goals (the peak run and the workload's throughput), slack (setup at SS, hold at FF), clocks (port skew, clock slew at TT) |
+| not applicable | frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults, record (figures written, not compared) |
 
 Setup at SS misses on 22 endpoints of the merge table to east request group,
 the group of runs 09 and 10. Hold at FF misses on 15 endpoints at SRAM pins from the BIST
 registers, which lost the tree stage's extra SRAM margin to setup repair after
 global routing.
-The clocks, sdc, constrained, exceptions, levels, faults and record checks of
-the timing run had not ended at this commit; the clocks rows in signoff/pending
-still give run 10's figures.
+Clock slew at TT fell from 132.4 ps on 41 pins to 71.5 ps on 14 with the leaf
+split after the tree; port skew fell only from 59.1 to 57.1 ps at SS and now
+misses on 42 registers rather than 6.
 The rtl check pairs registers by name: this machine's synthesis named
 `u_comp.c1_lane`, an unpacked array of 16 twenty-bit structs, as
 `c1_lane[0..1][0..159]` where the check's reading of the RTL has
@@ -115,7 +117,7 @@ until the read's east grant, a rule that the Murphi model checks), the size (abo
 and a half times the 50,000-instance estimate, most of it line-wide registers), the
 metadata channel bound of the design review, which stays open because the ports are
 fixed, the rtl check's register pairing on this machine's synthesis, and run 11's
-misses in slack (clocks not yet read on run 11). Coverage runs in CI and stays open while the peak
+misses in slack and clocks. Coverage runs in CI and stays open while the peak
 run fails; mutants join CI once every bench run passes. Next: the cause of the
 register names in synthesis; the ECO stage on run 11 (about 2 hours of routing);
 clock gate enables, which after global routing were the worst setup endpoints
