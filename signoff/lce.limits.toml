@@ -4,7 +4,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size: a ceiling of twice the 50,000-instance estimate
+# planned size: twice the 50,000-instance estimate, and the size check
+# allows 1.5 times this; trial synthesis at 16 lanes gave 111,210 cells
 cells = 100000
 
 [limits]
@@ -102,3 +103,9 @@ max    = 5
 [[goal]]
 figure = "bench_full_store_latency_cycles"
 max    = 7
+
+# outline: 1.5 times as tall as wide at 48% starting utilization; the frozen
+# RTL gave 43,954 um2, with room here for the wider east channels
+[[goal]]
+figure = "die_area_um2"
+max    = 48000
