@@ -13,9 +13,12 @@ all: bench
 # ------------------------------------------------------------------
 # function
 # ------------------------------------------------------------------
+# The clock gate wrapper instantiates the kit's ICG cell, whose model is in
+# the kit's sequential cell file.
 lint:
 	verilator --lint-only -Wno-fatal --timing -Isim --top-module lce \
-	  $$(jq -r '.files[]' design.json) sim/*.sv
+	  $$(jq -r '.files[]' design.json) sim/*.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -66,12 +66,16 @@ def lane(name):
     if not match:
         return None
     bus, bit = match.group(1), int(match.group(2))
-    if bus in ("w_st_data", "w_rr_data", "e_wd_data"):
+    if bus in ("w_st_data", "w_rr_data"):
         return (bit + 0.5) / 256
-    if bus == "e_rr_data":
+    if bus == "e_wd_data":
         return (bit + 0.5) / 512
-    if bus in ("w_st_mask", "e_wd_strb"):
+    if bus == "e_rr_data":
+        return (bit + 0.5) / 1024
+    if bus == "w_st_mask":
         return (bit * 8 + 4.0) / 256
+    if bus == "e_wd_strb":
+        return (bit * 8 + 4.0) / 512
     return None
 
 

@@ -318,6 +318,8 @@ def measure(args, work):
         figures[f"{clock}_port_registers"] = figure(len(values), "reported", None)
         figures[f"{clock}_port_insertion_min_ps"] = figure(round(min(values), 1), "reported", None)
         figures[f"{clock}_port_insertion_max_ps"] = figure(round(max(values), 1), "reported", None)
+        figures[f"{clock}_port_insertion_mean_ps"] = figure(round(sum(values) / len(values), 1),
+                                                            "reported", None)
         figures[f"{clock}_port_skew_ps"] = figure(round(max(values) - min(values), 1), "reported", None)
         if clock in skipped:
             notes.append(f"{len(skipped[clock])} {clock} port startpoints or endpoints are no "
