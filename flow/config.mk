@@ -39,6 +39,10 @@ export VERILOG_FILES = $(LCE_RTL)/lce_pkg.sv \
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(LCE_ROOT)/constraints/lce_flow.sdc
 
+# Register arrays become flops before the synth script's memory passes,
+# which rename the words of some arrays (flow/synth_canonicalize.tcl).
+export SYNTH_CANONICALIZE_TCL = $(LCE_ROOT)/flow/synth_canonicalize.tcl
+
 # The flow unsets SDC_FILE after synthesis, so the hooks that read the
 # constraints again take them under a name of their own.
 export LCE_SDC = $(LCE_ROOT)/constraints/lce_flow.sdc
