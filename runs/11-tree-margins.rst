@@ -230,3 +230,82 @@ The ECO stage has still not been run to its end on any database: its
 routing of the whole block costs as much as the flow's, and this session
 had time for one. The hand-off views were written one session a corner
 and were not read back. CI was not run on this commit.
+
+7 Register names in synthesis
+-----------------------------
+
+The cause of the rtl check's miss was found after the run, in the synth
+script's memory passes. read_slang gives every unpacked array a memory.
+For an array written one element at a time, as ``u_comp.c1_lane`` is in
+its lane loop, ``memory_share`` merges the constant-address ports into
+wide ones and ``opt_mem_widen`` then widens the memory itself, so that
+``memory_map`` names the flops after the wide words. The check maps the
+memories of its own reading without sharing them, and keeps the declared
+words. Run again by hand on run 11's ``1_1_yosys_canonicalize.rtlil``,
+the flow's coarse script logs::
+
+    Widening base width of memory u_comp.c1_lane in module lce by factor 8.
+    Widening base width of memory u_comp.g_reduce_half.first_low in module lce by factor 8.
+    Widening base width of memory u_comp.c2_low_inverted in module lce by factor 32.
+    Widening base width of memory u_merge.u_table.beats_full in module lce by factor 8.
+    Widening base width of memory u_merge.u_table.state in module lce by factor 16.
+    Widening base width of memory u_meta.u_order.addr in module lce by factor 8.
+
+and five arrays more by a factor of 2 (``u_meta.u_fill`` young_way,
+young_set and slot_word, ``u_west.u_read`` entry_id and entry_addr).
+Whether a memory is widened depends on every one of its ports being wide
+once the flattened design is optimized, so it follows the logic around
+the array and the Yosys build rather than the declaration.
+
+On this machine the result does not vary. A clean synthesis at
+``FLOW_THREADS=2`` gave the netlist of run 11 line for line (paths aside,
+111,221 cells), and the coarse script with ``YOSYS_MAX_THREADS=1`` merged
+the same ports and widened the same eleven memories. Run 10's synthesis
+logs and netlist are not on this machine, so why its synthesis kept the
+declared words was not traced.
+
+Commit 7b0925b maps the memories to flops in the flow's canonicalize
+step (``SYNTH_CANONICALIZE_TCL``, ``flow/synth_canonicalize.tcl``:
+``memory_collect`` and ``memory_map``), before the synth script's memory
+passes, as the check's own reading does. The RTL is unchanged. Two
+synthesis runs from empty build folders (``make synth FLOW_THREADS=2``,
+12 min each, side by side) gave the same netlist, paths aside.
+
+The table below compares the register names of the synthesized netlist.
+
+==================================  ======================  ======================
+register array                      run 11                  after 7b0925b
+==================================  ======================  ======================
+u_comp.c1_lane                      [0..1][0..159]          [0..15][0..19]
+u_comp.g_reduce_half.first_low      [0..1][0..127]          [1..15][0..15]
+u_comp.c2_low_inverted              [0][16..511]            [1..31][0..15]
+u_merge.u_table.beats_full          [0..1][0..31]           [0..15][0..3]
+u_merge.u_table.state               [0][0..31]              [0..15][0..1]
+u_meta.u_order.addr                 [0..1][0..263]          [0..15][0..32]
+u_meta.u_fill.slot_word             [0][0..127]             [0..1][0..63]
+u_west.u_read.entry_addr            [0..1][0..65]           [0..3][0..32]
+registers                           23,064                  23,051
+registers with generated names      13                      0
+cells                               111,221                 111,337
+area                                18,403.6 um2            18,381.6 um2
+==================================  ======================  ======================
+
+The rtl check was then run on the first of the two, with the synthesized
+database standing in for the final one (``signoff run signoff/lce.toml
+-D flow=FOLDER --only rtl``, where FOLDER links ``6_final.odb`` to
+``1_synth.odb``; 24 min). Outputs, macro inputs, clocks and resets now
+pass; registers still fail on a second cause::
+
+    pass outputs: 645 of 645 outputs proved equal to the RTL
+    fail registers: 3074 of 23342 registers' next states differ from the RTL: u_merge.u_line.g_register[0].g_beat[0].beat_q[0], ...
+    pass macros: 1164 of 1164 macro inputs proved equal to the RTL
+    note: 2 registers of the final netlist have no partner: u_merge.u_line.read_beat[2], u_merge.u_line.read_beat[3]
+
+The synth script's fsm pass recodes ``u_merge.u_line.read_beat`` from two
+bits to four one-hot flops (``00 -> ---1``), as it does ``u_tap.state``,
+which the check pairs. The 3,072 ``beat_q`` bits that ``read_beat``
+selects make up the rest of the miss (1,536 unmatched, 1,538 differ), and
+14 registers of ``u_meta`` are left undecided. Run 11's netlist has the same
+four ``read_beat`` flops. Synthesis with the fsm pass left out (``-nofsm``
+in ``SYNTH_ARGS``) was not run, nor the check on a routed database of
+commit 7b0925b.

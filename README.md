@@ -27,7 +27,9 @@ endpoints to -18.6 ps on 22, hold at SS and TT passes, hold at FF went from
 41 pins to 71.5 ps on 14, port skew at SS from 59.1 ps on 6 registers to 57.1 ps
 on 42, and the crossings miss is gone.
 The rtl check, which passed on run 10, fails on run 11: register names of this
-machine's synthesized netlist do not pair with the RTL's (below). Each miss
+machine's synthesized netlist do not pair with the RTL's (below). The cause is
+in the synthesis script's memory passes, and commit 7b0925b removes it; run 11's
+database keeps the old names until the level is built again. Each miss
 stands in signoff/pending with run 11's figure, and the rows that nothing fails
 under now are removed. Run 10 (runs/10-make-signoff.rst) stays the last build
 of the level by one `make signoff` from a clean checkout. CI (`make ci`) passed
@@ -84,8 +86,17 @@ The rtl check pairs registers by name: this machine's synthesis named
 `c1_lane[0..15][0..19]` (and so for some other arrays of structs), and left 807
 registers with generated names; 1,713 names are unpaired. Run 10's synthesis of
 the same RTL and scripts paired. The synthesized and final netlists are proved
-equal by the equiv check and pass every bench run but the peak in gatesim; the
-cause in synthesis is not yet found.
+equal by the equiv check and pass every bench run but the peak in gatesim.
+The flow's memory passes had merged the ports of arrays written one element at
+a time into wide ones and widened the arrays' words (`u_comp.c1_lane` by 8),
+while the check maps its reading's arrays without sharing. Commit 7b0925b maps
+the arrays to flops right after read_slang, in the canonicalize step, so that
+every flop keeps its word's name. Two clean synthesis runs of that commit gave
+the same netlist with `c1_lane[0..15][0..19]` and no generated register names
+(runs/11-tree-margins.rst, section 7). On that netlist the rtl check passes
+outputs and macro inputs, and fails 3,074 registers on a second cause: the
+fsm pass recodes `u_merge.u_line.read_beat` to four one-hot flops, which the
+check does not pair, and the `beat_q` registers that it selects differ.
 
 The ECO stage (`make eco`) repairs hold, setup and slew on the routed database,
 splits clock leaves with a sink over 70 ps and moves port registers that are far
@@ -116,10 +127,11 @@ mix `e_wd` is busy every cycle, and a store still waits for an older read of its
 until the read's east grant, a rule that the Murphi model checks), the size (about two
 and a half times the 50,000-instance estimate, most of it line-wide registers), the
 metadata channel bound of the design review, which stays open because the ports are
-fixed, the rtl check's register pairing on this machine's synthesis, and run 11's
+fixed, the rtl check on run 11's database, whose synthesis predates the fix of
+its register names, and run 11's
 misses in slack and clocks. Coverage runs in CI and stays open while the peak
-run fails; mutants join CI once every bench run passes. Next: the cause of the
-register names in synthesis; the ECO stage on run 11 (about 2 hours of routing);
+run fails; mutants join CI once every bench run passes. Next: the ECO stage on
+run 11 (about 2 hours of routing);
 clock gate enables, which after global routing were the worst setup endpoints
 because a gate's clock pin arrives some 290 ps before its registers' (cloning each
 gate near its registers is one way); and the SRAM address hold paths, which setup
