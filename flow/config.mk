@@ -49,9 +49,12 @@ export LCE_SDC = $(LCE_ROOT)/constraints/lce_flow.sdc
 
 # The stock adder map and ABC inside Yosys's own script give slow adders at
 # this clock, so both are left out and the flow's ABC maps for delay.
+# State machines keep their RTL encoding: the FSM pass recoded
+# u_merge.u_line.read_beat one-hot, and the recoded flops pair with no RTL
+# register in the sign-off's reading of the RTL (run 11).
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
 
 # ------------------------------------------------------------------
 # floorplan
