@@ -566,9 +566,9 @@ Each of ``clk`` and ``ctl_clk`` gets a tree of its own from its port. The
 comes out some 260 ps shorter. Buffers are added at the root of the shorter
 tree until the mean register arrivals of the two agree within half a
 buffer's delay, so the register crossings between them need no hold repair.
-Port budgets count from each clock's mean register arrival. A clock gate is
-clocked above its gated subtree, about 200 ps before its flops, and its
-enable must therefore come straight from a register, never from a port.
+Port budgets count from each clock's mean register arrival. A clock gate's
+enable must come straight from a register, never from a port, because the
+gate is clocked ahead of its registers (3.4).
 
 The crossings between ``tck`` and ``clk`` are the BIST start and macro select
 (start through a two-flop synchronizer, select captured on the synchronized
@@ -649,6 +649,54 @@ In the test modes the reset synchronizers are bypassed, so ``rst_n`` and
 ``ctl_rst_n`` reach every register directly. The tester must change them only
 in shift cycles and hold them through every capture pulse, so in capture mode
 they are bounded by the 10 ns shift period and not by one capture cycle.
+
+3.4 Clock tree
+--------------
+
+The ``clk`` tree is built by the flow's tree builder after placement, in two
+parts from the port. One part reaches the registers on the free clock (about
+6,800 sinks, clustered about 20 to a leaf buffer within 50 um). The other
+reaches the clock pins of the clock gates, which drive the gated registers
+(about 16,000). Clock buffers are ``BUFx12f``, ``BUFx8`` and ``BUFx4`` in
+LVT. The tree builder estimates clock wire with M5's resistance, because the
+kit's default of 51 ohm/um is that of the lowest layers. Clock nets are
+routed with the signals on M2 to M7, and the root nets get double spacing.
+
+Synthesis gives one clock gate to each enable (35 gates), and the registers
+of one gate span up to 200 um of the block's height. The tree builder clocks
+such a gate early by the delay of the whole tree below it, and the gate's
+enable path loses that delay (187 ps on average in run 11). After global
+placement each gate is therefore cloned, so that every clone drives one
+cluster of at most 32 registers within 40 um (half perimeter) from an
+``ICGx4`` at the cluster's centre, with the enable and test enable of the
+original. Each clone's clock pin then leads its registers by about 60 ps.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+joined afterwards to the leaf of the nearest register on the free clock, so
+the macros are clocked with the flops around them. The ``ctl_clk`` tree is
+balanced to ``clk`` by buffers at its root (3.1). A leaf whose slowest sink
+sees more than 60 ps of slew at SS with placement parasitics is split after
+the tree, so that a far register gets a buffer of its own and its arrival
+stays near the mean of the port registers.
+
+The targets below are for the ``func`` mode at SS unless the figure names
+another corner, each with the figure of run 11 (routed, before the gate
+clones). The limits on clock slew and port skew are the specification's, and
+the other targets bound the tree's share of the timing budget.
+
+===============================================  ======  ======  ========================
+figure                                           target  run 11  reason
+===============================================  ======  ======  ========================
+mean ``clk`` arrival at the port registers       400 ps  384 ps  OCV on the clock paths
+port register arrival from the clock's mean      47.1    57.1    port skew limit, 5% of
+                                                                 the period
+clock slew at TT                                 60 ps   71.5    sign-off limit
+clock gate lead on its registers, tree stage     80 ps   187     enable path budget
+``clk`` and ``ctl_clk`` mean apart, tree stage   10 ps   10.3    hold across the clocks
+===============================================  ======  ======  ========================
+
+The project's own figures report the insertion delay of each clock at its
+port registers (least, mean and greatest) for every run.
 
 4 Test
 ======
