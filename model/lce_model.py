@@ -7,6 +7,8 @@ LINE_BYTES = 128
 WORDS = 32
 BEAT_BYTES = 32
 SECTOR_BYTES = 32
+WRITE_BEAT_BYTES = 64
+RETURN_BEAT_BYTES = 128
 REGION_LINES = 16
 SETS = 128
 
@@ -166,19 +168,45 @@ def west_beats(line):
     return [bytes(line[BEAT_BYTES * b:BEAT_BYTES * (b + 1)]) for b in range(4)]
 
 
+def write_beats(data, strb, count):
+    """Sectors of a write as e_wd beats of two sectors, lower sector in the low half."""
+    total = (count + 1) // 2
+    padded = bytes(data) + bytes(WRITE_BEAT_BYTES * total - len(data))
+    beats = []
+    for b in range(total):
+        chunk = padded[WRITE_BEAT_BYTES * b:WRITE_BEAT_BYTES * (b + 1)]
+        beats.append((chunk, (strb >> (WRITE_BEAT_BYTES * b)) & ((1 << WRITE_BEAT_BYTES) - 1), b == total - 1))
+    return beats
+
+
 def east_write(line_addr, code, data):
     """East write request and its data beats, as (request, [(data, strb, last)])."""
     count = sectors_of(code)
     request = {"write": 1, "addr": line_addr << 2, "sectors": count, "id": 0}
-    beats = []
-    for s in range(count):
-        chunk = data[SECTOR_BYTES * s:SECTOR_BYTES * (s + 1)]
-        beats.append((chunk, 0xFFFFFFFF, s == count - 1))
-    return request, beats
+    # every written sector strobed whole, the upper half of an odd final beat not at all
+    strb = (1 << (SECTOR_BYTES * count)) - 1
+    return request, write_beats(data[:SECTOR_BYTES * count], strb, count)
 
 
 def east_read_beats(code):
-    return (sectors_of(code) + 1) // 2
+    # a whole line a beat on e_rr
+    return 1
+
+
+def east_return(slot, sectors, noise=b""):
+    """The one e_rr beat of a read: the sectors in place, the rest of the line unread."""
+    if not 1 <= sectors <= 4:
+        raise FormatError(f"a read has 1 to 4 sectors, not {sectors}")
+    size = SECTOR_BYTES * sectors
+    filler = (bytes(noise) + bytes(RETURN_BEAT_BYTES))[:RETURN_BEAT_BYTES - size]
+    return bytes(slot[:size]) + filler
+
+
+def from_return(code, beat):
+    """Line that the decompressor restores from one e_rr beat."""
+    if len(beat) != RETURN_BEAT_BYTES:
+        raise FormatError(f"an e_rr beat has {RETURN_BEAT_BYTES} bytes, got {len(beat)}")
+    return decode(code, beat[:sectors_of(code) * SECTOR_BYTES])
 
 
 # ------------------------------------------------------------------
@@ -219,12 +247,12 @@ def meta_location(meta_base_sector, region):
 
 
 def meta_writeback(meta_base_sector, region, word):
+    """One beat with the 8 bytes of the region's word strobed and every other byte zero."""
     sector, offset = meta_location(meta_base_sector, region)
     data = bytearray(SECTOR_BYTES)
     data[offset:offset + 8] = word.to_bytes(8, "little")
-    strb = 0xFF << offset
     request = {"write": 1, "addr": sector, "sectors": 1, "id": 0}
-    return request, [(bytes(data), strb, True)]
+    return request, write_beats(bytes(data), 0xFF << offset, 1)
 
 
 def meta_from_fill(region, beat):

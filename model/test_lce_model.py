@@ -58,7 +58,7 @@ def test_enables_force_less_compression():
 def test_reserved_code_reads_uncompressed():
     line = bytes(range(128))
     assert m.decode(9, line) == line
-    assert m.east_read_beats(9) == 2
+    assert m.east_read_beats(9) == 1
 
 
 # ------------------------------------------------------------------
@@ -114,9 +114,13 @@ def test_metadata_word_and_location():
 
     request, beats = m.meta_writeback(0x1000, region, word)
     assert request["sectors"] == 1 and request["addr"] == sector
+    assert len(beats) == 1
     data, strb, last = beats[0]
-    assert strb == 0xFF << offset and last
+    assert len(data) == m.WRITE_BEAT_BYTES and strb == 0xFF << offset and last
+    assert data[m.SECTOR_BYTES:] == bytes(m.SECTOR_BYTES)
     assert m.meta_from_fill(region, data) == word
+    fill = m.east_return(data, 1, noise=b"\xa5" * 96)
+    assert m.meta_from_fill(region, fill) == word
 
 
 def test_memory_image_reads_back():
@@ -189,3 +193,49 @@ def test_read_between_partial_stores_sees_the_first_only():
     expected = bytearray(OLD)
     expected[0] = first[0]
     assert m.expected_reads(events, {0x80: OLD}) == [bytes(expected)]
+
+
+# ------------------------------------------------------------------
+# east beats at the port widths
+# ------------------------------------------------------------------
+@pytest.mark.parametrize("name,words,code", SAMPLES[1:], ids=[s[0] for s in SAMPLES[1:]])
+def test_east_write_beats(name, words, code):
+    line = line_from(words)
+    got, data = m.encode(line)
+    request, beats = m.east_write(0x1234, got, data)
+    sectors = m.sectors_of(got)
+    assert request == {"write": 1, "addr": 0x1234 << 2, "sectors": sectors, "id": 0}
+    assert len(beats) == (sectors + 1) // 2
+    assert [last for _, _, last in beats] == [False] * (len(beats) - 1) + [True]
+    joined = b"".join(chunk for chunk, _, _ in beats)
+    strobes = sum(strb << (64 * b) for b, (_, strb, _) in enumerate(beats))
+    assert all(len(chunk) == m.WRITE_BEAT_BYTES for chunk, _, _ in beats)
+    assert strobes == (1 << (32 * sectors)) - 1
+    assert joined[:32 * sectors] == data
+
+
+def test_uncompressed_line_in_two_write_beats():
+    line = bytes(range(128))
+    request, beats = m.east_write(7, m.CODE_RAW, line)
+    assert len(beats) == 2
+    assert beats[0] == (line[:64], (1 << 64) - 1, False)
+    assert beats[1] == (line[64:], (1 << 64) - 1, True)
+
+
+@pytest.mark.parametrize("name,words,code", SAMPLES[1:], ids=[s[0] for s in SAMPLES[1:]])
+def test_one_return_beat_a_line(name, words, code):
+    line = line_from(words)
+    got, data = m.encode(line)
+    beat = m.east_return(data, m.sectors_of(got), noise=bytes(range(7, 135)))
+    assert len(beat) == m.RETURN_BEAT_BYTES
+    assert m.from_return(got, beat) == line
+
+
+def test_return_noise_past_the_sectors_is_ignored():
+    code, data = m.encode(BD8_LINE)
+    quiet = m.east_return(data, 2)
+    noisy = m.east_return(data, 2, noise=b"\xff" * 64)
+    assert quiet != noisy
+    assert m.from_return(code, quiet) == m.from_return(code, noisy) == BD8_LINE
+    with pytest.raises(m.FormatError):
+        m.east_return(data, 0)

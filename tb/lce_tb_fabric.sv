@@ -18,13 +18,13 @@ module lce_tb_fabric
 
   input  logic          e_wd_valid,
   output logic          e_wd_ready,
-  input  logic [255:0]  e_wd_data,
-  input  logic [31:0]   e_wd_strb,
+  input  logic [511:0]  e_wd_data,
+  input  logic [63:0]   e_wd_strb,
   input  logic          e_wd_last,
 
   output logic          e_rr_valid,
   input  logic          e_rr_ready,
-  output logic [511:0]  e_rr_data,
+  output logic [1023:0] e_rr_data,
   output logic [4:0]    e_rr_id,
   output logic          e_rr_last
 );
@@ -38,6 +38,7 @@ module lce_tb_fabric
     longint      seq;
     bit          meta;
     int          beats;
+    int          total;
     line_t       data;
     logic [127:0] strb;
   } write_t;
@@ -54,9 +55,10 @@ module lce_tb_fabric
     longint      accepted;
   } read_t;
 
+  // two sectors a beat, the lower one in bits 255:0
   typedef struct {
-    logic [255:0] data;
-    logic [31:0]  strb;
+    logic [511:0] data;
+    logic [63:0]  strb;
     logic         last;
   } beat_t;
 
@@ -76,7 +78,7 @@ module lce_tb_fabric
   logic          req_held;
   logic [43:0]   req_last;
   logic          wd_held;
-  logic [288:0]  wd_last;
+  logic [576:0]  wd_last;
 
   // counts of this link since its reset
   longint writes_done;
@@ -128,10 +130,10 @@ module lce_tb_fabric
     if (w.meta) begin
       lane = -1;
       for (int j = 0; j < 4; j++)
-        if (w.strb[31:0] == (32'hFF << (8*j)))
+        if (w.strb == (128'hFF << (8*j)))
           lane = j;
       if (lane < 0) begin
-        fail($sformatf("metadata write-back at sector %h with strobes %h, expected one 8-byte lane", w.addr, w.strb[31:0]));
+        fail($sformatf("metadata write-back at sector %h with strobes %h, expected one 8-byte lane of the lower sector", w.addr, w.strb[63:0]));
         return;
       end
       region = {27'(w.addr - core_meta_base), 2'(lane)};
@@ -146,6 +148,10 @@ module lce_tb_fabric
       for (int s = 0; s < w.sectors; s++)
         if (w.strb[32*s +: 32] != '1)
           fail($sformatf("data write of line %h: sector %0d strobes %h, expected all set", w.addr[34:2], s, w.strb[32*s +: 32]));
+      // the upper half of the final beat of an odd sector count
+      for (int s = w.sectors; s < 2 * w.total; s++)
+        if (w.strb[32*s +: 32] != '0)
+          fail($sformatf("data write of line %h with %0d sectors: sector %0d past the count has strobes %h", w.addr[34:2], w.sectors, s, w.strb[32*s +: 32]));
       east_data_write(w.addr[34:2], w.sectors, w.data);
       for (int s = 0; s < w.sectors; s++)
         mem_put(w.addr + 35'(s), w.data[256*s +: 256], w.strb[32*s +: 32]);
@@ -168,20 +174,20 @@ module lce_tb_fabric
     int k;
     k = -1;
     foreach (writes[i])
-      if (k < 0 && writes[i].beats < writes[i].sectors)
+      if (k < 0 && writes[i].beats < writes[i].total)
         k = i;
     if (k < 0) begin
       if (from_port)
         early.push_back(b);
       return;
     end
-    writes[k].data[256*writes[k].beats +: 256] = b.data;
-    writes[k].strb[32*writes[k].beats +: 32] = b.strb;
+    writes[k].data[512*writes[k].beats +: 512] = b.data;
+    writes[k].strb[64*writes[k].beats +: 64] = b.strb;
     writes[k].beats++;
-    if (b.last != (writes[k].beats == writes[k].sectors))
+    if (b.last != (writes[k].beats == writes[k].total))
       fail($sformatf("e_wd_last %0d on beat %0d of a %0d-sector write to %h", b.last, writes[k].beats, writes[k].sectors, writes[k].addr));
     // writes complete in request order
-    while (writes.size() > 0 && writes[0].beats == writes[0].sectors) begin
+    while (writes.size() > 0 && writes[0].beats == writes[0].total) begin
       complete_write(writes[0]);
       void'(writes.pop_front());
       take_snapshots();
@@ -216,10 +222,11 @@ module lce_tb_fabric
       w.seq = req_seq++;
       w.meta = meta;
       w.beats = 0;
+      w.total = (n + 1) / 2;
       w.data = '0;
       w.strb = '0;
       writes.push_back(w);
-      while (early.size() > 0 && writes[$].beats < writes[$].sectors) begin
+      while (early.size() > 0 && writes[$].beats < writes[$].total) begin
         beat_t b;
         b = early.pop_front();
         add_beat(b, 1'b0);
@@ -259,7 +266,8 @@ module lce_tb_fabric
   endfunction
 
   // ---------------------------------------------------------------
-  // return channel: oldest due first, in order per address
+  // return channel: a whole line a beat, oldest due first, in order
+  // per address
   // ---------------------------------------------------------------
   function automatic int pick_return();
     int best;
@@ -280,8 +288,8 @@ module lce_tb_fabric
   function automatic void drive_beat();
     e_rr_valid <= 1'b1;
     e_rr_id <= current.id;
-    e_rr_data <= current.data[512*beat_index +: 512];
-    e_rr_last <= (beat_index == (current.sectors + 1) / 2 - 1);
+    e_rr_data <= current.data;
+    e_rr_last <= 1'b1;
   endfunction
 
   // ---------------------------------------------------------------
@@ -345,7 +353,7 @@ module lce_tb_fabric
       if (returning && e_rr_valid && e_rr_ready) begin
         last_activity = cycle;
         beat_index++;
-        if (beat_index == (current.sectors + 1) / 2) begin
+        if (beat_index == 1) begin
           returning = 1'b0;
           id_busy[current.id] = 1'b0;
           id_freed[current.id] = cycle;
@@ -368,7 +376,7 @@ module lce_tb_fabric
         e_rr_valid <= 1'b0;
         e_rr_last <= slice_junk ? rand_pct(50) : 1'b0;
         if (slice_junk) begin
-          e_rr_data <= {8{rand64()}};
+          e_rr_data <= {16{rand64()}};
           e_rr_id <= 5'(rand32());
         end
       end
