@@ -53,14 +53,14 @@ signal             dir  width  meaning
 ``e_req_id``       out  5      ORT entry of a read, 0 on writes
 ``e_wd_valid``     out  1      write data beat valid
 ``e_wd_ready``     in   1      write data beat accepted when high with valid
-``e_wd_data``      out  256    one sector
-``e_wd_strb``      out  32     byte strobes of the sector
+``e_wd_data``      out  512    two sectors, the lower one in bits 255:0
+``e_wd_strb``      out  64     byte strobes, bit j for byte j of the beat
 ``e_wd_last``      out  1      high on the last beat of a write
 ``e_rr_valid``     in   1      read return beat valid
 ``e_rr_ready``     out  1      read return beat accepted when high with valid
-``e_rr_data``      in   512    two sectors, the lower one in bits 255:0
+``e_rr_data``      in   1024   up to four sectors, sector s in bits 256s+255:256s
 ``e_rr_id``        in   5      id of the read being returned
-``e_rr_last``      in   1      high on the last beat of a return
+``e_rr_last``      in   1      high on the beat, which is the only one of a return
 =================  ===  =====  ==============================================
 
 1.3 Control, test and clock ports
@@ -131,34 +131,42 @@ The slice must never make ``w_rr_ready`` wait on ``w_st_ready`` or
 --------------------------------
 
 A write is one ``e_req`` transfer (``e_req_write`` 1, ``e_req_addr`` the first
-sector of the home slot, ``e_req_sectors`` n, ``e_req_id`` 0) and n ``e_wd``
-beats in sector order, with ``e_wd_last`` on the n-th. Write data beats go in
-the order of the write requests. The engine presents a write's first data
-beat no earlier than its request, often in the same cycle, and the fabric must
-accept a data beat whether its request was accepted before it, with it or
-after it. A data write strobes all 32 bytes of each beat, padding bytes
-included.
+sector of the home slot, ``e_req_sectors`` n, ``e_req_id`` 0) and ceil(n / 2)
+``e_wd`` beats, with ``e_wd_last`` on the final one. Beat k carries sector 2k
+of the write in bits 255:0 and sector 2k + 1 in bits 511:256, with strobe bits
+31:0 and 63:32 for the two sectors. A line write strobes all 32 bytes of every
+sector it writes, padding bytes included. When n is odd, the upper half of
+the final beat is not written, and its strobes are 0 and its data is 0. Write
+data beats go in the order of the write requests. The engine presents a
+write's first data beat no earlier than its request, often in the same cycle,
+and the fabric must accept a data beat whether its request was accepted
+before it, with it or after it.
 
 A read is one ``e_req`` transfer (``e_req_write`` 0, ``e_req_addr`` the first
 sector, ``e_req_sectors`` n, ``e_req_id`` the ORT entry). The fabric returns
-exactly ceil(n / 2) beats on ``e_rr`` with that id, contiguous, with
-``e_rr_last`` on the final beat. Sector 2k of the request is in bits 255:0 of
-beat k and sector 2k + 1 in bits 511:256. The upper half of the final beat of
-an odd sector count is ignored. The engine depends on the exact beat count,
-because it takes the delta width of a compressed line from it.
+exactly one beat on ``e_rr`` with that id and ``e_rr_last`` high. Sector s of
+the request is in bits 256s+255:256s of the beat, and the bits above sector
+n - 1 are ignored. The engine takes every beat as a whole return and does not
+read ``e_rr_last``.
 
-The sector counts that the engine requests are below.
+The sector counts and beats of the engine's requests are below.
 
-==========================  =======  =====
-line code                   sectors  beats
-==========================  =======  =====
-0 (uncompressed) and 5..15  4        2
-1 (zero)                    none     none
-2 (repeated value)          1        1
-3 (base-delta 8)            2        1
-4 (base-delta 16)           3        2
-metadata fill               1        1
-==========================  =======  =====
+==========================  =======  ==========  ==========
+request                     sectors  ``e_wd``    ``e_rr``
+                                     beats       beats
+==========================  =======  ==========  ==========
+write, line code 2          1        1           none
+write, line code 3          2        1           none
+write, line code 4          3        2           none
+write, line code 0          4        2           none
+metadata write-back         1        1           none
+read, code 0 and 5..15      4        none        1
+read, code 1 (zero)         none     none        none
+read, code 2                1        none        1
+read, code 3                2        none        1
+read, code 4                3        none        1
+metadata fill               1        none        1
+==========================  =======  ==========  ==========
 
 2.4 Fabric rules
 ----------------
@@ -180,8 +188,8 @@ and may do anything else they allow.
 * The fabric resets its side of the east link with ``rst_n``.
 
 The engine never has two reads outstanding with one id. It allocates the lowest
-free id, and an id is used again only after the last beat of its return has
-been accepted on ``e_rr``.
+free id, and an id is used again only after the beat of its return has been
+accepted on ``e_rr``.
 
 3 Line format
 =============
@@ -246,7 +254,8 @@ core's own copy (section 7.3), aligned to 32 bytes.
 
 A fill is a 1-sector read of that sector, from whose return the engine takes
 the 8 bytes at the region's offset. A write-back is a 1-sector write of that
-sector with only those 8 bytes strobed, and the other 24 bytes of the beat are
+sector in one ``e_wd`` beat, with the word in bits 64o+63:64o for offset o =
+r mod 4 and only strobe bits 8o+7:8o set. The other 56 bytes of the beat are
 zero. Four regions share a sector, and since every write-back strobes only its
 own 8 bytes, their write-backs never disturb each other.
 

@@ -52,7 +52,7 @@ unit                  function                                                ma
                       queue, zero answers, read return staging                4-entry read queue
 ``lce_compressor``    ``LANES`` word lanes, subtract from base, range and     delta and sector registers            17,000
                       equality checks, encoding choice, pack mux
-``lce_decompressor``  two sector buffers, base plus delta adders, unpack mux  2 x 1,024-bit sector buffers          11,000
+``lce_decompressor``  two line buffers, base plus delta adders, unpack mux    2 x 1,024-bit line buffers            11,000
 ``lce_merge``         merge buffer control, address match, byte merge         5 two-port macros, 3 merge registers  5,000
 ``lce_meta``          dispatch and order table, metadata cache pipeline,      6 single-port macros, 4-entry state   5,000
                       state update buffer, fills, prefetch, sweep, flush      update buffer, dirty and LRU flops
@@ -116,10 +116,11 @@ the latency is 6 whether the metadata hits or misses.
 A read looks up the metadata. A line with code 1 (zero) is answered from the
 west side with no east traffic, through a 16-entry queue of slice ids.
 Otherwise a read of the line's sector count is issued east. The fabric returns
-the beats of one request contiguously, with the request's id, and may complete
-requests of different ids out of order. ``e_rr`` is 512 bits wide, two
-sectors a beat, because read returns and the old lines fetched for partial
-stores share it. Returns are decompressed and leave west as 4 beats with the
+each request as one beat with the request's id, and may complete requests of
+different ids out of order. ``e_rr`` is 1,024 bits wide, a whole
+line a beat, because read returns and the old lines fetched for partial stores
+share it, and at the peak mix with uncompressed lines they need 2 lines every
+4 cycles. Returns are decompressed and leave west as 4 beats with the
 slice's own read id, so west returns can also be out of order. The west
 return staging takes a decompressed line ahead of a zero answer.
 
@@ -138,16 +139,17 @@ holds back its first data beat, because no data beat is presented ahead of
 its request. The write data port has the same pair of registers, so
 ``e_wd_ready`` also ends at its port registers.
 
-The decompressor has two sector buffers. The 8- or 16-bit delta width is taken
-from the number of beats in the return (1 or 2), so the ORT lookup is not in
-front of the adders, and the unpack mux is selected by the code held in the
-ORT. The ORT is read in cycle 1 for the line's code and destination, which
-are held with the sums, so the hand-off waits for no table read. A finished
-line is handed to the west return staging or to a merge register in one
-cycle. Two-beat returns at full ``e_rr`` rate give a line every 2 cycles, and
-one-beat returns give 2 lines every 3 cycles. The west output has a skid entry
-behind its register, so the decompressor never waits on ``w_rr_ready`` while
-the staging is free.
+The decompressor has two line buffers, each loaded whole from one ``e_rr``
+beat. The ORT is read in cycle 1 for the line's code and destination. Every
+lane adds both the 8-bit and the 16-bit delta to the base, and the code picks
+one of the sums at the end of the cycle, so the ORT lookup is not in front of
+the adders. Uncompressed lines and metadata fills are copied into the same
+line register in that cycle, so a line buffer is free as soon as its line has
+left it, and the decompressor can take a line every cycle. The finished line
+is handed to the west return staging or to a merge register in one cycle, and
+those consumers set the rate. The west output has a skid entry behind its
+register, so the decompressor never waits on ``w_rr_ready`` while the staging
+is free.
 
 The read return budget is below. Cycle 0 is the cycle in which the last
 compressed beat is handshaken on ``e_rr``, and the count ends in the cycle in
@@ -156,7 +158,7 @@ which the first beat is valid on ``w_rr``.
 =====  ==================================================================
 cycle  register loaded at the end of the cycle
 =====  ==================================================================
-0      sector buffer, which is the east input register
+0      line buffer, which is the east input register
 1      32 adders: base plus sign-extended delta, repeated value broadcast
 2      unpack mux by code into the west return staging
 3      west output register
@@ -229,34 +231,35 @@ Each direction sustains one line every 4 cycles, which is the rate of a
 4-beat west port. Full rate is held for a fabric round trip (request accepted
 on ``e_req`` to first beat on ``e_rr``) of up to 48 cycles. The loads on the
 shared resources for one store line and one read line every 4 cycles are
-below, first for the workload of section 8.3 and then for the worst case of
-incompressible lines with every store partial.
+below, with every store partial, first for the line mix of section 8.3 and
+then for incompressible lines.
 
 ===========================  ========  ======================  ============================
 resource                     capacity  workload, per 4 cycles  incompressible, per 4 cycles
 ===========================  ========  ======================  ============================
 ``w_st`` beats               4         4                       4
 ``w_rr`` beats               4         4                       4
-``e_req`` requests           4         2.1                     3.3
-``e_wd`` beats               4         2.0                     4.06
-``e_rr`` beats               4         1.8                     4.13
-decompressor lines           2         1.3                     2.1
-compressor lines (32 lanes)  4         1                       1
+merge macro read port beats  4         4                       4
+``e_req`` requests           4         2.5                     3.3
+``e_wd`` beats               4         1.2                     2.06
+``e_rr`` beats               4         1.6                     2.13
+decompressor lines           4         1.6                     2.13
+compressor lines (16 lanes)  2         1                       1
 ===========================  ========  ======================  ============================
 
-The workload figures come from the mix of section 8.3. Its lines average
-1.85 sectors, a compressed read returns 1.1 beats on average, a zero line
-needs no east traffic, and half of the stores are partial. Metadata adds one
-fill (one beat on ``e_rr``) and at most one write-back (one beat on ``e_wd``)
-per stream every 64 cycles, because a stream enters a new 2 KB region every 16
-lines.
+The workload figures come from the line mix of section 8.3. Its lines average
+1.85 sectors, a line written or read that is not zero takes 1.1 ``e_wd``
+beats and one ``e_rr`` beat on average, and a zero line needs no east traffic
+and no old-line fetch. Metadata adds one fill (one beat on ``e_rr``) per
+stream every 64 cycles, because a stream enters a new 2 KB region every 16
+lines, and at most one write-back (one beat on ``e_wd``) for the store stream.
 
-The incompressible column is the bound that the design review leaves open
-(DR-17). Reads and old-line fetches then fill ``e_rr`` with 64 beats in every
-64 cycles, and the two fills that the read and store streams need in that time
-add 2 beats. Both throughput figures then rise to 4 x 66 / 64 = 4.13 cycles a
-line. The ports are fixed, so this bound stands, and the limit of 4.0 is
-measured on the workload's mix.
+With every store partial, each merged line reads its four beats of data and
+flags through the merge macros' read port, so that port is busy 4 cycles in
+4 and is the one resource with no spare capacity. Merges are therefore issued
+back to back whenever an old line is waiting (2.7). ``e_wd`` and ``e_rr`` are
+about half used with incompressible lines, and the other half lets the east
+side catch up after a stall of the fabric.
 
 The tables that hold a request across the fabric round trip are sized below.
 Each life is counted from the pipeline stages of this section without
@@ -268,14 +271,13 @@ step                                              ORT   read window  merge entry
 dispatch to request queued                        none  3            1
 east read queue to request accepted on ``e_req``  none  2            2
 fabric round trip to the first return beat        48    48           48
-second beat of a 2-beat return                    1     1            1
 adders and unpack, line handed on                 2     2            2
 id free, or west output register                  1     1            none
 four west beats                                   none  4            none
 merge in place, one beat a cycle                  none  none         4
 compressor C1 to C3                               none  none         3
 east line buffer, write request granted           none  none         2
-life                                              52    61           63
+life                                              51    60           62
 ================================================  ====  ===========  ===========
 
 The resulting coverage is below.
@@ -284,24 +286,24 @@ The resulting coverage is below.
 table        entries  use at full rate                             in use at 48  covers a round
                                                                                  trip up to
 ===========  =======  ===========================================  ============  ==============
-ORT          32       reads and fetches, 2 lines every 4 cycles,   26 + 2 = 28   56 cycles
+ORT          32       reads and fetches, 2 lines every 4 cycles,   25.5 + 2      57 cycles
                       and 2 fills
-read window  16       reads from dispatch to their last west beat  15.25         51 cycles
-merge entry  16       partial stores, 1 line every 4 cycles        15.75         49 cycles
+read window  16       reads from dispatch to their last west beat  15            52 cycles
+merge entry  16       partial stores, 1 line every 4 cycles        15.5          50 cycles
 ===========  =======  ===========================================  ============  ==============
 
 A table that takes one request every 4 cycles keeps full rate while a life
 fits in 4 cycles per entry, and a longer round trip lengthens every life by
 the same number of cycles. The read window's 16 entries allow a life of
-4 x 16 = 64 cycles against 61 at the stated round trip, so full rate holds up
-to a round trip of 48 + 64 - 61 = 51 cycles. The ORT (two lines every 4
+4 x 16 = 64 cycles against 60 at the stated round trip, so full rate holds up
+to a round trip of 48 + 64 - 60 = 52 cycles. The ORT (two lines every 4
 cycles, with 2 entries held by fills) and the merge buffer are derived in the
-same way, and the merge buffer sets the bound at 49 cycles.
+same way, and the merge buffer sets the bound at 50 cycles.
 
 The read window limits the reads in flight, because a backlog of read returns
 queued in the fabric would otherwise delay old-line fetches on ``e_rr`` and
 use up the merge buffer. The merge buffer covers the stated round trip with
-every store partial, and about twice that with the workload's half.
+every store partial, which is the workload's mix.
 
 2.5 Metadata cache
 ------------------
@@ -515,6 +517,24 @@ granted at the earliest in the cycle in which the line leaves the compressor,
 and its data beats follow in the order of the write requests, the first one
 presented no earlier than its request.
 
+``e_wd`` carries two sectors a beat and ``e_rr`` a whole line. The beats of
+each east transfer are below. The bit layout and strobes are given in the
+interface specification, section 2.3.
+
+======================  ==========  ===========  ===============
+transfer                ``e_req``   ``e_wd``     ``e_rr``
+                        sectors     beats        beats
+======================  ==========  ===========  ===============
+line write, 1 sector    1           1            none
+line write, 2 sectors   2           1            none
+line write, 3 sectors   3           2            none
+line write, 4 sectors   4           2            none
+metadata write-back     1           1, 8 bytes   none
+                                    strobed
+read or old-line fetch  1 to 4      none         1
+metadata fill           1           none         1
+======================  ==========  ===========  ===============
+
 2.9 Ordering rules at the ports
 -------------------------------
 
@@ -715,7 +735,7 @@ request falls, at the end of the run or on an abort, the core sweeps the tags
 and reopens the ports. From the grant until that sweep ends the engine
 presents no valid on any link port and holds ``w_st_ready``, ``w_rd_ready``
 and ``e_rr_ready`` low, although nothing is outstanding, so that no stray
-return can reach a sector buffer while the macros are on the BIST side. No
+return can reach a line buffer while the macros are on the BIST side. No
 line is lost.
 
 The length of a run is below, in ``clk`` cycles. G is the core's drain time,
@@ -859,21 +879,22 @@ rest up to 245.51 um, next to the metadata pipeline and the ORT. North and
 south pins are on the vertical layer M5 (48 nm pitch), the north ones between
 26.38 um and 139.40 um and the south ones between 3.16 um and 162.62 um.
 
-=============  ===========================================================  ====  ========  ======  ============
-edge and span  groups                                                       pins  length    tracks  tracks a pin
-=============  ===========================================================  ====  ========  ======  ============
-west data      ``w_st_data``, ``w_st_mask``, ``w_rr_data``                  544   193.9 um  7,068   13.0
-west control   the other ``w_st_``, ``w_rd_`` and ``w_rr_`` signals         86    48.5 um   1,766   20.5
-east data      ``e_wd_data``, ``e_wd_strb``, ``e_rr_data``                  800   193.9 um  7,068   8.8
-east control   the other ``e_req_``, ``e_wd_`` and ``e_rr_`` signals        57    48.5 um   1,766   31.0
-north          ``s_axil_`` 98, ``tap_`` 4, clocks and resets 6              108   113.0 um  2,354   21.8
-south          ``scan_in`` 16, ``scan_out`` 16, ``scan_en``, ``test_mode``  34    159.5 um  3,322   97.7
-=============  ===========================================================  ====  ========  ======  ============
+=============  ===========================================================  =====  ========  ======  ============
+edge and span  groups                                                       pins   length    tracks  tracks a pin
+=============  ===========================================================  =====  ========  ======  ============
+west data      ``w_st_data``, ``w_st_mask``, ``w_rr_data``                  544    193.9 um  7,068   13.0
+west control   the other ``w_st_``, ``w_rd_`` and ``w_rr_`` signals         86     48.5 um   1,766   20.5
+east data      ``e_wd_data``, ``e_wd_strb``, ``e_rr_data``                  1,600  193.9 um  7,068   4.4
+east control   the other ``e_req_``, ``e_wd_`` and ``e_rr_`` signals        57     48.5 um   1,766   31.0
+north          ``s_axil_`` 98, ``tap_`` 4, clocks and resets 6              108    113.0 um  2,354   21.8
+south          ``scan_in`` 16, ``scan_out`` 16, ``scan_en``, ``test_mode``  34     159.5 um  3,322   97.7
+=============  ===========================================================  =====  ========  ======  ============
 
 West and east data pins are ordered from south to north by word lane, each
 word's data and mask or strobe bits together, so that a port word enters at
 the height of the strips it feeds. The densest span, the east data, has a pin
-every 8.8 tracks over the two layers.
+every 4.4 tracks over the two layers on the outline of section 6.1, which is
+sized again from the synthesis of the widened east ports.
 
 6.4 Routing and power grid
 --------------------------
@@ -1090,23 +1111,27 @@ other cases pass on the reviewed rules and guard them in the RTL.
 8.3 Workload
 ------------
 
-The testbench's workload run measures the throughput figures and gives the
-activity for the power run. It is defined as follows.
+The testbench's workload run is the peak of the requirements, with stores,
+recompression and read returns all at full rate. It measures the throughput
+figures and gives the activity for the power run. It is defined as follows.
 
 * Stores: sequential streams of line addresses that cross 2 KB regions, offered
-  back to back. Half of the stores are partial, with random byte masks that
-  leave at least one byte out.
+  back to back. Every store is partial, with a random byte mask that leaves at
+  least one byte out, so every store line is recompressed.
 * Line contents, drawn per line: 25% zero, 20% repeated value, 20% base-delta
   8, 15% base-delta 16, 20% incompressible.
-* Reads: one request every 4 cycles on average, from a token bucket that lets
-  up to 16 requests go ahead, to lines written earlier and no longer in
-  flight, and to lines that the fabric model pre-loaded in compressed form with
-  their metadata. ``w_rr_ready`` is always high. Reads offered at exactly one
-  every 4 cycles would load ``w_rr`` fully, and the spread of the round trip
-  alone would then raise the figure above 4.0 for a perfect engine.
+* Reads: a read request is waiting whenever the engine can take one, to lines
+  written earlier and no longer in flight, and to lines that the fabric model
+  pre-loaded in compressed form with their metadata. ``w_rr_ready`` is always
+  high, so the return figure measures the engine and not the offered rate.
 * Fabric: random round trip of 8 to 48 cycles, out of order between ids, in
   order per address, with random back-pressure on ``e_req`` and ``e_wd`` (each
   ready in 90% of cycles) that is independent of ``e_rr``.
+
+Two more runs are held to the same throughput limits: the workload with every
+line incompressible, and a mix with half of the stores partial and reads
+offered at one every 4 cycles on average from a token bucket that lets up to
+16 requests go ahead.
 
 The figures and their limits are below. The first 64 lines of each direction
 are warm-up with cold metadata misses. A throughput figure counts the cycles
