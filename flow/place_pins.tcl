@@ -18,9 +18,11 @@ proc lce_lane {name} {
         return ""
     }
     switch -- $bus {
-        w_st_data - w_rr_data - e_wd_data { return [expr {($bit + 0.5) / 256.0}] }
-        e_rr_data                         { return [expr {($bit + 0.5) / 512.0}] }
-        w_st_mask - e_wd_strb             { return [expr {($bit * 8 + 4.0) / 256.0}] }
+        w_st_data - w_rr_data             { return [expr {($bit + 0.5) / 256.0}] }
+        e_wd_data                         { return [expr {($bit + 0.5) / 512.0}] }
+        e_rr_data                         { return [expr {($bit + 0.5) / 1024.0}] }
+        w_st_mask                         { return [expr {($bit * 8 + 4.0) / 256.0}] }
+        e_wd_strb                         { return [expr {($bit * 8 + 4.0) / 512.0}] }
     }
     return ""
 }

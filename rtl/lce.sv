@@ -42,14 +42,14 @@ module lce (
   // east write data
   output logic          e_wd_valid,
   input  logic          e_wd_ready,
-  output logic [255:0]  e_wd_data,
-  output logic [31:0]   e_wd_strb,
+  output logic [511:0]  e_wd_data,
+  output logic [63:0]   e_wd_strb,
   output logic          e_wd_last,
 
   // east read return
   input  logic          e_rr_valid,
   output logic          e_rr_ready,
-  input  logic [511:0]  e_rr_data,
+  input  logic [1023:0] e_rr_data,
   input  logic [4:0]    e_rr_id,
   input  logic          e_rr_last,
 
@@ -552,7 +552,6 @@ module lce (
     .e_rr_ready (decomp_rr_ready),
     .e_rr_data  (e_rr_data),
     .e_rr_id    (e_rr_id),
-    .e_rr_last  (e_rr_last),
     .ort_id     (ort_lookup_id),
     .ort_code   (ort_lookup_code),
     .ort_meta   (ort_lookup_meta),

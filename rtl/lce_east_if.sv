@@ -19,8 +19,8 @@ module lce_east_if #(
   // east write data port
   output logic              e_wd_valid,
   input  logic              e_wd_ready,
-  output logic [255:0]      e_wd_data,
-  output logic [31:0]       e_wd_strb,
+  output logic [511:0]      e_wd_data,
+  output logic [63:0]       e_wd_strb,
   output logic              e_wd_last,
 
   // compressed lines

@@ -39,8 +39,8 @@ module lce_east_write #(
   // east write data port
   output logic              e_wd_valid,
   input  logic              e_wd_ready,
-  output logic [255:0]      e_wd_data,
-  output logic [31:0]       e_wd_strb,
+  output logic [511:0]      e_wd_data,
+  output logic [63:0]       e_wd_strb,
   output logic              e_wd_last,
 
   output logic              idle
@@ -62,7 +62,7 @@ module lce_east_write #(
   logic [1023:0]     buffer_data    [2];
   logic              head;
   logic [1:0]        count;
-  logic [1:0]        head_beat;
+  logic              head_beat;
 
   logic              newer;
   logic              handoff;
@@ -164,9 +164,10 @@ module lce_east_write #(
   logic              send;
   logic              send_load;
   logic              hold_valid;
-  logic [1:0]        line_beat;
+  logic              line_beat;
   logic [2:0]        line_count;
   logic              line_final;
+  logic              line_half;
   logic              job_done;
   logic              queue_push;
   logic              queue_pop;
@@ -190,10 +191,12 @@ module lce_east_write #(
 
   // A line job always belongs to the oldest buffer, or to the line that
   // arrives and is granted in the same cycle while both buffers are empty.
+  // A beat carries two sectors, so a line of 3 or 4 sectors takes two.
   assign direct = (count == 2'd0);
-  assign line_beat = direct ? 2'd0 : head_beat;
+  assign line_beat = direct ? 1'b0 : head_beat;
   assign line_count = direct ? line_sectors : buffer_sectors[head];
-  assign line_final = ({1'b0, line_beat} == (line_count - 3'd1));
+  assign line_final = line_beat || (!line_count[2] && (line_count[1:0] != 2'd3));
+  assign line_half = line_final && line_count[0];
 
   assign send_load = !hold_valid;
   assign send = current_valid && send_load;
@@ -240,7 +243,7 @@ module lce_east_write #(
     if (!rst_n) begin
       head      <= 1'b0;
       count     <= 2'd0;
-      head_beat <= 2'd0;
+      head_beat <= 1'b0;
       for (int slot = 0; slot < 2; slot++) begin
         buffer_valid[slot]   <= 1'b0;
         buffer_granted[slot] <= 1'b0;
@@ -251,9 +254,9 @@ module lce_east_write #(
         head <= !head;
 
       if (pop || (direct && line_done))
-        head_beat <= 2'd0;
+        head_beat <= 1'b0;
       else if (line_send)
-        head_beat <= direct ? 2'd1 : head_beat + 2'd1;
+        head_beat <= 1'b1;
 
       for (int slot = 0; slot < 2; slot++) begin
         if (store_line && (handoff_slot == 1'(slot))) begin
@@ -301,20 +304,22 @@ module lce_east_write #(
   // A beat sent while the port register is full and not accepted waits in
   // the holding register. The sequencer needs only the holding register
   // free, so e_wd_ready stops at these two registers.
-  logic [255:0] beat_data;
-  logic [255:0] send_data;
-  logic [31:0]  send_strb;
-  logic [255:0] hold_data;
-  logic [31:0]  hold_strb;
+  logic [511:0] beat_data;
+  logic [511:0] send_data;
+  logic [63:0]  send_strb;
+  logic [511:0] hold_data;
+  logic [63:0]  hold_strb;
   logic         hold_last;
   logic         hold_clock;
   logic         out_load;
   logic         out_take;
   logic         data_clock;
 
-  assign beat_data = direct ? line_data[255:0] : buffer_data[head][256*head_beat +: 256];
-  assign send_data = current_is_line ? beat_data : ({192'd0, current_word} << (64 * current_offset));
-  assign send_strb = current_is_line ? 32'hFFFF_FFFF : (32'h0000_00FF << (8 * current_offset));
+  // The upper sector of an odd line's last beat is not written. The
+  // compressor packs zeros there, so only its strobes are cleared.
+  assign beat_data = direct ? line_data[511:0] : buffer_data[head][512*head_beat +: 512];
+  assign send_data = current_is_line ? beat_data : ({448'd0, current_word} << (64 * current_offset));
+  assign send_strb = current_is_line ? {{32{!line_half}}, 32'hFFFF_FFFF} : (64'h0000_0000_0000_00FF << (8 * current_offset));
 
   assign out_load = !e_wd_valid || e_wd_ready;
   assign out_take = out_load && (hold_valid || send);
@@ -343,7 +348,7 @@ module lce_east_write #(
     if (!rst_n) begin
       e_wd_valid <= 1'b0;
       e_wd_last  <= 1'b0;
-      e_wd_strb  <= 32'd0;
+      e_wd_strb  <= 64'd0;
     end else if (out_load) begin
       e_wd_valid <= hold_valid || send;
       e_wd_last  <= hold_valid ? hold_last : job_done;

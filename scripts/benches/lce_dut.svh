@@ -36,12 +36,12 @@ wire  [2:0]   e_req_sectors;
 wire  [4:0]   e_req_id;
 wire          e_wd_valid;
 logic         e_wd_ready = 1'b1;
-wire  [255:0] e_wd_data;
-wire  [31:0]  e_wd_strb;
+wire  [511:0] e_wd_data;
+wire  [63:0]  e_wd_strb;
 wire          e_wd_last;
 logic         e_rr_valid = 1'b0;
 wire          e_rr_ready;
-logic [511:0] e_rr_data = '0;
+logic [1023:0] e_rr_data = '0;
 logic [4:0]   e_rr_id = '0;
 logic         e_rr_last = 1'b0;
 
