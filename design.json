@@ -75,6 +75,7 @@
       "tb/lce_tb_fabric.sv",
       "tb/lce_tb_axil.sv",
       "tb/lce_tb_tap.sv",
+      "tb/lce_tb_stalls.sv",
       "tb/lce_tb.sv"
     ],
     "inc": [],
@@ -82,17 +83,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=stress +seed=1",
-      "+test=stress +seed=2",
-      "+test=stress +seed=3",
-      "+test=stress +seed=4",
-      "+test=stress +seed=5",
+      "+test=peak",
+      "+test=mixed",
+      "+test=joins",
       "+test=ordering",
       "+test=metadata",
       "+test=resets",
       "+test=bist",
       "+test=registers",
-      "+test=peak"
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=stress +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,6 +18,7 @@ module lce_tb;
   localparam logic [32:0] AREA_LAT   = 33'h0_9D31_4C00;
   localparam logic [32:0] AREA_POOL  = 33'h1_2345_6780;
   localparam logic [32:0] AREA_PEAK  = 33'h0_6E17_0400;
+  localparam logic [32:0] AREA_JOIN  = 33'h0_3C55_1200;
   localparam logic [32:0] ALIAS_STEP = 33'h800;        // 128 regions: same set, next tag
 
   // ---------------------------------------------------------------
@@ -271,6 +272,18 @@ module lce_tb;
     .tap_tdi    (tap_tdi),
     .tap_tdo    (tap_tdo),
     .tap_tdo_en (tap_tdo_en)
+  );
+
+  lce_tb_stalls u_stalls (
+    .clk         (clk),
+    .w_st_valid  (w_st_valid),
+    .w_st_ready  (w_st_ready),
+    .w_rr_valid  (w_rr_valid),
+    .w_rr_ready  (w_rr_ready),
+    .e_req_valid (e_req_valid),
+    .e_req_ready (e_req_ready),
+    .e_wd_valid  (e_wd_valid),
+    .e_wd_ready  (e_wd_ready)
   );
 
   // ---------------------------------------------------------------
@@ -996,93 +1009,146 @@ module lce_tb;
   endtask
 
 
-  // Stores: one sequential stream, half partial, the old line of a
-  // partial store agreeing with the new content outside its mask.
-  // Reads: a pre-loaded stream and lines stored well before.
-  task automatic workload_run(input int stores, input int reads_wanted, input int read_burst);
+  // Stores: one sequential stream across regions, back to back, with
+  // partial_pct of them partial and the old line of a partial store
+  // agreeing with the new content outside its mask. revisit_pct of the
+  // stores go again to a line stored 1 to 14 stores before, three in
+  // four of them full. Reads wait whenever the engine can take one, or
+  // with read_spacing set come from a token bucket at that rate that lets
+  // 16 go ahead, half to a pre-loaded stream and half to lines stored
+  // well before.
+  localparam int WARM_LINES = 64;
+
+  task automatic throughput_run(input string run, input int stores, input int partial_pct, input bit incompressible,
+                                input int revisit_pct, input int read_spacing, output real store_fig, output real return_fig);
     line_t target;
     line_t old_value;
     bytes_t mask;
     gen_kind_t kind;
+    logic [32:0] stream [$];
+    logic [32:0] line;
+    int fresh;
     int pushed;
     int preload_next;
     int trail_next;
+    int reads_wanted;
     longint base_stores;
+    longint store_first;
+    longint store_last;
+    longint return_first;
+    longint return_last;
 
+    fresh = 0;
     for (int i = 0; i < stores; i++) begin
-      kind = workload_kind();
+      kind = incompressible ? GEN_RAW : workload_kind();
       target = gen_line(kind);
-      if (rand_pct(50)) begin
+      if (revisit_pct > 0 && i > 16 && rand_pct(revisit_pct)) begin
+        line = stream[i - rand_range(1, 14)];
+        stream.push_back(line);
+        push_store(line, target, rand_pct(75) ? '1 : partial_mask());
+        continue;
+      end
+      line = AREA_STORE + 33'(fresh++);
+      stream.push_back(line);
+      if (rand_pct(partial_pct)) begin
         mask = partial_mask();
         old_value = target & expand_mask(mask) ^ rand_line() & expand_mask(mask) | target & ~expand_mask(mask);
-        preload(AREA_STORE + 33'(i), old_value, choose_code(old_value, 4'hF));
-        push_store(AREA_STORE + 33'(i), target & expand_mask(mask) | rand_line() & ~expand_mask(mask), mask);
+        preload(line, old_value, choose_code(old_value, 4'hF));
+        push_store(line, target & expand_mask(mask) | rand_line() & ~expand_mask(mask), mask);
       end else begin
-        old_value = gen_line(workload_kind());
-        preload(AREA_STORE + 33'(i), old_value, choose_code(old_value, 4'hF));
-        push_store(AREA_STORE + 33'(i), target, '1);
+        old_value = gen_line(incompressible ? GEN_RAW : workload_kind());
+        preload(line, old_value, choose_code(old_value, 4'hF));
+        push_store(line, target, '1);
       end
     end
+    reads_wanted = stores;
     for (int i = 0; i < reads_wanted; i++) begin
-      old_value = gen_line(workload_kind());
-      preload(AREA_READ + 33'(i), old_value, any_fitting_code(old_value));
+      old_value = gen_line(incompressible ? GEN_RAW : workload_kind());
+      preload(AREA_READ + 33'(i), old_value, incompressible ? CODE_RAW : any_fitting_code(old_value));
     end
 
     trace_st_first.delete();
     trace_st_last.delete();
     trace_rr_first.delete();
     trace_rr_last.delete();
-    slice_rd_spacing = 4;
-    slice_rd_burst = read_burst;
+    u_stalls.clear();
+    slice_rd_spacing = read_spacing;
+    slice_rd_burst = 16;
     slice_rr_ready_pct = 100;
     fab_lat_min = 8;
     fab_lat_max = 48;
     fab_req_ready_pct = 90;
     fab_wd_ready_pct = 90;
     trace_on = 1'b1;
-    window_start_ns = $realtime;
+    u_stalls.on = 1'b1;
     base_stores = cnt_stores;
     pushed = 0;
     preload_next = 0;
     trail_next = 0;
     while (pushed < reads_wanted) begin
       @(posedge clk);
-      if (rd_queue.size() == 0) begin
-        if (rand_pct(50) && longint'(trail_next + 160) < cnt_stores - base_stores)
-          push_read(AREA_STORE + 33'(trail_next++));
+      while (rd_queue.size() < 2 && pushed < reads_wanted) begin
+        // R16: now and then a read of a line whose merge entry is open
+        if (revisit_pct > 0 && pushed % 32 == 31 && cnt_stores > base_stores)
+          push_read(last_store_line);
+        else if (rand_pct(50) && longint'(trail_next + 160) < cnt_stores - base_stores)
+          push_read(stream[trail_next++]);
         else
           push_read(AREA_READ + 33'(preload_next++));
         pushed++;
       end
     end
     wait_settled(20000);
-    window_end_ns = $realtime;
     trace_on = 1'b0;
+    u_stalls.on = 1'b0;
     slice_rd_spacing = 0;
-    store_figure = window_figure(0, 64);
-    return_figure = window_figure(1, 64);
+    store_fig = window_figure(0, WARM_LINES);
+    return_fig = window_figure(1, WARM_LINES);
+
+    // measured windows, and the stretch at full rate for the power run
+    store_first = trace_st_first.size() > WARM_LINES ? trace_st_first[WARM_LINES] : 0;
+    return_first = trace_rr_first.size() > WARM_LINES ? trace_rr_first[WARM_LINES] : 0;
+    store_last = -1;
+    return_last = -1;
+    foreach (trace_st_last[i])
+      if (trace_st_last[i] > store_last)
+        store_last = trace_st_last[i];
+    foreach (trace_rr_last[i])
+      if (trace_rr_last[i] > return_last)
+        return_last = trace_rr_last[i];
+    window_start_ns = 1.0 + (high_ns + low_ns) * real'(store_first < return_first ? store_first : return_first);
+    window_end_ns = 1.0 + (high_ns + low_ns) * real'(store_last > return_last ? store_last : return_last);
+    u_stalls.report(run, store_first, store_last, return_first, return_last);
+    note($sformatf("%s: %0d stores (%0d%% partial%s), %0d reads, store %.3f and return %.3f cycles a line",
+                   run, stores, partial_pct, incompressible ? ", incompressible" : "", reads_wanted, store_fig, return_fig));
   endtask
 
+  task automatic print_figures(input real store_fig, input real return_fig);
+    $display("FIGURE store_cycles_per_line %.3f", store_fig);
+    $display("FIGURE return_cycles_per_line %.3f", return_fig);
+  endtask
+
+  task automatic hold_figures(input string run, input real store_fig, input real return_fig);
+    if (store_fig > 4.0 || return_fig > 4.0)
+      fail($sformatf("%s: store %.3f, return %.3f cycles a line, limit 4.0", run, store_fig, return_fig));
+  endtask
+
+  // The requirements' peak: every store partial, so that recompression
+  // runs at full rate, on the line mix of the specification. Its figures
+  // are judged by the goals, and its stretch gives the power activity.
   task automatic test_workload();
     int stores;
-    int reads_wanted;
-    int burst;
     if (!$value$plusargs("lines=%d", stores))
       stores = 2048;
-    if (!$value$plusargs("burst=%d", burst))
-      burst = 16;
-    reads_wanted = stores;
     boot(META_MAIN);
     // DR-10: latencies of isolated accesses
     measure_latencies();
-    // DR-4, DR-9: streams across regions with misses at the peak mix
-    workload_run(stores, reads_wanted, burst);
+    // DR-4, DR-9, R13: streams across regions with misses at the peak mix
+    throughput_run("workload", stores, 100, 1'b0, 0, 0, store_figure, return_figure);
     drain_check("workload");
-    $display("FIGURE store_cycles_per_line %.3f", store_figure);
-    $display("FIGURE return_cycles_per_line %.3f", return_figure);
+    print_figures(store_figure, return_figure);
     $display("FIGURE read_return_latency_cycles %0d", read_latency);
     $display("FIGURE full_store_latency_cycles %0d", store_latency);
-    // the stretch at full rate, for the power run's window
     $display("FIGURE workload_start_ns %.1f", window_start_ns);
     $display("FIGURE workload_end_ns %.1f", window_end_ns);
   endtask
@@ -1195,6 +1261,81 @@ module lce_tb;
       @(posedge clk);
       guard++;
     end
+  endtask
+
+  // R15: a full store to a fresh line, then a read or a partial store of
+  // that line released `delay` cycles after the store's first beat. The
+  // offset is counted from the cycle in which the store's last beat is
+  // handshaken to the first cycle in which the second request is valid.
+  int second_next = 0;
+
+  task automatic second_request(input gen_kind_t kind, input bit second_store, input int delay, output int offset);
+    logic [32:0] line;
+    longint first_end;
+    longint second_start;
+    int count;
+    int guard;
+    line = AREA_POOL + 33'(1024 + second_next++);
+    rd_hold = !second_store;
+    push_store(line, gen_line(kind), '1);
+    if (!second_store)
+      push_read(line);
+    guard = 0;
+    while (!(w_st_valid && u_slice.st_active && u_slice.st_beat == 0 && u_slice.st_current.line == line) && guard < 4000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (second_store) begin
+      st_hold = 1'b1;
+      push_store(line, gen_line(any_kind()), partial_mask());
+    end
+    first_end = -1;
+    second_start = -1;
+    count = 0;
+    while ((first_end < 0 || second_start < 0) && guard < 4000) begin
+      @(posedge clk);
+      guard++;
+      if (first_end < 0 && w_st_valid && w_st_ready && w_st_last)
+        first_end = cycle;
+      if (second_start < 0 && count > delay && (second_store ? first_end >= 0 && cycle > first_end && w_st_valid : w_rd_valid))
+        second_start = cycle;
+      @(negedge clk);
+      if (count++ == delay) begin
+        rd_hold = 1'b0;
+        st_hold = 1'b0;
+      end
+    end
+    rd_hold = 1'b0;
+    st_hold = 1'b0;
+    offset = int'(second_start - first_end);
+    if (guard >= 4000)
+      fail($sformatf("second request to line %h: the store or the request never reached the port", line));
+    wait_settled(4000);
+    push_read(line);
+    wait_settled(4000);
+  endtask
+
+  task automatic second_request_sweep();
+    gen_kind_t kinds [3];
+    bit seen [int];
+    int offset;
+    kinds = '{GEN_ZERO, GEN_REPEAT, GEN_RAW};
+    for (int r = 0; r < 8; r++)
+      hit_region(AREA_POOL + 33'(1024 + 16 * r));
+    for (int k = 0; k < 3; k++)
+      for (int second_store = 0; second_store < 2; second_store++) begin
+        seen.delete();
+        for (int delay = 0; delay < 19; delay++) begin
+          second_request(kinds[k], second_store[0], delay, offset);
+          seen[offset] = 1'b1;
+        end
+        // a store cannot start in the cycle of the last beat before it
+        for (int want = second_store; want <= 12; want++)
+          if (!seen.exists(want))
+            fail($sformatf("same-line sweep, %s line, second request a %s: no case at offset %0d",
+                           kinds[k].name(), second_store ? "partial store" : "read", want));
+      end
+    note($sformatf("same-line sweep: %0d lines", second_next));
   endtask
 
   task automatic test_ordering();
@@ -1379,6 +1520,12 @@ module lce_tb;
     for (int i = 0; i < 36; i++)
       push_read(AREA_POOL + 33'(320 + i));
     wait_settled(4000);
+    drain_check("zero line behind a waiting write");
+
+    // R15: the second request in every cycle from 0 to 12 after the first
+    fab_lat_min = 8;
+    fab_lat_max = 48;
+    second_request_sweep();
     drain_check("ordering end");
   endtask
 
@@ -2042,91 +2189,44 @@ module lce_tb;
   endtask
 
   // ===============================================================
-  // peak mix with uncompressed lines
+  // the peak with incompressible lines, the half-partial mix, and
+  // full stores behind open merge entries
   // ===============================================================
+  // DR-17, R13: every store partial and every line uncompressed
   task automatic test_peak();
-    logic [32:0] line;
-    line_t value;
-    bytes_t mask;
-    real figure_store;
-    real figure_return;
-    int count;
-
+    real store_fig;
+    real return_fig;
     boot(META_MAIN);
-    fab_lat_min = 8;
-    fab_lat_max = 48;
-    fab_req_ready_pct = 100;
-    fab_wd_ready_pct = 100;
-    slice_rr_ready_pct = 100;
+    throughput_run("peak", 1024, 100, 1'b1, 0, 0, store_fig, return_fig);
+    drain_check("peak");
+    print_figures(store_fig, return_fig);
+    hold_figures("incompressible peak", store_fig, return_fig);
+  endtask
 
-    // sixteen cached regions of uncompressed lines
-    for (int i = 0; i < 256; i++) begin
-      value = gen_line(GEN_RAW);
-      preload(AREA_PEAK + 33'(i), value, CODE_RAW);
-    end
-    for (int r = 0; r < 16; r++)
-      push_read(AREA_PEAK + 33'(16 * r));
-    wait_quiet(40, 4000);
+  // DR-3: half of the stores partial on the line mix, reads offered at
+  // one every 4 cycles
+  task automatic test_mixed();
+    real store_fig;
+    real return_fig;
+    boot(META_MAIN);
+    throughput_run("mixed", 1024, 50, 1'b0, 0, 4, store_fig, return_fig);
+    drain_check("mixed");
+    print_figures(store_fig, return_fig);
+    hold_figures("half-partial mix", store_fig, return_fig);
+  endtask
 
-    // DR-3: stores and reads at full rate with half the stores partial
-    count = 384;
-    trace_st_first.delete();
-    trace_st_last.delete();
-    trace_rr_first.delete();
-    trace_rr_last.delete();
-    for (int i = 0; i < count; i++) begin
-      line = AREA_PEAK + 33'(i % 256);
-      if (i % 2 == 1)
-        push_store(line, gen_line(GEN_RAW), partial_mask());
-      else
-        push_store(line, gen_line(GEN_RAW), '1);
-    end
-    slice_rd_spacing = 0;
-    trace_on = 1'b1;
-    for (int i = 0; i < count; i++) begin
-      while (rd_queue.size() > 1)
-        @(posedge clk);
-      push_read(AREA_PEAK + 33'((i * 7 + 128) % 256));
-    end
-    wait_settled(8000);
-    trace_on = 1'b0;
-    figure_store = window_figure(0, 64);
-    figure_return = window_figure(1, 64);
-    note($sformatf("uncompressed peak, cached regions: store %.3f, return %.3f cycles a line", figure_store, figure_return));
-    if (figure_store > 4.0 || figure_return > 4.0)
-      fail($sformatf("uncompressed peak with cached metadata: store %.3f, return %.3f cycles a line, limit 4.0",
-                     figure_store, figure_return));
-    drain_check("peak cached");
-
-    // DR-17: every store partial and streams entering new regions, the
-    // bound that stays open (printed, not held to 4.0)
-    trace_st_first.delete();
-    trace_st_last.delete();
-    trace_rr_first.delete();
-    trace_rr_last.delete();
-    for (int i = 0; i < 320; i++) begin
-      value = gen_line(GEN_RAW);
-      preload(AREA_PEAK + 33'h1_0000 + 33'(i), value, CODE_RAW);
-      preload(AREA_PEAK + 33'h2_0000 + 33'(i), gen_line(GEN_RAW), CODE_RAW);
-    end
-    for (int i = 0; i < 320; i++)
-      push_store(AREA_PEAK + 33'h1_0000 + 33'(i), gen_line(GEN_RAW), partial_mask());
-    slice_rd_spacing = 4;
-    slice_rd_burst = 1;
-    trace_on = 1'b1;
-    for (int i = 0; i < 320; i++) begin
-      while (rd_queue.size() > 1)
-        @(posedge clk);
-      push_read(AREA_PEAK + 33'h2_0000 + 33'(i));
-    end
-    wait_settled(8000);
-    trace_on = 1'b0;
-    slice_rd_spacing = 0;
-    figure_store = window_figure(0, 64);
-    figure_return = window_figure(1, 64);
-    $display("NOTE incompressible_store_cycles_per_line %.3f", figure_store);
-    $display("NOTE incompressible_return_cycles_per_line %.3f", figure_return);
-    drain_check("peak streams");
+  // R16: a quarter of the stores go again to a line stored 4 to 56
+  // cycles before, mostly as full stores joining an open merge entry,
+  // and now and then a read of such a line is followed by reads of
+  // other lines that must pass it
+  task automatic test_joins();
+    real store_fig;
+    real return_fig;
+    boot(META_MAIN);
+    throughput_run("joins", 768, 50, 1'b0, 25, 0, store_fig, return_fig);
+    drain_check("joins");
+    print_figures(store_fig, return_fig);
+    hold_figures("full stores behind open entries", store_fig, return_fig);
   endtask
 
   // ===============================================================
@@ -2155,6 +2255,8 @@ module lce_tb;
       "bist":      test_bist();
       "registers": test_registers();
       "peak":      test_peak();
+      "mixed":     test_mixed();
+      "joins":     test_joins();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();

@@ -138,7 +138,7 @@ module lce_tb_fabric
       end
       region = {27'(w.addr - core_meta_base), 2'(lane)};
       word = w.data[64*lane +: 64];
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < 8; j++)
         if (j != lane && w.data[64*j +: 64] != '0)
           fail($sformatf("metadata write-back of region %h: unstrobed bytes %0d..%0d are %h, expected zero",
                          region, 8*j, 8*j+7, w.data[64*j +: 64]));
@@ -150,8 +150,9 @@ module lce_tb_fabric
           fail($sformatf("data write of line %h: sector %0d strobes %h, expected all set", w.addr[34:2], s, w.strb[32*s +: 32]));
       // the upper half of the final beat of an odd sector count
       for (int s = w.sectors; s < 2 * w.total; s++)
-        if (w.strb[32*s +: 32] != '0)
-          fail($sformatf("data write of line %h with %0d sectors: sector %0d past the count has strobes %h", w.addr[34:2], w.sectors, s, w.strb[32*s +: 32]));
+        if (w.strb[32*s +: 32] != '0 || w.data[256*s +: 256] != '0)
+          fail($sformatf("data write of line %h with %0d sectors: the half beat past the count has strobes %h and data %h, expected zero",
+                         w.addr[34:2], w.sectors, w.strb[32*s +: 32], w.data[256*s +: 256]));
       east_data_write(w.addr[34:2], w.sectors, w.data);
       for (int s = 0; s < w.sectors; s++)
         mem_put(w.addr + 35'(s), w.data[256*s +: 256], w.strb[32*s +: 32]);
@@ -239,9 +240,10 @@ module lce_tb_fabric
         fail($sformatf("read request to %h with %0d sectors", e_req_addr, n));
         n = (n < 1) ? 1 : (n > 4 ? 4 : n);
       end
-      if (meta)
+      if (meta) begin
         obs_fills++;
-      else if (e_req_addr[1:0] != 2'b00)
+        fills_out++;
+      end else if (e_req_addr[1:0] != 2'b00)
         fail($sformatf("read request to %h is not at a home slot", e_req_addr));
       else
         east_data_read(e_req_addr[34:2], n);
@@ -301,6 +303,7 @@ module lce_tb_fabric
       pending.delete();
       early.delete();
       req_seq = 0;
+      fills_out = 0;
       foreach (id_busy[i])
         id_busy[i] = 1'b0;
       returning = 1'b0;
@@ -354,6 +357,10 @@ module lce_tb_fabric
         last_activity = cycle;
         beat_index++;
         if (beat_index == 1) begin
+          if (current.meta)
+            fills_out--;
+          else
+            east_data_returned(current.addr[34:2]);
           returning = 1'b0;
           id_busy[current.id] = 1'b0;
           id_freed[current.id] = cycle;

@@ -127,6 +127,19 @@ package lce_tb_score_pkg;
   int    reads_outstanding = 0;
 
   // ---------------------------------------------------------------
+  // where each outstanding read stands, as seen at the ports, and the
+  // last store accepted, for the stall account
+  // ---------------------------------------------------------------
+  localparam int READ_AT_DISPATCH = 0;   // no east read seen for it yet
+  localparam int READ_IN_FABRIC   = 1;
+  localparam int READ_IN_ENGINE   = 2;   // returned east, or a zero line
+
+  int          read_stage [64];
+  int          fills_out = 0;            // metadata fills accepted east and not returned
+  logic [32:0] last_store_line = '0;
+  longint      last_store_seq = -1;
+
+  // ---------------------------------------------------------------
   // expected and observed counts
   // ---------------------------------------------------------------
   longint cnt_stores       = 0;   // store lines accepted
@@ -368,6 +381,7 @@ package lce_tb_score_pkg;
         reads[i].value = '0;
         reads[i].codes = '0;
         reads[i].accepted = 0;
+        read_stage[i] = READ_AT_DISPATCH;
       end
       foreach (activity[i])
         activity[i] = '0;
@@ -413,6 +427,8 @@ package lce_tb_score_pkg;
       v.written = -1;
       lines[longint'(line)].push_back(v);
       code_history[longint'(line)] |= v.codes;
+      last_store_line = line;
+      last_store_seq = v.seq;
       if (traced(line))
         $display("[cycle %0d] TRACE   store is version %0d, codes %h", cycle, v.seq, v.codes);
       cnt_stores++;
@@ -446,6 +462,7 @@ package lce_tb_score_pkg;
       reads[id].codes = lines[longint'(line)][$].codes;
       reads[id].accepted = cycle;
       reads_outstanding++;
+      read_stage[id] = codes_only_zero(reads[id].codes) ? READ_IN_ENGINE : READ_AT_DISPATCH;
       if (codes_only_zero(reads[id].codes)) begin
         cnt_zero_lo++;
         cnt_zero_hi++;
@@ -514,6 +531,53 @@ package lce_tb_score_pkg;
       e.at = cycle;
       e.sectors = sectors;
       east_reads[longint'(line)].push_back(e);
+      advance_read(line, READ_AT_DISPATCH);
+    endfunction
+
+    // The oldest read of the line at this stage moves on. An old-line
+    // fetch of the same line can be taken for it, which the account
+    // allows for.
+    static function void advance_read(logic [32:0] line, int stage);
+      int pick;
+      pick = -1;
+      foreach (reads[id])
+        if (reads[id].busy && reads[id].line == line && read_stage[id] == stage
+            && (pick < 0 || reads[id].accepted < reads[pick].accepted))
+          pick = id;
+      if (pick >= 0)
+        read_stage[pick] = stage + 1;
+    endfunction
+
+    // distinct lines with a partial store not yet written east
+    static function int partial_lines();
+      int count;
+      count = 0;
+      foreach (lines[key])
+        for (int k = 1; k < lines[key].size(); k++)
+          if (lines[key][k].partial && !lines[key][k].optional) begin
+            count++;
+            break;
+          end
+      return count;
+    endfunction
+
+    // The last store accepted waits behind an older store or read of its line.
+    static function bit last_store_held();
+      int index;
+      if (last_store_seq < 0 || !lines.exists(longint'(last_store_line)))
+        return 1'b0;
+      index = -1;
+      foreach (lines[longint'(last_store_line)][k])
+        if (lines[longint'(last_store_line)][k].seq == last_store_seq)
+          index = k;
+      if (index < 1)
+        return 1'b0;
+      if (index >= 2)
+        return 1'b1;
+      foreach (reads[id])
+        if (reads[id].busy && reads[id].line == last_store_line && read_stage[id] == READ_AT_DISPATCH)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // A write must carry the chosen encoding of a version newer than memory's.
@@ -890,6 +954,18 @@ package lce_tb_score_pkg;
 
   function automatic void east_data_read(logic [32:0] line, int sectors);
     score_model::east_data_read(line, sectors);
+  endfunction
+
+  function automatic void east_data_returned(logic [32:0] line);
+    score_model::advance_read(line, READ_IN_FABRIC);
+  endfunction
+
+  function automatic int partial_lines();
+    return score_model::partial_lines();
+  endfunction
+
+  function automatic bit last_store_held();
+    return score_model::last_store_held();
   endfunction
 
   function automatic void east_data_write(logic [32:0] line, int sectors, line_t data);
