@@ -10,7 +10,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Only faults shown with a failing case were kept. DR-1 to DR-12 come from the
 review of the first architecture and DR-13 to DR-18 from a second review of
-the revised one. The specification carries every fix.
+the revised one. DR-19 to DR-22 come from the review of the east channel
+revision (cannock-lce architecture plan, section 8), which widened ``e_wd``
+and ``e_rr`` and made the workload the requirements' peak. The specification
+carries every fix.
 
 2 Findings
 ==========
@@ -30,9 +33,9 @@ DR-2   A partial store writes back a state word  high      State updates go only
        read 50 cycles earlier and undoes a full            update buffer, whose entry is the one copy  line during a fetch), Murphi pipeline
        store to another line of the region.                updated. The merge entry takes only the     model cases T5, T7 and T9
                                                            old code, and held ways are never victims.
-DR-3   Reads and old-line fetches of             high      ``e_rr`` 512 bits wide, two sector          bench peak run (uncompressed lines, half
-       incompressible lines need 8 sectors                 buffers, a line handed on in one cycle.     the stores partial) and workload run
-       every 4 cycles on a 256-bit ``e_rr``.
+DR-3   Reads and old-line fetches of             high      ``e_rr`` 512 bits wide, two sector          bench mixed run (half the stores partial)
+       incompressible lines need 8 sectors                 buffers, a line handed on in one cycle.     and peak run (uncompressed lines)
+       every 4 cycles on a 256-bit ``e_rr``.               Widened again by DR-19.
 DR-4   A blocking miss per region and 16 ids     high      A miss holds only its own region, with two  bench workload run at round trips up to 48
        give about 7 cycles a line at a 50-cycle            fill slots, prefetch, a 32-entry ORT and a  cycles, metadata run (cold miss, stream at
        round trip.                                         stated 48-cycle round trip.                 48 cycles)
@@ -78,21 +81,49 @@ DR-15  Reads take the fabric's freed queue       high      Port rule: ``e_req_re
 DR-16  A control reset alone returns META_BASE   high      The core keeps its own copy, loaded at      bench resets run (control reset alone with
        to its default, and the next fill and               each sweep and by META_LOAD while drained.  a non-default base), metadata run
        write-back use the wrong area.                                                                  (META_LOAD)
-DR-17  Incompressible reads and partial stores   medium    State macros fixed by the state update      bench peak run (every store partial, the
-       at full rate overload the hit way's                 buffer. Channel open: ``e_rr`` stays full   open bound), workload run on the
-       state macro, and fills then overload                with the ports fixed, at 4.13 cycles a      specification's mix
-       ``e_rr``.                                           line.
+DR-17  Incompressible reads and partial stores   medium    State macros fixed by the state update      bench peak run (every store partial,
+       at full rate overload the hit way's                 buffer. The channel bound of 4.13 cycles a  incompressible lines, held to 4.0),
+       state macro, and fills then overload                line is removed by the wider ``e_rr`` of    workload run
+       ``e_rr``.                                           DR-19.
 DR-18  A prefetch at mid-region lands 12 cycles  high      Prefetch of the next region at the first    bench metadata run (stream at the longest
        late at a 48-cycle round trip, giving               access to a region.                         round trip), workload run
        4.75 cycles a line.
+DR-19  With every store partial, which is the    high      ``e_rr`` 1,024 bits, one line a beat, the   bench workload run (every store partial),
+       requirements' peak, reads and old-line              decompressor a line a cycle, and ``e_wd``   peak run (incompressible lines) and mixed
+       fetches of 3- and 4-sector lines fill a             512 bits. Merges are issued back to back,   run, each with its stall account; power
+       512-bit ``e_rr`` and the decompressor 4             because the merge macros' read port is      and IR runs on the workload's activity
+       cycles in 4. Two fills every 64 cycles              busy 4 cycles in 4. The workload has every
+       then give 4.13 cycles a line in both                store partial and reads waiting.
+       directions, and a half-partial workload
+       understates the peak power.
+DR-20  At the peak mix the state macro of the    high      None needed. The 4-entry state update       Murphi pipeline model, bench workload and
+       stores' way serves their lookups, the               buffer holds each region's word, so a       peak runs (sequential streams across
+       reads' lookups and the state read and               store needs no state read before its        regions) with the stall account
+       write after recompression 4 cycles in 4,            write, and fills and updates never wait
+       and the fills of sequential streams add             behind a lookup.
+       to it.
+DR-21  A full store to a line is accepted in     high      None needed. The same-line hold keeps       bench ordering run (a read or a partial
+       cycle 0 and a read of the line in cycle             reads and stores behind every earlier       store started 0 to 12 cycles after a full
+       1. The read takes the old state and                 store of their line until its east request  store's last beat, for zero, 1-sector and
+       reaches ``e_req`` in cycle 4, ahead of              is granted.                                 uncompressed lines)
+       the store's write in cycle 6, so it
+       returns the old line. A partial store
+       behind a draining entry of its line
+       fetches ahead of that entry's write in
+       the same way.
+DR-22  A partial store opens a merge entry and   medium    A full store joins the open entry of its    bench joins run (a quarter of the stores
+       a full store to its line ends 8 cycles              line with every byte valid, and a read      go again to a line stored 4 to 56 cycles
+       later. The full store waits about 52                held by an entry lets later reads to other  before, at full rate, data checked, store
+       cycles for the entry's write, stores                lines pass.                                 figure held to 4.0)
+       dispatch in order, and ``w_st`` loses
+       about 12 line slots for good. Sequential
+       streams never store a line twice, so the
+       workload does not show it.
 =====  ========================================  ========  ==========================================  ==========================================
 
 3 Open items
 ============
 
-DR-17 is open for its channel part. With every line incompressible and reads
-and partial stores both at full rate, ``e_rr`` carries 4 beats every 4 cycles,
-and the two metadata fills per 64 cycles raise both throughput figures to
-4 x 66 / 64 = 4.13 cycles a line against the limit of 4.0. The ports are
-fixed, so the bound is stated in the specification, and the limit of 4.0 is
-measured on the specification's workload mix.
+No finding is open. The channel bound of DR-17 is removed by the wider
+``e_rr`` of DR-19, and the throughput runs named for DR-17, DR-19 and DR-22
+hold both figures to 4.0 cycles a line.
