@@ -283,7 +283,9 @@ module lce_tb;
     .e_req_valid (e_req_valid),
     .e_req_ready (e_req_ready),
     .e_wd_valid  (e_wd_valid),
-    .e_wd_ready  (e_wd_ready)
+    .e_wd_ready  (e_wd_ready),
+    .e_rr_valid  (e_rr_valid),
+    .e_rr_ready  (e_rr_ready)
   );
 
   // ---------------------------------------------------------------
@@ -1206,7 +1208,7 @@ module lce_tb;
     pool_preload(50);
     poll_on = 1'b1;
     traffic_on = 1'b1;
-    rounds = 6;
+    rounds = 10;
     void'($value$plusargs("rounds=%d", rounds));
     for (int round = 0; round < rounds; round++) begin
       cycles(1200);
@@ -1319,6 +1321,7 @@ module lce_tb;
     gen_kind_t kinds [3];
     bit seen [int];
     int offset;
+    string second;
     kinds = '{GEN_ZERO, GEN_REPEAT, GEN_RAW};
     for (int r = 0; r < 8; r++)
       hit_region(AREA_POOL + 33'(1024 + 16 * r));
@@ -1330,10 +1333,11 @@ module lce_tb;
           seen[offset] = 1'b1;
         end
         // a store cannot start in the cycle of the last beat before it
+        second = second_store ? "partial store" : "read";
         for (int want = second_store; want <= 12; want++)
           if (!seen.exists(want))
             fail($sformatf("same-line sweep, %s line, second request a %s: no case at offset %0d",
-                           kinds[k].name(), second_store ? "partial store" : "read", want));
+                           kinds[k].name(), second, want));
       end
     note($sformatf("same-line sweep: %0d lines", second_next));
   endtask

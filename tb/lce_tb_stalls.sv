@@ -14,7 +14,9 @@ module lce_tb_stalls
   input  logic  e_req_valid,
   input  logic  e_req_ready,
   input  logic  e_wd_valid,
-  input  logic  e_wd_ready
+  input  logic  e_wd_ready,
+  input  logic  e_rr_valid,
+  input  logic  e_rr_ready
 );
 
   // The bench sees the engine at its ports only, so each lost cycle is
@@ -32,6 +34,7 @@ module lce_tb_stalls
   typedef enum int {
     RETURN_SLICE,      // w_rr held by the slice
     RETURN_STAGING,    // a line is back from the fabric or answered as zero
+    RETURN_HELD,       // the reads left are in the fabric, whose e_rr beat the engine holds
     RETURN_FABRIC,     // every read left is in the fabric's round trip
     RETURN_META,       // no read issued east, a metadata fill in flight
     RETURN_EAST,       // no read issued east, e_req held by the fabric
@@ -80,6 +83,8 @@ module lce_tb_stalls
       end
     if (in_engine)
       return RETURN_STAGING;
+    if (in_fabric && e_rr_valid && !e_rr_ready)
+      return RETURN_HELD;
     if (in_fabric)
       return RETURN_FABRIC;
     if (fills_out > 0)
