@@ -317,9 +317,10 @@ offset  name                 access  fields                                     
 Counters are 32 bits, count on ``clk``, wrap at 2^32, and are cleared only by
 the core reset, during which they read 0. An event is included in every
 counter read whose address is accepted 2 ``clk`` cycles or more after the
-event. A merged line counts once in CNT_STORE_LINES however many partial
-stores joined its entry, and each of those stores counts in
-CNT_PARTIAL_STORES. CNT_READ_LINES counts zero reads as well. Metadata fills
+event. A merged line counts once in CNT_STORE_LINES however many stores
+joined its entry, and each partial store among them counts in
+CNT_PARTIAL_STORES. A full store that joins an entry (section 8.1) counts in
+neither counter. CNT_READ_LINES counts zero reads as well. Metadata fills
 and write-backs are not counted in the sector counters. CNT_WRITEBACKS and the
 sector counters count a request when it is loaded into the east request
 register, from which it is presented on ``e_req``, so a read of them may
@@ -412,7 +413,9 @@ partial store, partial store, entry open    the later joins the entry, later byt
 partial store, read, partial store          the read returns the first store only, the second       yes
                                             waits behind the read and does not join
 partial store, partial store, entry closed  the later takes a new entry after the first is written  yes
-partial store, full store                   the full store waits for the merged write, then stands  yes
+partial store, full store, entry open       the full store joins the entry with every byte valid,   no
+                                            and its data stands
+partial store, full store, entry closed     the full store waits for the merged write, then stands  yes
 read, full or partial store                 the read returns the old data                           yes
 read, read                                  no order, each returns the line, matched by id          no
 ==========================================  ======================================================  ====
@@ -422,6 +425,11 @@ closed from then until its merged line's write request has been granted or
 its zero state committed. Byte by byte, the
 content a read returns is that of every store accepted before it or in the
 same cycle, applied in acceptance order over the line's earlier content.
+
+A store that joins an open entry costs the store port nothing, so a full store
+accepted a few cycles after a partial store of its line is taken at the full
+rate. A read that is held does not hold reads of other lines accepted after
+it, and their returns may come first (section 2.2).
 
 8.2 Same region
 ---------------
@@ -453,9 +461,11 @@ later prefetch trigger is then dropped.
 8.4 Same merge entry
 --------------------
 
-Partial stores to one line join its open entry in acceptance order, with later
-bytes over earlier ones and the old line under all of them. The entry needs no
-fetch when all 128 bytes are valid before the fetch is requested. A partial
+Stores to one line join its open entry in acceptance order, with later bytes
+over earlier ones and the old line under all of them. A full store joins with
+all 128 bytes valid. The entry needs no fetch when all 128 bytes are valid
+before the fetch is requested, and the line written east is then exactly the
+stores' bytes. A partial
 store to a line with no open entry takes a free entry. When all 16 entries
 are taken the store waits at dispatch, and ``w_st_ready`` falls once the
 assembly buffer and its skid entry are full.

@@ -202,15 +202,22 @@ against the merge buffer. The holds are below.
 request        held by
 =============  ======================================================================================
 read           an order-table store of its line, or any merge entry of its line
-full store     any order-table entry of its line, or any merge entry of its line
+full store     any order-table entry of its line, or a merge entry of its line that is no longer open
 partial store  any order-table entry of its line, or a merge entry of its line that is no longer open
 =============  ======================================================================================
 
-A partial store joins an open merge entry of its line without a hold, but only
-while no later request of that line waits. Stores dispatch in the order they
-were accepted, so a full store held behind the entry keeps later partial
-stores behind it, and a read held behind the entry does the same. Two reads
-are never held. This keeps a read to exactly the stores ordered before it, and
+A store joins an open merge entry of its line without a hold, but only while
+no later request of that line waits. A full store joins with every byte
+valid, so its beats are written into the merge buffer like those of a partial
+store and the merge takes all of its bytes. The entry needs no fetch if it had
+not requested one, and otherwise the old line is fetched and fully
+overwritten. A full store behind a partial store of its line therefore never
+waits for the fabric round trip, and the store port keeps its rate. Stores
+dispatch in the order they were accepted, so a store held behind an entry
+that is no longer open keeps later stores behind it, and a read held behind
+an entry does the same for later stores of its line. A held read moves to the
+back of the read queue (above), so reads of other lines pass it. Two reads are
+never held. This keeps a read to exactly the stores ordered before it, and
 keeps a later partial store from reaching memory ahead of an earlier full
 store.
 
@@ -1060,6 +1067,10 @@ merged line takes any cycle without one. Full stores arrive at most once in 4
 cycles, so merged lines keep at least 3 cycles in 4, and the three merge
 registers hold the returned old lines meanwhile.
 
+The full store's join of an open merge entry (2.3) came after the model runs
+above, and neither model has it. In the message model a full store is still
+held by every merge entry of its line.
+
 The models leave out beats (a store and a return are one message each, so a
 cut write burst is not modelled), fabric back-pressure and the deadlock of
 DR-15, which needs two merge entries, sector counts, the base-delta encodings,
@@ -1092,8 +1103,8 @@ T4    partial stores whose bytes fill L, no fetch needed,      no hang, and L is
       and a full store to L right behind them
 T5    four partial stores to four regions of one set with      the read waits until a merge entry has written its
       slow fetches, then a read of a fifth region of the set   state
-T6    partial store P to L with a slow fetch, then a full      F's state is written after P's, and L reads back as
-      store F to L                                             F's data
+T6    partial store P to L with a slow fetch, then a full      F joins P's entry, one state write, and L reads
+      store F to L                                             back as F's data
 T7    full store of a compressible line to line 0 of region    line 0 keeps the full store's encoding
       R, partial store to line 1 of R within 2 cycles, slow
       fetch

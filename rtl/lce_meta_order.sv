@@ -168,17 +168,18 @@ module lce_meta_order (
   // holds and dispatch
   // ---------------------------------------------------------------
   // A request is held while an earlier request to its line is in flight
-  // and either of them is a store. A partial store joins an open merge
-  // entry of its line without a hold.
+  // and either of them is a store. A store of either kind joins an open
+  // merge entry of its line without a hold, so a full store behind a
+  // partial one never waits for the round trip.
   logic hold_read;
   logic hold_store;
   logic join_go;
 
   assign hold_read = read_hit || merge_read_hit;
-  assign hold_store = store_hit || merge_store_busy || (store_full && merge_store_join);
+  assign hold_store = store_hit || merge_store_busy;
 
-  assign full_go = cand_store && store_full && !hold_store && free_valid && lock_ok && comp_ready && comp_select_store;
-  assign join_go = cand_store && !store_full && merge_store_join && !drain_busy;
+  assign full_go = cand_store && store_full && !merge_store_join && !hold_store && free_valid && lock_ok && comp_ready && comp_select_store;
+  assign join_go = cand_store && merge_store_join && !drain_busy;
   assign merge_alloc = cand_store && !store_full && !merge_store_join && !hold_store && merge_free_valid && lock_ok && !drain_busy;
   assign store_go = full_go || join_go || merge_alloc;
   assign store_entry = join_go ? merge_join_entry : merge_free_entry;
@@ -192,7 +193,7 @@ module lce_meta_order (
   // the compressor, merged lines pass, because they may be what it waits
   // for. The select is a flip-flop, so the dispatch decision stays off the
   // compressor's line inputs.
-  assign comp_select_next = store_arriving_full || (cand_store && store_full && !hold_store && free_valid && lock_ok && !store_go);
+  assign comp_select_next = store_arriving_full || (cand_store && store_full && !merge_store_join && !hold_store && free_valid && lock_ok && !store_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -232,6 +233,6 @@ module lce_meta_order (
   end
 
   assign empty = (valid == '0);
-  assign event_partial_store = join_go || merge_alloc;
+  assign event_partial_store = (join_go && !store_full) || merge_alloc;
 
 endmodule

@@ -162,8 +162,9 @@ module lce_west_store (
   logic          go_full;
   logic          go_partial;
 
-  assign go_full = line_go && line_full;
-  assign go_partial = line_go && !line_full;
+  // A full line that joins an open merge entry drains like a partial one.
+  assign go_full = line_go && line_full && !line_join;
+  assign go_partial = line_go && (!line_full || line_join);
   assign head_move = head_valid && (!slot_valid[head_beat] || slot_free[head_beat]);
 
   for (genvar beat = 0; beat < 4; beat++) begin : g_slot
