@@ -185,6 +185,10 @@ module lce (
   logic              ort_lookup_meta;
   logic              ort_lookup_merge;
   logic [5:0]        ort_lookup_dest;
+  logic [31:0]       ort_kind_meta;
+  logic [31:0]       ort_kind_merge;
+  logic              return_read_waiting;
+  logic              return_read_soon;
   logic              line_valid;
   logic              line_ready;
   logic [1023:0]     line_data;
@@ -346,6 +350,8 @@ module lce (
     .return_id       (return_read_id),
     .return_data     (line_data),
     .return_ready    (return_read_ready),
+    .return_soon     (return_read_soon),
+    .return_waiting  (return_read_waiting),
     .zero_push       (zero_push),
     .zero_id         (zero_id),
     .zero_free       (zero_free),
@@ -557,6 +563,11 @@ module lce (
     .ort_meta   (ort_lookup_meta),
     .ort_merge  (ort_lookup_merge),
     .ort_dest   (ort_lookup_dest),
+    .ort_kind_meta  (ort_kind_meta),
+    .ort_kind_merge (ort_kind_merge),
+    .read_room  (return_read_soon),
+    .merge_room (return_merge_ready),
+    .read_waiting (return_read_waiting),
     .line_valid (line_valid),
     .line_ready (line_ready),
     .line_data  (line_data),
@@ -578,6 +589,8 @@ module lce (
     .lookup_meta  (ort_lookup_meta),
     .lookup_merge (ort_lookup_merge),
     .lookup_dest  (ort_lookup_dest),
+    .kind_meta_all  (ort_kind_meta),
+    .kind_merge_all (ort_kind_merge),
     .line_valid   (line_valid),
     .line_id      (line_id),
     .line_meta    (line_meta),

@@ -16,6 +16,13 @@ module lce_decompressor (
   input  logic          ort_meta,
   input  logic          ort_merge,
   input  logic [5:0]    ort_dest,
+  input  logic [31:0]   ort_kind_meta,
+  input  logic [31:0]   ort_kind_merge,
+
+  // consumers that can take a line
+  input  logic          read_room,
+  input  logic          merge_room,
+  output logic          read_waiting,
 
   output logic          line_valid,
   input  logic          line_ready,
@@ -29,13 +36,21 @@ module lce_decompressor (
   // ------------------------------------------------------------------
   // buffer control
   // ------------------------------------------------------------------
-  // Buffers are filled and decoded in turn, so one fill pointer and one
-  // decode pointer are enough. A buffer is free again once its line has
-  // moved into the line register.
+  // A line is decoded only when its consumer can take it, so a read return
+  // that waits for the west port stays in its buffer and an old line for
+  // the merge buffer passes it. The oldest line goes first otherwise. The
+  // buffer to decode is chosen a cycle ahead, because the adders take
+  // their inputs through registered select copies, and the choice is
+  // checked again in the decode cycle.
   logic [1:0]    buffer_full;
   logic [1:0]    buffer_full_next;
   logic [1023:0] buffer_data [2];
   logic [4:0]    buffer_id   [2];
+  logic [1:0]    buffer_read;
+  logic [1:0]    buffer_merge;
+  logic [1:0]    buffer_go;
+  logic          older;
+  logic          older_next;
   logic          fill_select;
   logic          fill_select_next;
   logic          decode_select;
@@ -44,37 +59,61 @@ module lce_decompressor (
   logic          add_fire;
   logic          line_fire;
   logic          sum_valid;
+  logic          sum_read;
+  logic          sum_merge;
+  logic          read_go;
+  logic          merge_go;
+  logic          older_blocked;
   logic [1:0]    load_enable;
+  logic [1:0]    take_sum;
 
   assign beat_fire = e_rr_valid & e_rr_ready;
   assign line_fire = sum_valid & line_ready;
-  assign add_fire = buffer_full[decode_select] & (~sum_valid | line_ready);
-  assign fill_select_next = fill_select ^ beat_fire;
-  assign decode_select_next = decode_select ^ add_fire;
+  assign sum_read = sum_valid & ~line_meta & ~line_merge;
+  assign sum_merge = sum_valid & line_merge;
+
+  // A consumer that takes a line in this cycle is not counted on for the
+  // next one.
+  assign read_go = read_room & ~sum_read;
+  assign merge_go = merge_room & ~sum_merge;
 
   for (genvar index = 0; index < 2; index++) begin : g_buffer_control
-    logic take_sum;
-
+    assign buffer_merge[index] = ort_kind_merge[buffer_id[index]];
+    assign buffer_read[index] = ~ort_kind_meta[buffer_id[index]] & ~buffer_merge[index];
+    assign buffer_go[index] = buffer_full[index] & (buffer_read[index] ? read_go : (~buffer_merge[index] | merge_go));
     assign load_enable[index] = beat_fire & (fill_select == index);
-    assign take_sum = add_fire & (decode_select == index);
-    assign buffer_full_next[index] = load_enable[index] | (buffer_full[index] & ~take_sum);
+    assign take_sum[index] = add_fire & (decode_select == index);
+    assign buffer_full_next[index] = load_enable[index] | (buffer_full[index] & ~take_sum[index]);
   end
+
+  assign add_fire = buffer_go[decode_select] & (~sum_valid | line_ready);
+  assign read_waiting = |(buffer_full & buffer_read);
+  assign fill_select_next = buffer_full_next[0];
+  assign older_next = (buffer_full_next[0] & buffer_full_next[1]) ? (load_enable[0] ? 1'b1 : (load_enable[1] ? 1'b0 : older))
+                                                                : buffer_full_next[1];
+
+  // The older line is passed over when it waits for its consumer and the
+  // other buffer holds a line.
+  assign older_blocked = buffer_full[older_next] & ~take_sum[older_next] & ~buffer_go[older_next];
+  assign decode_select_next = (older_blocked & buffer_full_next[~older_next]) ? ~older_next : older_next;
 
   // The ready flop resets to 1 because both buffers are free. The top level
   // holds the port low while the synchronized reset is asserted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_full <= 2'b00;
+      older <= 1'b0;
       fill_select <= 1'b0;
       decode_select <= 1'b0;
       sum_valid <= 1'b0;
       e_rr_ready <= 1'b1;
     end else begin
       buffer_full <= buffer_full_next;
+      older <= older_next;
       fill_select <= fill_select_next;
       decode_select <= decode_select_next;
       sum_valid <= add_fire | (sum_valid & ~line_ready);
-      e_rr_ready <= ~buffer_full_next[fill_select_next];
+      e_rr_ready <= ~(buffer_full_next[0] & buffer_full_next[1]);
     end
   end
 

@@ -11,6 +11,8 @@ module lce_ort (
   output logic        lookup_meta,
   output logic        lookup_merge,
   output logic [5:0]  lookup_dest,
+  output logic [31:0] kind_meta_all,
+  output logic [31:0] kind_merge_all,
 
   // finished line, with the destination its lookup returned
   input  logic        line_valid,
@@ -131,6 +133,8 @@ module lce_ort (
   assign lookup_meta = kind_meta[lookup_id];
   assign lookup_merge = kind_merge[lookup_id];
   assign lookup_dest = dest[lookup_id];
+  assign kind_meta_all = kind_meta;
+  assign kind_merge_all = kind_merge;
 
   assign line_ready = line_meta || (line_merge ? merge_ready : read_ready);
   assign read_valid = line_valid && !line_meta && !line_merge;

@@ -18,6 +18,8 @@ module lce_west_return (
   input  logic [5:0]     line_id,
   input  logic [1023:0]  line_data,
   output logic           line_ready,
+  output logic           line_soon,
+  input  logic           line_waiting,
 
   // reads answered without east traffic
   input  logic           zero_push,
@@ -95,7 +97,13 @@ module lce_west_return (
   assign stage_done = stage_push && (stage_beat == 2'd3);
   assign line_ready = !stage_valid || ((stage_beat == 2'd3) && !skid_valid);
   assign load_line = line_valid && line_ready;
-  assign load_zero = !line_valid && line_ready && (zero_count != 5'd0);
+
+  // The staging can take a line decoded now in the next cycle, unless the
+  // port stalls meanwhile.
+  assign line_soon = !stage_valid || (stage_beat[1] && !skid_valid);
+  // A returned line that waits in the decompressor goes ahead of zero
+  // answers, which would otherwise take every free slot of the staging.
+  assign load_zero = !line_valid && !line_waiting && line_ready && (zero_count != 5'd0);
   assign zero_pop = load_zero;
   assign load_id = load_zero ? zero_ids[zero_head] : line_id;
   assign bypass = (load_line || load_zero) && !stage_valid && !skid_valid;
