@@ -147,7 +147,13 @@ the adders. Uncompressed lines and metadata fills are copied into the same
 line register in that cycle, so a line buffer is free as soon as its line has
 left it, and the decompressor can take a line every cycle. The finished line
 is handed to the west return staging or to a merge register in one cycle, and
-those consumers set the rate. The west output has a skid entry behind its
+those consumers set the rate. A buffer is decoded only when its consumer can
+take the line in the next cycle, the older buffer first. A read return that
+waits for the west port therefore stays in its buffer, and an old line for
+the merge buffer or a metadata fill in the other buffer passes it, so read
+returns queued behind ``w_rr`` hold up old-line fetches only when both
+buffers hold reads. A read return waiting in a buffer goes ahead of zero
+answers into the west staging. The west output has a skid entry behind its
 register, so the decompressor never waits on ``w_rr_ready`` while the staging
 is free.
 
