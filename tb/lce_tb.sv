@@ -1014,8 +1014,8 @@ module lce_tb;
   // Stores: one sequential stream across regions, back to back, with
   // partial_pct of them partial and the old line of a partial store
   // agreeing with the new content outside its mask. revisit_pct of the
-  // stores go again to a line stored 1 to 14 stores before, three in
-  // four of them full. Reads wait whenever the engine can take one, or
+  // stores go again to a line that opened a merge entry 1 to 14 stores
+  // before, three in four of them full. Reads wait whenever the engine can take one, or
   // with read_spacing set come from a token bucket at that rate that lets
   // 16 go ahead, half to a pre-loaded stream and half to lines stored
   // well before.
@@ -1028,6 +1028,7 @@ module lce_tb;
     bytes_t mask;
     gen_kind_t kind;
     logic [32:0] stream [$];
+    bit          opened [$];
     logic [32:0] line;
     int fresh;
     int pushed;
@@ -1044,15 +1045,25 @@ module lce_tb;
     for (int i = 0; i < stores; i++) begin
       kind = incompressible ? GEN_RAW : workload_kind();
       target = gen_line(kind);
-      if (revisit_pct > 0 && i > 16 && rand_pct(revisit_pct)) begin
-        line = stream[i - rand_range(1, 14)];
-        stream.push_back(line);
-        push_store(line, target, rand_pct(75) ? '1 : partial_mask());
-        continue;
+      if (revisit_pct > 0 && rand_pct(revisit_pct)) begin
+        int pick;
+        pick = -1;
+        for (int back = rand_range(1, 14); back <= 14 && pick < 0; back++)
+          if (i - back >= 0 && opened[i - back])
+            pick = i - back;
+        if (pick >= 0) begin
+          line = stream[pick];
+          stream.push_back(line);
+          opened.push_back(1'b0);
+          push_store(line, target, rand_pct(75) ? '1 : partial_mask());
+          continue;
+        end
       end
       line = AREA_STORE + 33'(fresh++);
       stream.push_back(line);
+      opened.push_back(1'b0);
       if (rand_pct(partial_pct)) begin
+        opened[i] = 1'b1;
         mask = partial_mask();
         old_value = target & expand_mask(mask) ^ rand_line() & expand_mask(mask) | target & ~expand_mask(mask);
         preload(line, old_value, choose_code(old_value, 4'hF));
@@ -2219,8 +2230,9 @@ module lce_tb;
     hold_figures("half-partial mix", store_fig, return_fig);
   endtask
 
-  // R16: a quarter of the stores go again to a line stored 4 to 56
-  // cycles before, mostly as full stores joining an open merge entry,
+  // R16: a quarter of the stores go again to a line whose partial store
+  // was accepted 4 to 56 cycles before, mostly as full stores joining its
+  // open merge entry,
   // and now and then a read of such a line is followed by reads of
   // other lines that must pass it
   task automatic test_joins();

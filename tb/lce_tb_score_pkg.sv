@@ -143,7 +143,7 @@ package lce_tb_score_pkg;
   // expected and observed counts
   // ---------------------------------------------------------------
   longint cnt_stores       = 0;   // store lines accepted
-  longint cnt_store_merged = 0;   // partial stores that may have joined an open entry
+  longint cnt_store_merged = 0;   // stores that may have joined an open entry
   longint cnt_partials     = 0;
   longint cnt_reads_done   = 0;
   longint cnt_zero_lo      = 0;
@@ -432,6 +432,9 @@ package lce_tb_score_pkg;
       if (traced(line))
         $display("[cycle %0d] TRACE   store is version %0d, codes %h", cycle, v.seq, v.codes);
       cnt_stores++;
+      // a full store may join an open entry too, and then counts as no line of its own
+      if (!v.partial && open_partial)
+        cnt_store_merged++;
       if (v.partial) begin
         cnt_partials++;
         if (open_partial || v.optional)
