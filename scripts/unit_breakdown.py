@@ -7,8 +7,9 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\($")
-PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+STATEMENT = re.compile(r"^\s*(?:\(\*.*?\*\)\s*)*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+KEYWORDS = {"module", "wire", "input", "output", "inout", "assign", "reg"}
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 MACRO_OUTPUTS = {"rd_out", "dout", "rdata"}
@@ -23,35 +24,22 @@ def unit_of(name):
 
 
 def read_netlist(path):
-    cells = []
-    current = None
     with open(path) as handle:
-        for line in handle:
-            if current is None:
-                match = INSTANCE.match(line)
-                if match and match.group(1) not in ("module", "wire", "input", "output", "assign"):
-                    current = {"type": match.group(1), "name": match.group(2), "pins": {}}
-                continue
-            if line.strip() == ");":
-                cells.append(current)
-                current = None
-                continue
-            match = PIN.match(line)
-            if match:
-                current["pins"][match.group(1)] = match.group(2).strip()
-    if current is not None:
-        sys.exit(f"{path}: instance {current['name']} is not closed")
+        text = handle.read()
+    cells = []
+    for statement in text.split(";"):
+        match = STATEMENT.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        cells.append({"type": match.group(1), "name": match.group(2), "pins": pins})
     if not cells:
         sys.exit(f"{path}: no instance found")
     return cells
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    args = parser.parse_args()
-
-    cells = read_netlist(args.netlist)
+def unit_owners(cells):
+    """Index of each cell to its unit."""
     driver = {}
     for index, cell in enumerate(cells):
         for pin, net in cell["pins"].items():
@@ -92,6 +80,16 @@ def main():
                     owner[index] = owner[source]
                     changed = True
                     break
+    return owner
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    args = parser.parse_args()
+
+    cells = read_netlist(args.netlist)
+    owner = unit_owners(cells)
 
     flops = collections.Counter()
     others = collections.Counter()
