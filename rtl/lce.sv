@@ -188,6 +188,9 @@ module lce (
   logic [31:0]       ort_kind_meta;
   logic [31:0]       ort_kind_merge;
   logic              return_read_waiting;
+  logic [1:0]        return_reads_held;
+  logic              return_read_taken;
+  logic [1:0]        return_staged;
   logic              return_read_soon;
   logic              line_valid;
   logic              line_ready;
@@ -355,6 +358,7 @@ module lce (
     .zero_push       (zero_push),
     .zero_id         (zero_id),
     .zero_free       (zero_free),
+    .return_staged   (return_staged),
     .event_read_line (evt_read_line),
     .idle            (west_idle)
   );
@@ -568,6 +572,8 @@ module lce (
     .read_room  (return_read_soon),
     .merge_room (return_merge_ready),
     .read_waiting (return_read_waiting),
+    .reads_held (return_reads_held),
+    .read_taken (return_read_taken),
     .line_valid (line_valid),
     .line_ready (line_ready),
     .line_data  (line_data),
@@ -657,6 +663,8 @@ module lce (
     .fetch_code            (fetch_code),
     .fetch_entry           (fetch_entry),
     .fetch_ready           (fetch_ready),
+    .return_backlog        ({1'b0, return_reads_held} + {1'b0, return_staged}),
+    .return_taken          (return_read_taken),
     .meta_valid            (meta_valid),
     .meta_write            (meta_write),
     .meta_addr             (meta_addr),

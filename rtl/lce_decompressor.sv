@@ -23,6 +23,8 @@ module lce_decompressor (
   input  logic          read_room,
   input  logic          merge_room,
   output logic          read_waiting,
+  output logic [1:0]    reads_held,
+  output logic          read_taken,
 
   output logic          line_valid,
   input  logic          line_ready,
@@ -88,6 +90,25 @@ module lce_decompressor (
 
   assign add_fire = buffer_go[decode_select] & (~sum_valid | line_ready);
   assign read_waiting = |(buffer_full & buffer_read);
+  assign reads_held = {1'b0, buffer_full[0] & buffer_read[0]} + {1'b0, buffer_full[1] & buffer_read[1]};
+
+  // A read beat is counted a cycle after it was taken, from the buffer it
+  // went into, to keep the e_rr inputs off the pacing counter.
+  logic beat_taken;
+  logic beat_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_taken <= 1'b0;
+    else
+      beat_taken <= beat_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_index <= fill_select;
+  end
+
+  assign read_taken = beat_taken & buffer_read[beat_index];
   assign fill_select_next = buffer_full_next[0];
   assign older_next = (buffer_full_next[0] & buffer_full_next[1]) ? (load_enable[0] ? 1'b1 : (load_enable[1] ? 1'b0 : older))
                                                                 : buffer_full_next[1];

@@ -53,6 +53,10 @@ module lce_east_if #(
   input  logic [3:0]        fetch_entry,
   output logic              fetch_ready,
 
+  // read returns in the engine and read beats taken from e_rr
+  input  logic [2:0]        return_backlog,
+  input  logic              return_taken,
+
   // metadata fills and write-backs
   input  logic              meta_valid,
   input  logic              meta_write,
@@ -195,8 +199,34 @@ module lce_east_if #(
   // answers.
   assign load = !hold_valid;
   assign meta_ok = meta_valid && (meta_write ? write_room : ort_free_valid);
+  // read pacing
+  // Read grants pause while 3 or more read lines wait for the west port
+  // and at least 7 reads are still in the fabric. The fabric returns
+  // lines in the order they fall due, so a backlog of returned reads left
+  // in the fabric would delay every old-line fetch behind it, and the
+  // reads still in flight keep the west port busy during the pause.
+  localparam int PACE_BACKLOG = 3;
+  localparam int PACE_IN_FLIGHT = 7;
+
+  logic        read_paced;
+  logic [4:0]  reads_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reads_east <= 5'd0;
+    else
+      reads_east <= reads_east + {4'd0, read_grant} - {4'd0, return_taken};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_paced <= 1'b0;
+    else
+      read_paced <= (return_backlog >= 3'(PACE_BACKLOG)) && (reads_east >= 5'(PACE_IN_FLIGHT));
+  end
+
   assign fetch_ok = fetch_valid && ort_free_valid;
-  assign read_ok = queue_valid && ort_free_valid;
+  assign read_ok = queue_valid && ort_free_valid && !read_paced;
 
   assign pick_meta = meta_ok;
   assign pick_write = !meta_ok && write_valid && write_room;

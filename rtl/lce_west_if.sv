@@ -69,6 +69,7 @@ module lce_west_if (
   input  logic [5:0]     zero_id,
   output logic [4:0]     zero_free,
 
+  output logic [1:0]     return_staged,
   output logic           event_read_line,
   output logic           idle
 );
@@ -150,6 +151,7 @@ module lce_west_if (
     .zero_push       (zero_push),
     .zero_id         (zero_id),
     .zero_free       (zero_free),
+    .staged          (return_staged),
     .event_read_line (event_read_line),
     .idle            (return_idle)
   );

@@ -26,6 +26,7 @@ module lce_west_return (
   input  logic [5:0]     zero_id,
   output logic [4:0]     zero_free,
 
+  output logic [1:0]     staged,
   output logic           event_read_line,
   output logic           idle
 );
@@ -65,16 +66,23 @@ module lce_west_return (
   // ---------------------------------------------------------------
   // return staging
   // ---------------------------------------------------------------
-  // The staging takes a new line in the cycle its last beat moves on,
-  // which needs only registered state, so the decompressor never waits
-  // on the west port's ready. A line that finds the staging empty also
-  // sends its first beat to the output stage in the same cycle.
-  logic           stage_valid;
-  logic           stage_zero;
-  logic [5:0]     stage_id;
+  // Two line slots used in turn. A slot takes a new line in the cycle
+  // its last beat moves on, which needs only registered state, so the
+  // decompressor never waits on the west port's ready. A line that finds
+  // both slots empty also sends its first beat to the output stage in
+  // the same cycle.
+  // The second slot holds a returned read while the first drains, so
+  // that read returns that arrive close together wait here rather than
+  // in the decompressor's line buffers, where they would hold e_rr and
+  // the old-line fetches behind it.
+  logic [1:0]     slot_valid;
+  logic [1:0]     slot_zero;
+  logic [5:0]     slot_id   [2];
+  logic [1023:0]  slot_data [2];
+  logic           head;
+  logic           tail;
   logic [1:0]     stage_beat;
-  logic [1023:0]  stage_data;
-  logic           stage_clock;
+  logic           stage_valid;
   logic           stage_push;
   logic           stage_done;
   logic           load_line;
@@ -93,48 +101,68 @@ module lce_west_return (
   logic [255:0]   push_data;
   logic           push_last;
 
+  assign stage_valid = slot_valid[head];
   assign stage_push = stage_valid && !skid_valid;
   assign stage_done = stage_push && (stage_beat == 2'd3);
-  assign line_ready = !stage_valid || ((stage_beat == 2'd3) && !skid_valid);
+  assign line_ready = !slot_valid[tail] || ((head == tail) && (stage_beat == 2'd3) && !skid_valid);
   assign load_line = line_valid && line_ready;
 
   // The staging can take a line decoded now in the next cycle, unless the
   // port stalls meanwhile.
-  assign line_soon = !stage_valid || (stage_beat[1] && !skid_valid);
+  assign line_soon = !slot_valid[tail] || (stage_beat[1] && !skid_valid);
   // A returned line that waits in the decompressor goes ahead of zero
   // answers, which would otherwise take every free slot of the staging.
   assign load_zero = !line_valid && !line_waiting && line_ready && (zero_count != 5'd0);
   assign zero_pop = load_zero;
   assign load_id = load_zero ? zero_ids[zero_head] : line_id;
-  assign bypass = (load_line || load_zero) && !stage_valid && !skid_valid;
+  assign bypass = (load_line || load_zero) && (slot_valid == 2'b00) && !skid_valid;
   assign push = stage_push || bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_zero  <= 1'b0;
-      stage_id    <= 6'd0;
-      stage_beat  <= 2'd0;
-    end else if (load_line || load_zero) begin
-      stage_valid <= 1'b1;
-      stage_zero  <= load_zero;
-      stage_id    <= load_id;
-      stage_beat  <= bypass ? 2'd1 : 2'd0;
-    end else if (stage_push) begin
-      stage_valid <= !stage_done;
-      stage_beat  <= stage_beat + 2'd1;
+      slot_valid <= 2'b00;
+      head       <= 1'b0;
+      tail       <= 1'b0;
+      stage_beat <= 2'd0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if ((load_line || load_zero) && (tail == 1'(slot)))
+          slot_valid[slot] <= 1'b1;
+        else if (stage_done && (head == 1'(slot)))
+          slot_valid[slot] <= 1'b0;
+      end
+      if (load_line || load_zero)
+        tail <= !tail;
+      if (bypass) begin
+        stage_beat <= 2'd1;
+      end else if (stage_push) begin
+        stage_beat <= stage_beat + 2'd1;
+        if (stage_done)
+          head <= !head;
+      end
     end
   end
 
-  lce_clock_gate u_stage_gate (
-    .clk     (clk),
-    .en      (load_line),
-    .test_en (scan_en),
-    .gclk    (stage_clock)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic slot_clock;
 
-  always_ff @(posedge stage_clock) begin
-    stage_data <= line_data;
+    always_ff @(posedge clk) begin
+      if ((load_line || load_zero) && (tail == 1'(slot))) begin
+        slot_zero[slot] <= load_zero;
+        slot_id[slot]   <= load_id;
+      end
+    end
+
+    lce_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (load_line && (tail == 1'(slot))),
+      .test_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data[slot] <= line_data;
+    end
   end
 
   always_comb begin
@@ -143,9 +171,9 @@ module lce_west_return (
       push_last = 1'b0;
       push_id = load_id;
     end else begin
-      push_data = stage_zero ? 256'd0 : stage_data[256*stage_beat +: 256];
+      push_data = slot_zero[head] ? 256'd0 : slot_data[head][256*stage_beat +: 256];
       push_last = (stage_beat == 2'd3);
-      push_id = stage_id;
+      push_id = slot_id[head];
     end
   end
 
@@ -210,9 +238,10 @@ module lce_west_return (
     skid_last <= push_last;
   end
 
+  assign staged = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   assign w_rr_valid = out_valid;
   assign w_rr_last = out_last;
   assign event_read_line = out_valid && w_rr_ready && out_last;
-  assign idle = !stage_valid && (zero_count == 5'd0) && !out_valid && !skid_valid;
+  assign idle = (slot_valid == 2'b00) && (zero_count == 5'd0) && !out_valid && !skid_valid;
 
 endmodule
