@@ -551,7 +551,12 @@ written bytes are read, as recorded in 4 bits per entry when the flags are
 written, so a store that leaves whole beats untouched frees its register
 sooner. An entry with no old line to fetch (code 1, or every byte written)
 reads all four beats and takes zeros where no flag is set. A merged line goes
-to the compressor in a cycle in which no full line is dispatched.
+to the compressor in a cycle in which no full line is dispatched, and not in
+the cycle after the third beat of a store has reached the assembly buffer
+with every mask bit set so far. At 16 lanes a line holds the compressor's
+input for two cycles, so a merged line taken in that cycle would make the
+full line wait a cycle at dispatch, and the store port with it. A partial
+store whose first three beats are full loses its merged line that one cycle.
 
 Old lines can return one every 2 cycles, while a register with four beats
 to read is held for 6 cycles or more (four reads, the last merge and the

@@ -117,6 +117,7 @@ module lce (
   logic              east_closed;
   logic              store_pending;
   logic              store_arriving_full;
+  logic              store_full_soon;
   logic              comp_select_store;
   logic              comp_select_next;
   logic [32:0]       store_addr;
@@ -328,6 +329,7 @@ module lce (
     .w_rr_last       (w_rr_last),
     .open            (open),
     .store_pending   (store_pending),
+    .store_full_soon (store_full_soon),
     .store_arriving_full (store_arriving_full),
     .store_addr      (store_addr),
     .store_full      (store_full),
@@ -503,6 +505,7 @@ module lce (
     .return_ready  (return_merge_ready),
     .store_select  (comp_select_store),
     .select_ahead  (comp_select_next),
+    .store_soon    (store_full_soon),
     .store_valid   (full_go),
     .store_addr    (store_addr),
     .store_line    (store_line),

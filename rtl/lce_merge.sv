@@ -49,6 +49,7 @@ module lce_merge #(
   // full line from the assembly buffer
   input  logic              store_select,
   input  logic              select_ahead,
+  input  logic              store_soon,
   input  logic              store_valid,
   input  logic [32:0]       store_addr,
   input  logic [1023:0]     store_line,
@@ -180,6 +181,7 @@ module lce_merge #(
     .tag_buffer    (tag_buffer),
     .store_select  (store_select),
     .select_ahead  (select_ahead),
+    .store_soon    (store_soon),
     .store_valid   (store_valid),
     .store_line    (store_line),
     .store_tag     (store_tag),

@@ -39,6 +39,7 @@ module lce_merge_line #(
   // compressor input, shared with the assembly buffer
   input  logic              store_select,
   input  logic              select_ahead,
+  input  logic              store_soon,
   input  logic              store_valid,
   input  logic [1023:0]     store_line,
   input  logic [TAG_W-1:0]  store_tag,
@@ -232,7 +233,7 @@ module lce_merge_line #(
   logic [REGS-1:0]  held_next;
   logic [1:0]       head_next;
 
-  assign handoff = complete[head] && !store_select && comp_ready;
+  assign handoff = complete[head] && !store_select && !store_soon && comp_ready;
   assign head_next = handoff ? step(head) : head;
 
   for (genvar index = 0; index < REGS; index++) begin : g_next
@@ -377,7 +378,7 @@ module lce_merge_line #(
     assign comp_line[32*word +: 32] = select_copy ? store_line[32*word +: 32] : line_q[out_copy][32*word +: 32];
   end
 
-  assign comp_valid = store_select ? store_valid : complete[head];
+  assign comp_valid = store_select ? store_valid : (complete[head] && !store_soon);
   assign comp_tag = store_select ? store_tag : {handoff_entry, 1'b1, tag_buffer, tag_addr};
 
   assign idle = (held == '0) && !flag_pending;

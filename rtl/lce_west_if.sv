@@ -33,6 +33,7 @@ module lce_west_if (
   // store dispatch
   output logic           store_pending,
   output logic           store_arriving_full,
+  output logic           store_full_soon,
   output logic [32:0]    store_addr,
   output logic           store_full,
   output logic [1023:0]  store_line,
@@ -93,6 +94,7 @@ module lce_west_if (
     .open          (open),
     .line_pending  (store_pending),
     .line_completing_full (store_arriving_full),
+    .line_full_soon       (store_full_soon),
     .line_addr     (store_addr),
     .line_full     (store_full),
     .line_data     (store_line),

@@ -19,6 +19,7 @@ module lce_west_store (
   // assembled line for dispatch
   output logic           line_pending,
   output logic           line_completing_full,
+  output logic           line_full_soon,
   output logic [32:0]    line_addr,
   output logic           line_full,
   output logic [1023:0]  line_data,
@@ -213,6 +214,19 @@ module lce_west_store (
     end
   end
 
+  // A full line whose third beat has just moved is flagged for one cycle,
+  // so that no merged line enters the compressor in the cycle before the
+  // full line can.
+  logic full_soon;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      full_soon <= 1'b0;
+    else
+      full_soon <= head_move && (head_beat == 2'd2) && full_so_far && (&head_mask);
+  end
+
+  assign line_full_soon = full_soon;
   assign line_pending = complete;
   assign line_completing_full = head_move && head_last && full_so_far && (&head_mask);
   assign line_full = full_so_far;
