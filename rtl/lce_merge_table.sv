@@ -155,11 +155,45 @@ module lce_merge_table (
 
   // A zero old line, or a line whose bytes are all written, merges
   // without a fetch unless one has already gone out.
+  // The fetch candidates are kept in flip-flops, built from the entries'
+  // next state, so that the east request address is selected from flops
+  // and not behind the code compare.
+  logic [ENTRIES-1:0] wants_fetch_next;
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_select
-    logic skip_fetch;
+    logic       skip_fetch;
+    logic       allocated;
+    logic       answered;
+    logic       open_next;
+    logic       code_valid_next;
+    logic       issued_next;
+    logic [3:0] code_next;
+    logic [3:0] full_next;
+
     assign skip_fetch = (code[entry] == 4'd1) || (beats_full[entry] == 4'hF);
-    assign wants_fetch[entry] = (state[entry] == OPEN) && code_valid[entry] && !fetch_issued[entry] && !skip_fetch;
     assign wants_direct[entry] = (state[entry] == OPEN) && code_valid[entry] && !fetch_issued[entry] && skip_fetch;
+
+    assign allocated = alloc && (free_entry == 4'(entry));
+    assign answered = query_valid && query_known && (query_first[3:0] == 4'(entry));
+    assign open_next = allocated || ((state[entry] == OPEN) && !(load && (load_entry == 4'(entry))));
+    assign code_valid_next = !allocated && (code_valid[entry] || answered);
+    assign issued_next = !allocated && (fetch_issued[entry] || (fetch_ready && (fetch_entry == 4'(entry))));
+    assign code_next = answered ? query_code : code[entry];
+
+    always_comb begin
+      full_next = beats_full[entry];
+      if (full_update && (full_entry == 4'(entry)))
+        full_next[full_beat] = full_value;
+    end
+
+    assign wants_fetch_next[entry] = open_next && code_valid_next && !issued_next && (code_next != 4'd1) && (full_next != 4'hF);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wants_fetch <= '0;
+    else
+      wants_fetch <= wants_fetch_next;
   end
 
   assign fetch_first = first_of_sixteen(wants_fetch);
