@@ -420,9 +420,11 @@ read, full or partial store                 the read returns the old data       
 read, read                                  no order, each returns the line, matched by id          no
 ==========================================  ======================================================  ====
 
-An entry is open from its allocation until its old line has returned, and
-closed from then until its merged line's write request has been granted or
-its zero state committed. Byte by byte, the
+An entry is open from its allocation until its old line has returned and
+been merged with every store that joined it, and closed from then until its
+merged line's write request has been granted or its zero state committed.
+A store that joins after the old line has returned is merged over it like
+one that joined before. Byte by byte, the
 content a read returns is that of every store accepted before it or in the
 same cycle, applied in acceptance order over the line's earlier content.
 

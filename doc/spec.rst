@@ -212,19 +212,20 @@ against the merge buffer. The holds are below.
 request        held by
 =============  ======================================================================================
 read           an order-table store of its line, or any merge entry of its line
-full store     any order-table entry of its line, or a merge entry of its line that is no longer open
-partial store  any order-table entry of its line, or a merge entry of its line that is no longer open
+full store     any order-table entry of its line, or a merge entry of its line that takes no more joins
+partial store  any order-table entry of its line, or a merge entry of its line that takes no more joins
 =============  ======================================================================================
 
-A store joins an open merge entry of its line without a hold, but only while
-no later request of that line waits. A full store joins with every byte
+A store joins a merge entry of its line without a hold while the entry takes
+joins, which is from its allocation until its merged line is complete (2.7),
+but only while no later request of that line waits. A full store joins with every byte
 valid, so its beats are written into the merge buffer like those of a partial
 store and the merge takes all of its bytes. The entry needs no fetch if it had
 not requested one, and otherwise the old line is fetched and fully
 overwritten. A full store behind a partial store of its line therefore never
 waits for the fabric round trip, and the store port keeps its rate. Stores
 dispatch in the order they were accepted, so a store held behind an entry
-that is no longer open keeps later stores behind it, and a read held behind
+that takes no more joins keeps later stores behind it, and a read held behind
 an entry does the same for later stores of its line. A held read moves to the
 back of the read queue (above), so reads of other lines pass it. Two reads are
 never held. This keeps a read to exactly the stores ordered before it, and
@@ -527,7 +528,8 @@ An entry passes through four states.
 state    meaning
 =======  ======================================================================
 open     the old line has not yet returned, and partial stores of its line join
-loaded   the old line is in a merge register and is being merged
+loaded   the old line is in a merge register and is being merged, and stores
+         of its line join until the merged line is complete
 writing  the merged line is in the compressor, until its write request is
          granted or its zero state is committed
 free     the entry can be taken by a new partial store
@@ -542,6 +544,19 @@ entry whose old code is not yet known waits for it. The fetch reads the old
 line's sector count (4 for codes 0 and 5 to 15), with the old code in the
 ORT. There is no fetch for code 1, whose old line is merged over zeros, nor
 when all 128 bytes are written before the fetch is requested.
+
+A store can also join a loaded entry. Its beats and flags are written as for
+an open entry, and the merge register reads again every beat whose flags
+change, so the join's bytes are merged over the old line with the earlier
+stores' bytes. A merge register is never complete while a beat or a flag
+write of its entry is under way, and an entry takes no more joins from the
+cycle in which its merged line is complete, so a join always lands in the
+line that goes to the compressor. Joins of loaded entries keep a full store
+behind a partial store of its line off the store port for the time the old
+line spends in the merge register. Before this rule the bench's joins run
+lost 352 store cycles, and a store stood held at dispatch behind a loaded
+entry in 181 cycles. With it the run lost 217 store cycles and its store
+figure went from 4.500 to 4.308 cycles a line.
 
 Three merge registers take old lines from the decompressor in arrival order
 and hand them to the compressor in the same order, and the decompressor waits
@@ -1118,8 +1133,8 @@ merged line takes any cycle without one. Full stores arrive at most once in 4
 cycles, so merged lines keep at least 3 cycles in 4, and the three merge
 registers hold the returned old lines meanwhile.
 
-The full store's join of an open merge entry (2.3) came after the model runs
-above, and neither model has it. In the message model a full store is still
+The full store's join of an open merge entry (2.3), and joins of a loaded
+entry, came after the model runs above, and neither model has them. In the message model a full store is still
 held by every merge entry of its line.
 
 The models leave out beats (a store and a return are one message each, so a

@@ -110,6 +110,7 @@ module lce_merge #(
   logic [1:0]   tag_buffer;
   logic         table_idle;
   logic         line_idle;
+  logic [15:0]  entry_closed;
 
   lce_merge_table u_table (
     .clk           (clk),
@@ -148,6 +149,7 @@ module lce_merge #(
     .tag_buffer    (tag_buffer),
     .commit        (commit_merged),
     .commit_entry  (commit_entry),
+    .entry_closed  (entry_closed),
     .idle          (table_idle)
   );
 
@@ -203,6 +205,7 @@ module lce_merge #(
     .flag_ren      (flag_ren),
     .flag_raddr    (flag_raddr),
     .flag_rdata    (flag_rdata),
+    .entry_closed  (entry_closed),
     .idle          (line_idle)
   );
 

@@ -64,6 +64,7 @@ module lce_merge_line #(
   output logic [5:0]        flag_raddr,
   input  logic [63:0]       flag_rdata,
 
+  output logic [15:0]       entry_closed,
   output logic              idle
 );
 
@@ -289,6 +290,22 @@ module lce_merge_line #(
       handoff_entry <= load_entry;
     else
       handoff_entry <= held_entry[head_next];
+  end
+
+  // Entries whose merged line is complete take no more joins. The flags
+  // are built from the next completion state, so the join decision reads
+  // flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_closed <= '0;
+    end else begin
+      for (int entry = 0; entry < 16; entry++) begin
+        entry_closed[entry] <= 1'b0;
+        for (int index = 0; index < REGS; index++)
+          if (complete_next[index] && (held_entry[index] == 4'(entry)))
+            entry_closed[entry] <= 1'b1;
+      end
+    end
   end
 
   // The decompressor's ready is a copy of the register state, kept apart

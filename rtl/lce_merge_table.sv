@@ -50,6 +50,7 @@ module lce_merge_table (
   // write issued east, or zero line committed
   input  logic         commit,
   input  logic [3:0]   commit_entry,
+  input  logic [15:0]  entry_closed,
 
   output logic         idle
 );
@@ -104,6 +105,7 @@ module lce_merge_table (
   // entry, so the store's match is one-hot.
   logic [ENTRIES-1:0] is_free;
   logic [ENTRIES-1:0] is_open;
+  logic [ENTRIES-1:0] joinable;
   logic [ENTRIES-1:0] store_match;
   logic [ENTRIES-1:0] read_match;
   logic [ENTRIES-1:0] read_recent;
@@ -115,6 +117,10 @@ module lce_merge_table (
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
     assign is_free[entry] = (state[entry] == FREE);
     assign is_open[entry] = (state[entry] == OPEN);
+    // A loaded entry takes joins until its merged line is complete,
+    // because its merge register reads again every beat whose flags
+    // change before then.
+    assign joinable[entry] = is_open[entry] || ((state[entry] == LOADED) && !entry_closed[entry]);
   end
 
   always_ff @(posedge clk) begin
@@ -134,10 +140,10 @@ module lce_merge_table (
   assign store_now = store_match & ~is_free;
   assign read_now = (read_match & ~is_free) | read_recent;
 
-  assign join_first = first_of_sixteen(store_now & is_open);
+  assign join_first = first_of_sixteen(store_now & joinable);
   assign free_first = first_of_sixteen(is_free);
-  assign store_join = |(store_now & is_open);
-  assign store_busy = |(store_now & ~is_open);
+  assign store_join = |(store_now & joinable);
+  assign store_busy = |(store_now & ~joinable);
   assign join_entry = join_first[3:0];
   assign read_hit = |read_now;
   assign free_valid = free_first[4];
