@@ -49,7 +49,7 @@ file. Cell counts are estimates until the first synthesis.
 unit                  function                                                main storage                          cells
 ====================  ======================================================  ====================================  ======
 ``lce_west_if``       west port registers, store beat gather, read request    4-slot assembly buffer (1,152 bits),  5,000
-                      queue, zero answers, read return staging                4-entry read queue, 2 x 1,024-bit
+                      queue, zero answers, read return staging                4-entry read queue, 3 x 1,024-bit
                                                                               return staging slots
 ``lce_compressor``    ``LANES`` word lanes, subtract from base, range and     delta and sector registers            17,000
                       equality checks, encoding choice, pack mux
@@ -154,9 +154,9 @@ waits for the west port therefore stays in its buffer, and an old line for
 the merge buffer or a metadata fill in the other buffer passes it, so read
 returns queued behind ``w_rr`` hold up old-line fetches only when both
 buffers hold reads. A read return waiting in a buffer goes ahead of zero
-answers into the west staging. The west staging has two line slots, used in
-turn: one sends its four beats while the other holds the next line, so read
-returns that arrive close together wait there rather than in the
+answers into the west staging. The west staging has three line slots, used
+in turn. One sends its four beats while the others hold the next lines, so
+read returns that arrive close together wait there rather than in the
 decompressor's line buffers. The west output has a skid entry behind its
 register, so the decompressor never waits on ``w_rr_ready`` while a slot
 is free.
@@ -329,8 +329,8 @@ drains exactly one line every 4 cycles. The fabric returns lines in the order
 they fall due, so read returns left waiting in the fabric delay every
 old-line fetch that falls due after them, and the merge entries of those
 fetches are held for as long. Read grants east are therefore paced to the
-west port. The east arbiter grants no read while 3 or more read lines wait
-for ``w_rr`` in the engine (the two west staging slots and the
+west port. The east arbiter grants no read while 4 or more read lines wait
+for ``w_rr`` in the engine (the three west staging slots and the
 decompressor's line buffers) and at least 7 reads are in the fabric. Those 7
 reads keep the west port busy while the grants pause. At the longest round
 trip the returns do not queue and the pause does not act. The backlog of returned reads then waits in the west
@@ -338,26 +338,28 @@ staging, where it holds neither ``e_rr`` nor a fetch. The two figures of the
 rule are counted from registered state and act one cycle late.
 
 The bench's throughput runs (testbench of commit fefe2f1) gave the figures
-below, before the second staging slot and the pacing (RTL of commit e58b055)
-and after them. The stall
-columns are the bench's stall account: ``w_st`` cycles lost to a full merge
-buffer and ``w_rr`` cycles without a beat while a read is outstanding.
+below with the RTL of commit e58b055, before the staging slots, the pacing
+and the merge rules of 2.7 on the compressor input and on loaded entries,
+and with them. The stall columns are the bench's stall account: ``w_st``
+cycles lost while 16 lines with a partial store were not yet written east,
+and ``w_rr`` cycles without a beat while a read is outstanding.
 
 ==============  ==============  ==============  ============  =============
 run             store, cycles   return, cycles  merge stalls  ``w_rr`` idle
                 a line          a line
 ==============  ==============  ==============  ============  =============
-``workload``    4.041 / 4.037   4.001 / 4.003   73 / 69       1 / 5
-``peak``        4.694 / 4.141   4.236 / 4.216   605 / 119     227 / 207
-``mixed``       4.033 / 4.049   4.000 / 4.000   31 / 44       0 / 0
-``joins``       4.467 / 4.544   4.011 / 4.000   222 / 272     8 / 0
+``workload``    4.041 / 4.023   4.001 / 4.000   73 / 45       1 / 0
+``peak``        4.694 / 4.092   4.236 / 4.100   605 / 76      227 / 96
+``mixed``       4.033 / 4.000   4.000 / 4.010   31 / 0        0 / 10
+``joins``       4.467 / 4.216   4.011 / 4.007   222 / 91      8 / 5
 ==============  ==============  ==============  ============  =============
 
-Every figure above 4.0 misses the specification's throughput. In the peak run
-the remaining merge stalls come from old-line fetches that still wait behind
-read returns bunched by the fabric's latency spread, and the idle ``w_rr``
-cycles from returns held at ``e_rr`` behind old lines that wait for a merge
-register.
+Every figure above 4.0 misses the specification's throughput. In the peak
+run the remaining merge stalls come from old-line fetches that still wait
+behind read returns bunched by the fabric's latency spread, and the idle
+``w_rr`` cycles mostly from restarts after the pacing has let the backlog
+run out. Three slots and a backlog of 4 were chosen over two slots and a
+backlog of 3, which left the peak at 4.141 and 4.216 cycles a line.
 
 2.5 Metadata cache
 ------------------

@@ -66,21 +66,23 @@ module lce_west_return (
   // ---------------------------------------------------------------
   // return staging
   // ---------------------------------------------------------------
-  // Two line slots used in turn. A slot takes a new line in the cycle
+  // Three line slots used in turn. A slot takes a new line in the cycle
   // its last beat moves on, which needs only registered state, so the
   // decompressor never waits on the west port's ready. A line that finds
-  // both slots empty also sends its first beat to the output stage in
-  // the same cycle.
-  // The second slot holds a returned read while the first drains, so
-  // that read returns that arrive close together wait here rather than
-  // in the decompressor's line buffers, where they would hold e_rr and
-  // the old-line fetches behind it.
-  logic [1:0]     slot_valid;
-  logic [1:0]     slot_zero;
-  logic [5:0]     slot_id   [2];
-  logic [1023:0]  slot_data [2];
-  logic           head;
-  logic           tail;
+  // every slot empty also sends its first beat to the output stage in the
+  // same cycle.
+  // The slots behind the one draining hold returned reads, so that read
+  // returns that arrive close together wait here rather than in the
+  // decompressor's line buffers, where they would hold e_rr and the
+  // old-line fetches behind it.
+  localparam int SLOTS = 3;
+
+  logic [SLOTS-1:0]  slot_valid;
+  logic [SLOTS-1:0]  slot_zero;
+  logic [5:0]        slot_id   [SLOTS];
+  logic [1023:0]     slot_data [SLOTS];
+  logic [1:0]        head;
+  logic [1:0]        tail;
   logic [1:0]     stage_beat;
   logic           stage_valid;
   logic           stage_push;
@@ -101,6 +103,10 @@ module lce_west_return (
   logic [255:0]   push_data;
   logic           push_last;
 
+  function automatic logic [1:0] step(input logic [1:0] index);
+    return (index == 2'(SLOTS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
   assign stage_valid = slot_valid[head];
   assign stage_push = stage_valid && !skid_valid;
   assign stage_done = stage_push && (stage_beat == 2'd3);
@@ -115,39 +121,39 @@ module lce_west_return (
   assign load_zero = !line_valid && !line_waiting && line_ready && (zero_count != 5'd0);
   assign zero_pop = load_zero;
   assign load_id = load_zero ? zero_ids[zero_head] : line_id;
-  assign bypass = (load_line || load_zero) && (slot_valid == 2'b00) && !skid_valid;
+  assign bypass = (load_line || load_zero) && (slot_valid == '0) && !skid_valid;
   assign push = stage_push || bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= 2'b00;
-      head       <= 1'b0;
-      tail       <= 1'b0;
+      slot_valid <= '0;
+      head       <= 2'd0;
+      tail       <= 2'd0;
       stage_beat <= 2'd0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if ((load_line || load_zero) && (tail == 1'(slot)))
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if ((load_line || load_zero) && (tail == 2'(slot)))
           slot_valid[slot] <= 1'b1;
-        else if (stage_done && (head == 1'(slot)))
+        else if (stage_done && (head == 2'(slot)))
           slot_valid[slot] <= 1'b0;
       end
       if (load_line || load_zero)
-        tail <= !tail;
+        tail <= step(tail);
       if (bypass) begin
         stage_beat <= 2'd1;
       end else if (stage_push) begin
         stage_beat <= stage_beat + 2'd1;
         if (stage_done)
-          head <= !head;
+          head <= step(head);
       end
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clock;
 
     always_ff @(posedge clk) begin
-      if ((load_line || load_zero) && (tail == 1'(slot))) begin
+      if ((load_line || load_zero) && (tail == 2'(slot))) begin
         slot_zero[slot] <= load_zero;
         slot_id[slot]   <= load_id;
       end
@@ -155,7 +161,7 @@ module lce_west_return (
 
     lce_clock_gate u_slot_gate (
       .clk     (clk),
-      .en      (load_line && (tail == 1'(slot))),
+      .en      (load_line && (tail == 2'(slot))),
       .test_en (scan_en),
       .gclk    (slot_clock)
     );
@@ -238,10 +244,14 @@ module lce_west_return (
     skid_last <= push_last;
   end
 
-  assign staged = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+  always_comb begin
+    staged = 2'd0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      staged = staged + {1'b0, slot_valid[slot]};
+  end
   assign w_rr_valid = out_valid;
   assign w_rr_last = out_last;
   assign event_read_line = out_valid && w_rr_ready && out_last;
-  assign idle = (slot_valid == 2'b00) && (zero_count == 5'd0) && !out_valid && !skid_valid;
+  assign idle = (slot_valid == '0) && (zero_count == 5'd0) && !out_valid && !skid_valid;
 
 endmodule
