@@ -484,7 +484,7 @@ are also limited to 16. A read that cannot dispatch stays in the 4-entry read
 queue, and ``w_rd_ready`` falls when that queue is full.
 
 Read requests east are also paced to ``w_rr``. No read is granted east while
-4 or more returned read lines wait in the engine for ``w_rr`` and at least 7
+4 or more returned read lines wait in the engine for ``w_rr`` and at least 9
 reads are in the fabric. The paused reads fill the engine's 4-entry east read
 queue, reads then stop at dispatch, and ``w_rd_ready`` can fall while the
 slice is still taking ``w_rr`` beats. Old-line fetches, fills and writes are

@@ -331,10 +331,11 @@ old-line fetch that falls due after them, and the merge entries of those
 fetches are held for as long. Read grants east are therefore paced to the
 west port. The east arbiter grants no read while 4 or more read lines wait
 for ``w_rr`` in the engine (the three west staging slots and the
-decompressor's line buffers) and at least 7 reads are in the fabric. Those 7
+decompressor's line buffers) and at least 9 reads are in the fabric. Those 9
 reads keep the west port busy while the grants pause. At the longest round
-trip the returns do not queue and the pause does not act. The backlog of returned reads then waits in the west
-staging, where it holds neither ``e_rr`` nor a fetch. The two figures of the
+trip the returns do not queue and the pause does not act. The backlog of
+returned reads then waits in the west staging, where it holds neither
+``e_rr`` nor a fetch. The two figures of the
 rule are counted from registered state and act one cycle late.
 
 The bench's throughput runs (testbench of commit fefe2f1) gave the figures
@@ -348,18 +349,22 @@ and ``w_rr`` cycles without a beat while a read is outstanding.
 run             store, cycles   return, cycles  merge stalls  ``w_rr`` idle
                 a line          a line
 ==============  ==============  ==============  ============  =============
-``workload``    4.041 / 4.023   4.001 / 4.000   73 / 45       1 / 0
-``peak``        4.694 / 4.092   4.236 / 4.100   605 / 76      227 / 96
-``mixed``       4.033 / 4.000   4.000 / 4.010   31 / 0        0 / 10
-``joins``       4.467 / 4.216   4.011 / 4.007   222 / 91      8 / 5
+``workload``    4.041 / 4.025   4.001 / 4.000   73 / 46       1 / 0
+``peak``        4.694 / 4.159   4.236 / 4.057   605 / 135     227 / 55
+``mixed``       4.033 / 4.000   4.000 / 4.000   31 / 0        0 / 0
+``joins``       4.467 / 4.230   4.011 / 4.000   222 / 103     8 / 0
 ==============  ==============  ==============  ============  =============
 
 Every figure above 4.0 misses the specification's throughput. In the peak
 run the remaining merge stalls come from old-line fetches that still wait
 behind read returns bunched by the fabric's latency spread, and the idle
 ``w_rr`` cycles mostly from restarts after the pacing has let the backlog
-run out. Three slots and a backlog of 4 were chosen over two slots and a
-backlog of 3, which left the peak at 4.141 and 4.216 cycles a line.
+run out. In the joins run a store also waits behind an earlier store of its
+line in the order table, or behind a merge entry whose merged line is
+complete. The pacing figures were set from these runs. Two slots with a
+backlog of 3 and 7 reads in the fabric left the peak at 4.141 and 4.216
+cycles a line, and three slots with 7 reads in the fabric left the mixed
+run's returns at 4.010.
 
 2.5 Metadata cache
 ------------------

@@ -201,12 +201,12 @@ module lce_east_if #(
   assign meta_ok = meta_valid && (meta_write ? write_room : ort_free_valid);
   // read pacing
   // Read grants pause while 4 or more read lines wait for the west port
-  // and at least 7 reads are still in the fabric. The fabric returns
+  // and at least 9 reads are still in the fabric. The fabric returns
   // lines in the order they fall due, so a backlog of returned reads left
   // in the fabric would delay every old-line fetch behind it, and the
   // reads still in flight keep the west port busy during the pause.
   localparam int PACE_BACKLOG = 4;
-  localparam int PACE_IN_FLIGHT = 7;
+  localparam int PACE_IN_FLIGHT = 9;
 
   logic        read_paced;
   logic [4:0]  reads_east;
