@@ -333,9 +333,11 @@ west port. The east arbiter grants no read while 4 or more read lines wait
 for ``w_rr`` in the engine (the three west staging slots and the
 decompressor's line buffers) and at least 9 reads are in the fabric. Those 9
 reads keep the west port busy while the grants pause. At the longest round
-trip the returns do not queue and the pause does not act. The backlog of
-returned reads then waits in the west staging, where it holds neither
-``e_rr`` nor a fetch. The two figures of the
+trip about 12 reads are in the fabric and few returns queue, so the pause
+seldom acts there. No bench run holds the fabric at a fixed 48-cycle round
+trip at full rate, so this is derived and not measured. The backlog of
+returned reads waits in the west staging, where it holds neither ``e_rr``
+nor a fetch. The two figures of the
 rule are counted from registered state and act one cycle late.
 
 The bench's throughput runs (testbench of commit fefe2f1) gave the figures
