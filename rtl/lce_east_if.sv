@@ -199,6 +199,7 @@ module lce_east_if #(
   // answers.
   assign load = !hold_valid;
   assign meta_ok = meta_valid && (meta_write ? write_room : ort_free_valid);
+
   // read pacing
   // Read grants pause while 4 or more read lines wait for the west port
   // and at least 9 reads are still in the fabric. The fabric returns
