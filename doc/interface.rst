@@ -420,9 +420,11 @@ read, full or partial store                 the read returns the old data       
 read, read                                  no order, each returns the line, matched by id          no
 ==========================================  ======================================================  ====
 
-An entry is open from its allocation until its old line has returned, and
-closed from then until its merged line's write request has been granted or
-its zero state committed. Byte by byte, the
+An entry is open from its allocation until its old line has returned and
+been merged with every store that joined it, and closed from then until its
+merged line's write request has been granted or its zero state committed.
+A store that joins after the old line has returned is merged over it like
+one that joined before. Byte by byte, the
 content a read returns is that of every store accepted before it or in the
 same cycle, applied in acceptance order over the line's earlier content.
 
@@ -480,6 +482,15 @@ last beat of its return. When all 32 ids are taken, reads, fetches
 and fills wait in their queues. Reads from dispatch to their last west beat
 are also limited to 16. A read that cannot dispatch stays in the 4-entry read
 queue, and ``w_rd_ready`` falls when that queue is full.
+
+Read requests east are also paced to ``w_rr``. No read is granted east while
+4 or more returned read lines wait in the engine for ``w_rr`` and at least 9
+reads are in the fabric. The paused reads fill the engine's 4-entry east read
+queue, reads then stop at dispatch, and ``w_rd_ready`` can fall while the
+slice is still taking ``w_rr`` beats. Old-line fetches, fills and writes are
+not paced. ``w_rd_ready`` rises again as the west port drains, and reads of
+the same slice keep their outcome, because reads are not ordered among
+themselves.
 
 8.6 Resets against traffic
 --------------------------

@@ -49,7 +49,8 @@ file. Cell counts are estimates until the first synthesis.
 unit                  function                                                main storage                          cells
 ====================  ======================================================  ====================================  ======
 ``lce_west_if``       west port registers, store beat gather, read request    4-slot assembly buffer (1,152 bits),  5,000
-                      queue, zero answers, read return staging                4-entry read queue
+                      queue, zero answers, read return staging                4-entry read queue, 3 x 1,024-bit
+                                                                              return staging slots
 ``lce_compressor``    ``LANES`` word lanes, subtract from base, range and     delta and sector registers            17,000
                       equality checks, encoding choice, pack mux
 ``lce_decompressor``  two line buffers, base plus delta adders, unpack mux    2 x 1,024-bit line buffers            11,000
@@ -153,8 +154,11 @@ waits for the west port therefore stays in its buffer, and an old line for
 the merge buffer or a metadata fill in the other buffer passes it, so read
 returns queued behind ``w_rr`` hold up old-line fetches only when both
 buffers hold reads. A read return waiting in a buffer goes ahead of zero
-answers into the west staging. The west output has a skid entry behind its
-register, so the decompressor never waits on ``w_rr_ready`` while the staging
+answers into the west staging. The west staging has three line slots, used
+in turn. One sends its four beats while the others hold the next lines, so
+read returns that arrive close together wait there rather than in the
+decompressor's line buffers. The west output has a skid entry behind its
+register, so the decompressor never waits on ``w_rr_ready`` while a slot
 is free.
 
 The read return budget is below. Cycle 0 is the cycle in which the last
@@ -208,19 +212,20 @@ against the merge buffer. The holds are below.
 request        held by
 =============  ======================================================================================
 read           an order-table store of its line, or any merge entry of its line
-full store     any order-table entry of its line, or a merge entry of its line that is no longer open
-partial store  any order-table entry of its line, or a merge entry of its line that is no longer open
+full store     any order-table entry of its line, or a merge entry of its line that takes no more joins
+partial store  any order-table entry of its line, or a merge entry of its line that takes no more joins
 =============  ======================================================================================
 
-A store joins an open merge entry of its line without a hold, but only while
-no later request of that line waits. A full store joins with every byte
+A store joins a merge entry of its line without a hold while the entry takes
+joins, which is from its allocation until its merged line is complete (2.7),
+but only while no later request of that line waits. A full store joins with every byte
 valid, so its beats are written into the merge buffer like those of a partial
 store and the merge takes all of its bytes. The entry needs no fetch if it had
 not requested one, and otherwise the old line is fetched and fully
 overwritten. A full store behind a partial store of its line therefore never
 waits for the fabric round trip, and the store port keeps its rate. Stores
 dispatch in the order they were accepted, so a store held behind an entry
-that is no longer open keeps later stores behind it, and a read held behind
+that takes no more joins keeps later stores behind it, and a read held behind
 an entry does the same for later stores of its line. A held read moves to the
 back of the read queue (above), so reads of other lines pass it. Two reads are
 never held. This keeps a read to exactly the stores ordered before it, and
@@ -317,6 +322,51 @@ The read window limits the reads in flight, because a backlog of read returns
 queued in the fabric would otherwise delay old-line fetches on ``e_rr`` and
 use up the merge buffer. The merge buffer covers the stated round trip with
 every store partial, which is the workload's mix.
+
+The read window is sized for the longest stated round trip. At a shorter
+round trip the same 16 reads return early and queue for ``w_rr``, which
+drains exactly one line every 4 cycles. The fabric returns lines in the order
+they fall due, so read returns left waiting in the fabric delay every
+old-line fetch that falls due after them, and the merge entries of those
+fetches are held for as long. Read grants east are therefore paced to the
+west port. The east arbiter grants no read while 4 or more read lines wait
+for ``w_rr`` in the engine (the three west staging slots and the
+decompressor's line buffers) and at least 9 reads are in the fabric. Those 9
+reads keep the west port busy while the grants pause. At the longest round
+trip about 12 reads are in the fabric and few returns queue, so the pause
+seldom acts there. No bench run holds the fabric at a fixed 48-cycle round
+trip at full rate, so this is derived and not measured. The backlog of
+returned reads waits in the west staging, where it holds neither ``e_rr``
+nor a fetch. The two figures of the
+rule are counted from registered state and act one cycle late.
+
+The bench's throughput runs (testbench of commit fefe2f1) gave the figures
+below with the RTL of commit e58b055, before the staging slots, the pacing
+and the merge rules of 2.7 on the compressor input and on loaded entries,
+and with them. The stall columns are the bench's stall account: ``w_st``
+cycles lost while 16 lines with a partial store were not yet written east,
+and ``w_rr`` cycles without a beat while a read is outstanding.
+
+==============  ==============  ==============  ============  =============
+run             store, cycles   return, cycles  merge stalls  ``w_rr`` idle
+                a line          a line
+==============  ==============  ==============  ============  =============
+``workload``    4.041 / 4.025   4.001 / 4.000   73 / 46       1 / 0
+``peak``        4.694 / 4.159   4.236 / 4.057   605 / 135     227 / 55
+``mixed``       4.033 / 4.000   4.000 / 4.000   31 / 0        0 / 0
+``joins``       4.467 / 4.230   4.011 / 4.000   222 / 103     8 / 0
+==============  ==============  ==============  ============  =============
+
+Every figure above 4.0 misses the specification's throughput. In the peak
+run the remaining merge stalls come from old-line fetches that still wait
+behind read returns bunched by the fabric's latency spread, and the idle
+``w_rr`` cycles mostly from restarts after the pacing has let the backlog
+run out. In the joins run a store also waits behind an earlier store of its
+line in the order table, or behind a merge entry whose merged line is
+complete. The pacing figures were set from these runs. Two slots with a
+backlog of 3 and 7 reads in the fabric left the peak at 4.141 and 4.216
+cycles a line, and three slots with 7 reads in the fabric left the mixed
+run's returns at 4.010.
 
 2.5 Metadata cache
 ------------------
@@ -487,7 +537,8 @@ An entry passes through four states.
 state    meaning
 =======  ======================================================================
 open     the old line has not yet returned, and partial stores of its line join
-loaded   the old line is in a merge register and is being merged
+loaded   the old line is in a merge register and is being merged, and stores
+         of its line join until the merged line is complete
 writing  the merged line is in the compressor, until its write request is
          granted or its zero state is committed
 free     the entry can be taken by a new partial store
@@ -503,6 +554,19 @@ line's sector count (4 for codes 0 and 5 to 15), with the old code in the
 ORT. There is no fetch for code 1, whose old line is merged over zeros, nor
 when all 128 bytes are written before the fetch is requested.
 
+A store can also join a loaded entry. Its beats and flags are written as for
+an open entry, and the merge register reads again every beat whose flags
+change, so the join's bytes are merged over the old line with the earlier
+stores' bytes. A merge register is never complete while a beat or a flag
+write of its entry is under way, and an entry takes no more joins from the
+cycle in which its merged line is complete, so a join always lands in the
+line that goes to the compressor. Joins of loaded entries keep a full store
+behind a partial store of its line off the store port for the time the old
+line spends in the merge register. Before this rule the bench's joins run
+lost 352 store cycles, and a store stood held at dispatch behind a loaded
+entry in 181 cycles. With it the run lost 217 store cycles and its store
+figure went from 4.500 to 4.308 cycles a line.
+
 Three merge registers take old lines from the decompressor in arrival order
 and hand them to the compressor in the same order, and the decompressor waits
 only when all three are taken. Each is merged in place one beat a cycle from
@@ -511,7 +575,12 @@ written bytes are read, as recorded in 4 bits per entry when the flags are
 written, so a store that leaves whole beats untouched frees its register
 sooner. An entry with no old line to fetch (code 1, or every byte written)
 reads all four beats and takes zeros where no flag is set. A merged line goes
-to the compressor in a cycle in which no full line is dispatched.
+to the compressor in a cycle in which no full line is dispatched, and not in
+the cycle after the third beat of a store has reached the assembly buffer
+with every mask bit set so far. At 16 lanes a line holds the compressor's
+input for two cycles, so a merged line taken in that cycle would make the
+full line wait a cycle at dispatch, and the store port with it. A partial
+store whose first three beats are full loses its merged line that one cycle.
 
 Old lines can return one every 2 cycles, while a register with four beats
 to read is held for 6 cycles or more (four reads, the last merge and the
@@ -1121,8 +1190,8 @@ merged line takes any cycle without one. Full stores arrive at most once in 4
 cycles, so merged lines keep at least 3 cycles in 4, and the three merge
 registers hold the returned old lines meanwhile.
 
-The full store's join of an open merge entry (2.3) came after the model runs
-above, and neither model has it. In the message model a full store is still
+The full store's join of an open merge entry (2.3), and joins of a loaded
+entry, came after the model runs above, and neither model has them. In the message model a full store is still
 held by every merge entry of its line.
 
 The models leave out beats (a store and a return are one message each, so a

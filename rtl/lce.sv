@@ -117,6 +117,7 @@ module lce (
   logic              east_closed;
   logic              store_pending;
   logic              store_arriving_full;
+  logic              store_full_soon;
   logic              comp_select_store;
   logic              comp_select_next;
   logic [32:0]       store_addr;
@@ -188,6 +189,9 @@ module lce (
   logic [31:0]       ort_kind_meta;
   logic [31:0]       ort_kind_merge;
   logic              return_read_waiting;
+  logic [1:0]        return_reads_held;
+  logic              return_read_taken;
+  logic [1:0]        return_staged;
   logic              return_read_soon;
   logic              line_valid;
   logic              line_ready;
@@ -325,6 +329,7 @@ module lce (
     .w_rr_last       (w_rr_last),
     .open            (open),
     .store_pending   (store_pending),
+    .store_full_soon (store_full_soon),
     .store_arriving_full (store_arriving_full),
     .store_addr      (store_addr),
     .store_full      (store_full),
@@ -355,6 +360,7 @@ module lce (
     .zero_push       (zero_push),
     .zero_id         (zero_id),
     .zero_free       (zero_free),
+    .return_staged   (return_staged),
     .event_read_line (evt_read_line),
     .idle            (west_idle)
   );
@@ -499,6 +505,7 @@ module lce (
     .return_ready  (return_merge_ready),
     .store_select  (comp_select_store),
     .select_ahead  (comp_select_next),
+    .store_soon    (store_full_soon),
     .store_valid   (full_go),
     .store_addr    (store_addr),
     .store_line    (store_line),
@@ -568,6 +575,8 @@ module lce (
     .read_room  (return_read_soon),
     .merge_room (return_merge_ready),
     .read_waiting (return_read_waiting),
+    .reads_held (return_reads_held),
+    .read_taken (return_read_taken),
     .line_valid (line_valid),
     .line_ready (line_ready),
     .line_data  (line_data),
@@ -657,6 +666,8 @@ module lce (
     .fetch_code            (fetch_code),
     .fetch_entry           (fetch_entry),
     .fetch_ready           (fetch_ready),
+    .return_backlog        ({1'b0, return_reads_held} + {1'b0, return_staged}),
+    .return_taken          (return_read_taken),
     .meta_valid            (meta_valid),
     .meta_write            (meta_write),
     .meta_addr             (meta_addr),

@@ -49,6 +49,7 @@ module lce_merge #(
   // full line from the assembly buffer
   input  logic              store_select,
   input  logic              select_ahead,
+  input  logic              store_soon,
   input  logic              store_valid,
   input  logic [32:0]       store_addr,
   input  logic [1023:0]     store_line,
@@ -109,6 +110,7 @@ module lce_merge #(
   logic [1:0]   tag_buffer;
   logic         table_idle;
   logic         line_idle;
+  logic [15:0]  entry_closed;
 
   lce_merge_table u_table (
     .clk           (clk),
@@ -147,6 +149,7 @@ module lce_merge #(
     .tag_buffer    (tag_buffer),
     .commit        (commit_merged),
     .commit_entry  (commit_entry),
+    .entry_closed  (entry_closed),
     .idle          (table_idle)
   );
 
@@ -180,6 +183,7 @@ module lce_merge #(
     .tag_buffer    (tag_buffer),
     .store_select  (store_select),
     .select_ahead  (select_ahead),
+    .store_soon    (store_soon),
     .store_valid   (store_valid),
     .store_line    (store_line),
     .store_tag     (store_tag),
@@ -201,6 +205,7 @@ module lce_merge #(
     .flag_ren      (flag_ren),
     .flag_raddr    (flag_raddr),
     .flag_rdata    (flag_rdata),
+    .entry_closed  (entry_closed),
     .idle          (line_idle)
   );
 

@@ -39,6 +39,7 @@ module lce_merge_line #(
   // compressor input, shared with the assembly buffer
   input  logic              store_select,
   input  logic              select_ahead,
+  input  logic              store_soon,
   input  logic              store_valid,
   input  logic [1023:0]     store_line,
   input  logic [TAG_W-1:0]  store_tag,
@@ -63,6 +64,7 @@ module lce_merge_line #(
   output logic [5:0]        flag_raddr,
   input  logic [63:0]       flag_rdata,
 
+  output logic [15:0]       entry_closed,
   output logic              idle
 );
 
@@ -232,7 +234,7 @@ module lce_merge_line #(
   logic [REGS-1:0]  held_next;
   logic [1:0]       head_next;
 
-  assign handoff = complete[head] && !store_select && comp_ready;
+  assign handoff = complete[head] && !store_select && !store_soon && comp_ready;
   assign head_next = handoff ? step(head) : head;
 
   for (genvar index = 0; index < REGS; index++) begin : g_next
@@ -288,6 +290,22 @@ module lce_merge_line #(
       handoff_entry <= load_entry;
     else
       handoff_entry <= held_entry[head_next];
+  end
+
+  // Entries whose merged line is complete take no more joins. The flags
+  // are built from the next completion state, so the join decision reads
+  // flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_closed <= '0;
+    end else begin
+      for (int entry = 0; entry < 16; entry++) begin
+        entry_closed[entry] <= 1'b0;
+        for (int index = 0; index < REGS; index++)
+          if (complete_next[index] && (held_entry[index] == 4'(entry)))
+            entry_closed[entry] <= 1'b1;
+      end
+    end
   end
 
   // The decompressor's ready is a copy of the register state, kept apart
@@ -377,7 +395,7 @@ module lce_merge_line #(
     assign comp_line[32*word +: 32] = select_copy ? store_line[32*word +: 32] : line_q[out_copy][32*word +: 32];
   end
 
-  assign comp_valid = store_select ? store_valid : complete[head];
+  assign comp_valid = store_select ? store_valid : (complete[head] && !store_soon);
   assign comp_tag = store_select ? store_tag : {handoff_entry, 1'b1, tag_buffer, tag_addr};
 
   assign idle = (held == '0) && !flag_pending;
