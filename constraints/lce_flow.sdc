@@ -10,3 +10,10 @@
 set_case_analysis 0 [get_ports test_mode]
 
 source $::env(LCE_ROOT)/constraints/lce_common.sdc
+
+# Flow: scan_en is held at 0 in func, capture and bist and switches only at
+# the 10 ns shift period, so its setup paths at the functional clock exist
+# in no sign-off mode. After the clock gates were cloned, its 1,000 or so
+# gate SE pins were the worst setup endpoints (-187 ps) and took the repair
+# from the real paths. Hold from the port stays timed.
+set_false_path -setup -from [get_ports scan_en]
