@@ -192,6 +192,13 @@ module lce_meta_sub (
     end
   end
 
+  logic [3:0]  lock_match_q;
+  logic [3:0]  lock_now;
+  logic [2:0]  lock_first;
+  logic [2:0]  free_first;
+  logic [2:0]  drop_first;
+  logic        lock_match;
+
   // ---------------------------------------------------------------
   // decision stage matches
   // ---------------------------------------------------------------
@@ -222,13 +229,6 @@ module lce_meta_sub (
   // The store's region is matched one cycle ahead. Only a dispatch
   // allocates an entry, and a store can dispatch at the earliest three
   // cycles after the one before it, so the registered match is current.
-  logic [3:0]  lock_match_q;
-  logic [3:0]  lock_now;
-  logic [2:0]  lock_first;
-  logic [2:0]  free_first;
-  logic [2:0]  drop_first;
-  logic        lock_match;
-
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       lock_match_q <= '0;
