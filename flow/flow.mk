@@ -102,25 +102,62 @@ eco:
 	$(ORFS) do-6_report do-gds
 
 # ------------------------------------------------------------------
-# hand-off views, one session for each corner
+# hand-off views, one session for each corner and each mode
 # ------------------------------------------------------------------
-FLOW_VIEWS ?= $(FLOW_BUILD)/handoff
+FLOW_VIEWS   ?= $(FLOW_BUILD)/handoff
+FLOW_MODES   := func shift capture bist
+FLOW_CORNERS := slow fast
 
-.PHONY: handoff handoff-views sources
+# The flow's run target does not pass the tool's exit status on, so each
+# session is judged by the files it writes or by the last line of its log.
+FLOW_SESSION = start=$$(date +%s); \
+    $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) LCE_VIEWS=$(FLOW_VIEWS) $(3) > /dev/null 2>&1; \
+    echo "$(2) took $$(( $$(date +%s) - start )) s"
+
+.PHONY: handoff handoff-views handoff-check sources
 
 handoff: final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
-# The views alone, for a run that was built by other targets (make eco).
-# The flow's run target does not pass the tool's exit status on, so the
-# views are looked for afterwards.
+# The views alone, for a run that was built by other targets (make eco),
+# then read back.
 handoff-views:
-	rm -f $(FLOW_VIEWS)/lce_slow.lib $(FLOW_VIEWS)/lce_fast.lib $(FLOW_VIEWS)/lce.lef
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow \
-	    CORNERS=slow LCE_VIEWS=$(FLOW_VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast \
-	    CORNERS=fast LCE_VIEWS=$(FLOW_VIEWS)
-	test -s $(FLOW_VIEWS)/lce_slow.lib && test -s $(FLOW_VIEWS)/lce_fast.lib && test -s $(FLOW_VIEWS)/lce.lef
+	mkdir -p $(FLOW_LOGS) $(FLOW_VIEWS)
+	rm -f $(FLOW_VIEWS)/lce*
+	@$(foreach corner,$(FLOW_CORNERS),$(call FLOW_SESSION,$(FLOW_ROOT)/flow/handoff.tcl,handoff_$(corner),CORNERS=$(corner)); \
+	    test -s $(FLOW_VIEWS)/lce_$(corner).lib && test -s $(FLOW_VIEWS)/lce_$(corner).spef || \
+	    { echo "handoff: no $(corner) views, see $(FLOW_LOGS)/handoff_$(corner).log"; exit 1; };)
+	test -s $(FLOW_VIEWS)/lce.lef && test -s $(FLOW_VIEWS)/lce.v && test -s $(FLOW_VIEWS)/lce.gds
+	test -s $(FLOW_VIEWS)/lce_scan_order.json
+	@$(foreach mode,$(FLOW_MODES),$(call FLOW_SESSION,$(FLOW_ROOT)/flow/handoff_sdc.tcl,handoff_sdc_$(mode),LCE_MODE=$(mode) CORNERS='$(FLOW_CORNERS)'); \
+	    test -s $(FLOW_VIEWS)/lce_$(mode).sdc && test -s $(FLOW_VIEWS)/lce_$(mode).figures.json || \
+	    { echo "handoff: no $(mode) constraints, see $(FLOW_LOGS)/handoff_sdc_$(mode).log"; exit 1; };)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/tap_map_check.py --work $(FLOW_BUILD)/handoff_work/tap_map \
+	    --jobs $(FLOW_THREADS) --out $(FLOW_VIEWS)/lce_tap_map.json
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
+
+# Each view read back by the tool that consumes it. Every step runs, and
+# the target fails if any did.
+handoff-check:
+	@failed=""; \
+	$(foreach mode,$(FLOW_MODES),$(call FLOW_SESSION,$(FLOW_ROOT)/scripts/handoff_readback.tcl,readback_$(mode),LCE_MODE=$(mode) CORNERS='$(FLOW_CORNERS)'); \
+	    grep -h "^readback" $(FLOW_LOGS)/readback_$(mode).log; \
+	    grep -h "^READBACK FAIL" $(FLOW_LOGS)/readback_$(mode).log; \
+	    tail -n 1 $(FLOW_LOGS)/readback_$(mode).log | grep -qx "READBACK PASS $(mode)" || failed="$$failed readback_$(mode)";) \
+	$(call FLOW_SESSION,$(FLOW_ROOT)/scripts/handoff_abstract.tcl,readback_abstract,CORNERS='$(FLOW_CORNERS)'); \
+	grep -h "^abstract\|^ABSTRACT FAIL" $(FLOW_LOGS)/readback_abstract.log; \
+	tail -n 1 $(FLOW_LOGS)/readback_abstract.log | grep -qx "ABSTRACT PASS" || failed="$$failed abstract"; \
+	start=$$(date +%s); \
+	$${PYTHON_EXE:-python3} $(FLOW_ROOT)/scripts/handoff_gds_check.py --gds $(FLOW_VIEWS)/lce.gds --lef $(FLOW_VIEWS)/lce.lef \
+	    --layers $(FLOW_KIT)/KLayout/asap7.lyt || failed="$$failed gds"; \
+	echo "gds check took $$(( $$(date +%s) - start )) s"; \
+	start=$$(date +%s); \
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/scan_order_check.py $(FLOW_VIEWS)/lce_scan_order.json \
+	    --netlist $(FLOW_VIEWS)/lce.v --chains $(FLOW_BUILD)/scan/chains.txt \
+	    --work $(FLOW_BUILD)/handoff_work || failed="$$failed scan_order"; \
+	echo "scan order check took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECK PASS"
 
 # ------------------------------------------------------------------
 # supply feed points for sign-off, from the floorplan

@@ -24,20 +24,38 @@ set ::lce_no_port_driver 1
 read_sdc $::env(LCE_ROOT)/constraints/lce_func.sdc
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $views/lce_$corner.lib
+# ------------------------------------------------------------------
+# timing view
+# ------------------------------------------------------------------
+write_timing_model -scene $corner -library_name lce_$corner $views/lce_$corner.lib.raw
+
+# Every SRAM arc inside the view comes from the kit's typical-only macro
+# views, whatever the corner, so the view says it is an estimate.
+set raw [open $views/lce_$corner.lib.raw]
+set text [read $raw]
+close $raw
+set note "estimate: SRAM macro arcs from typical-only views (fakeram7_128x64, fakeregfile_64x64), func mode"
+if {![regsub {comment\s*:\s*"[^"]*"\s*;} $text "comment : \"$note\" ;" text]} {
+    error "handoff: no comment attribute in the timing view to mark"
+}
+set lib [open $views/lce_$corner.lib w]
+puts -nonewline $lib $text
+close $lib
+file delete $views/lce_$corner.lib.raw
+
+# The kit has one extraction model and no RC corner, so each corner's
+# parasitics are the flow's one extraction under that corner's name.
+file copy -force $results/6_final.spef $views/lce_$corner.spef
 
 # ------------------------------------------------------------------
-# abstract and netlist, once
+# abstract, netlist, layout and chain order, once
 # ------------------------------------------------------------------
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lce.lef
     write_verilog $views/lce.v
     file copy -force $results/6_final.gds $views/lce.gds
-    file copy -force $results/6_final.spef $views/lce.spef
-    foreach mode {func shift capture bist} {
-        file copy -force $::env(LCE_ROOT)/constraints/lce_$mode.sdc $views/lce_$mode.sdc
-    }
-    file copy -force $::env(LCE_ROOT)/constraints/lce_common.sdc $views/lce_common.sdc
-    file copy -force $::env(LCE_BUILD)/scan/chains.txt $views/lce_scan_chains.txt
+
+    source $::env(LCE_ROOT)/scripts/scan_order.tcl
+    lce_scan_order $views/lce_scan_order.json
 }
 puts "handoff: $corner views in $views"
