@@ -2,10 +2,9 @@
 # handoff_sdc.tcl   stand-alone constraints of one mode
 # ------------------------------------------------------------------
 # Run through the flow's environment once for each mode (LCE_MODE), with
-# both corners loaded. The sign-off constraints of the mode are read as
-# sign-off reads them and written out again resolved, so that the port
-# budgets are plain numbers against a named register clock pin and no
-# file of the sign-off installation is needed to read them.
+# both corners loaded. The mode's sign-off constraints need the sign-off
+# installation to find the register nearest the mean clock arrival, so they
+# are written out again resolved, with that register named.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

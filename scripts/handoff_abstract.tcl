@@ -1,11 +1,8 @@
 # ------------------------------------------------------------------
 # handoff_abstract.tcl   LEF and Liberty abstracts linked in a top
 # ------------------------------------------------------------------
-# Run through the flow's environment with both corners named in CORNERS. A
-# top with one instance of lce is written from the LEF's pins and linked
-# against the abstract LEF and each corner's Liberty view; the pins of the
-# LEF, of the Liberty cell and of the netlist (lce_ports.txt, written by the
-# read-back of the func mode) must agree by name and direction.
+# Run through the flow's environment with both corners named in CORNERS,
+# after the read-back of the func mode, which writes lce_ports.txt.
 set views $::env(LCE_VIEWS)
 set problems {}
 
@@ -65,20 +62,36 @@ link_design lce_top
 # ------------------------------------------------------------------
 # pins of the Liberty cell and of the netlist
 # ------------------------------------------------------------------
-# The Liberty cell also lists the supply pins, which the LEF holds as
-# power and ground pins.
+# The pins of each corner's Liberty cell, bit by bit: a bus is listed both
+# by its name and by its bits, and the supply pins are listed as pins.
 set lib_pins {}
-foreach pin [get_pins u_lce/*] {
-    set name [get_property $pin lib_pin_name]
-    if {$name in $supplies} {
-        set supplies [lsearch -all -inline -not -exact $supplies $name]
-        continue
+foreach corner $::env(CORNERS) {
+    set names {}
+    foreach pin [get_lib_pins lce_$corner/lce/*] {
+        dict set names [get_full_name $pin] [get_property $pin direction]
     }
-    dict set lib_pins $name [get_property $pin direction]
+    set found {}
+    dict for {name direction} $names {
+        if {[llength [dict filter $names key "$name\\\[*"]]} {
+            continue
+        }
+        if {$name in $supplies} {
+            continue
+        }
+        dict set found $name $direction
+    }
+    foreach name $supplies {
+        if {![dict exists $names $name]} {
+            lappend problems "LEF supply pin $name is not in lce_$corner"
+        }
+    }
+    if {![dict size $lib_pins]} {
+        set lib_pins $found
+    } elseif {[lsort [dict keys $found]] ne [lsort [dict keys $lib_pins]]} {
+        lappend problems "the pins of lce_$corner differ from those of the first corner"
+    }
 }
-foreach name $supplies {
-    lappend problems "LEF supply pin $name is not in the Liberty"
-}
+
 set net_pins {}
 set ports [open $views/lce_ports.txt]
 foreach line [split [string trim [read $ports]] "\n"] {
@@ -102,13 +115,6 @@ foreach {label other} [list Liberty $lib_pins netlist $net_pins] {
 }
 puts "abstract: [dict size $lef_pins] LEF signal pins, [dict size $lib_pins] Liberty pins, [dict size $net_pins] netlist ports"
 
-# Each corner's cell must have the same pins.
-foreach corner $::env(CORNERS) {
-    set cell [get_lib_cells lce_$corner/lce]
-    if {![llength $cell]} {
-        lappend problems "no cell lce in library lce_$corner"
-    }
-}
 
 # ------------------------------------------------------------------
 # timing through the abstract

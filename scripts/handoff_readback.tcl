@@ -2,10 +2,7 @@
 # handoff_readback.tcl   netlist, parasitics and constraints read back
 # ------------------------------------------------------------------
 # Run through the flow's environment once for each mode (LCE_MODE) with both
-# corners loaded. Only hand-off files and the kit are read: the netlist is
-# linked against the kit's views, each corner takes its own SPEF, and the
-# mode's stand-alone constraints must load without a message. The figures
-# must equal those that the sign-off constraints gave on the database.
+# corners loaded. Only hand-off files and the kit's views are read.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
