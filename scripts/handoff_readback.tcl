@@ -48,7 +48,11 @@ foreach line [split $annotation "\n"] {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    if {$net eq "" || $net eq "NULL"} {
+        incr open_drivers
+        continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         lappend problems "driver $name has no parasitics"
     } else {
         incr open_drivers
