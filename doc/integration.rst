@@ -12,7 +12,7 @@ power alone. The ports and registers are given in the interface
 specification, the behaviour in the specification, and the production test in
 the production test notes.
 
-The east ports are widened by the plan's revision: ``e_wd`` to 512 bits with a
+The east ports are being widened in the RTL: ``e_wd`` to 512 bits with a
 64-bit strobe, two sectors a beat, and ``e_rr`` to 1,024 bits, one line a
 beat. These notes describe the revised ports. Every layout figure below comes
 from run 11, which was built from the RTL with the old east widths (``e_wd``
@@ -224,8 +224,8 @@ peak power that keeps 3% at 1.25x   about 106 mW          from the VSS drop, lin
 ==================================  ====================  ============================
 
 Run 11's workload is that of the specification at its commit, with half of
-the stores partial and a read offered every 4 cycles on average. The plan's
-revision makes the workload the peak itself, with every store partial and
+the stores partial and a read offered every 4 cycles on average. The revision
+that widens the east ports makes the workload the peak itself, with every store partial and
 reads offered at full rate, which draws more power. That peak has not been
 run, so no peak power is measured. Static drop scales with current, so the
 grid of run 11 keeps the 3% limit for a peak of up to about 106 mW
