@@ -133,9 +133,10 @@ that the constraints gave for the renamed port.
 
 After the run the read-back's count of open drivers was changed to test for
 an unconnected pin before asking for its net's pins, which had filled the
-logs with ``net 'NULL' not found`` warnings. A read-back of ``func`` at the
-slow corner alone then gave the same 1,448 open drivers and figures, and the
-whole target was not run again.
+logs with ``net 'NULL' not found`` warnings and doubled its time. The
+read-back of ``func`` was then run again with both corners: the same 1,448
+open drivers and figures, ``READBACK PASS func``, in 262 s against 535 s.
+The other modes and the whole target were not run again.
 
 The Liberty arcs were not compared with the netlist's port paths one by one,
 so the abstract's figures show only that its arcs link and time. The TAP map
