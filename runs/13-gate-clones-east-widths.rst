@@ -106,3 +106,35 @@ and merge groups did not appear in run 10's placement (-11.4 ps), and
 ``lce_meta.sv`` is unchanged since then, so they are taken as placement
 effects of the larger faults until a placement without them shows
 otherwise.
+
+3 Clock tree
+------------
+
+The tree stage ran to its end in 49 min on 8 threads (3.5 GB), before the
+constraint change above, so its repair also chased the ``SE`` pins. The
+figures below were read from ``4_1_balanced.odb`` (arrivals, before repair)
+and from ``4_cts.odb`` (slack, with setup from ``scan_en`` left out), at
+the slow corner for setup and arrivals and at the fast one for hold, with
+placement parasitics.
+
+==============================================  ======================
+figure                                          run 13
+==============================================  ======================
+clock gates after cloning                       1,087
+gate clock pin ahead of its registers           59 ps mean, 17 to 69
+gated registers' arrival                        424 to 484 ps
+free registers' arrival                         420 to 526 ps, mean 452
+``clk`` minus ``ctl_clk`` mean arrival          -10.6 ps (13 buffers)
+clock leaves split                              7
+hold buffers, first and second pass             12,911 + 1,366
+setup, slow                                     -101.5 ps
+setup TNS, slow                                 -92.0 ns
+hold, fast                                      -29.9 ps
+==============================================  ======================
+
+The worst setup endpoints are the enables of the decompressor's line buffer
+gates (``u_decomp.g_buffer[1].u_cg_load`` clones, -89 to -101 ps), which
+``e_rr_valid`` reaches through logic, the fault of the first group above.
+The run went no further, because its RTL is being changed at those paths.
+Global and detailed routing, the own checks and sign-off were not run on
+this RTL.

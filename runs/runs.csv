@@ -21,3 +21,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 11-tree-margins,global route (setup repair),-0.019,-0.093,-0.012,0,,,
 11-tree-margins,detailed route and sign-off,-0.019,-0.17,-0.017,0,0,18824,129437
 13-gate-clones-east-widths,detailed placement (ideal clocks),-0.167,-63.8,-0.008,,,18223,116787
+13-gate-clones-east-widths,clock tree with repair,-0.102,-92.0,-0.030,,,,
