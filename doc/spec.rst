@@ -141,7 +141,13 @@ its request. The write data port has the same pair of registers, so
 ``e_wd_ready`` also ends at its port registers.
 
 The decompressor has two line buffers, each loaded whole from one ``e_rr``
-beat. The ORT is read in cycle 1 for the line's code and destination. Every
+beat. The buffer open to the port is clocked in every cycle in which
+``e_rr_ready`` is high, and only a register copy of the handshake decides
+whether it holds a line. It therefore counts as full in the next cycle, and
+while the other buffer holds a line the port is ready in every other cycle
+at most. The line's kind (read return, old line or metadata fill) is read
+from the ORT with the port's id as the line arrives and kept with it. The
+ORT is read in cycle 1 for the line's code and destination. Every
 lane adds both the 8-bit and the 16-bit delta to the base, and the code picks
 one of the sums at the end of the cycle, so the ORT lookup is not in front of
 the adders. Uncompressed lines and metadata fills are copied into the same

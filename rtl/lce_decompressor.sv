@@ -44,33 +44,41 @@ module lce_decompressor (
   // buffer to decode is chosen a cycle ahead, because the adders take
   // their inputs through registered select copies, and the choice is
   // checked again in the decode cycle.
+  // e_rr_valid is only registered here. The buffer open to the port is
+  // clocked whenever e_rr_ready is high, and it holds a line from the next
+  // cycle on if the registered handshake says so. Until then it counts as
+  // taken, so the next beat goes to the other buffer, and it may already be
+  // chosen for decoding, which keeps a line a cycle.
   logic [1:0]    buffer_full;
   logic [1:0]    buffer_full_next;
+  logic [1:0]    buffer_line;
+  logic [1:0]    buffer_held_next;
   logic [1023:0] buffer_data [2];
   logic [4:0]    buffer_id   [2];
   logic [1:0]    buffer_read;
   logic [1:0]    buffer_merge;
   logic [1:0]    buffer_go;
+  logic [1:0]    load_open;
+  logic [1:0]    load_open_next;
+  logic [1:0]    landed;
+  logic          beat_taken;
+  logic          beat_index;
   logic          older;
   logic          older_next;
   logic          fill_select;
   logic          fill_select_next;
   logic          decode_select;
   logic          decode_select_next;
-  logic          beat_fire;
+  logic          ready_next;
   logic          add_fire;
-  logic          line_fire;
   logic          sum_valid;
   logic          sum_read;
   logic          sum_merge;
   logic          read_go;
   logic          merge_go;
   logic          older_blocked;
-  logic [1:0]    load_enable;
   logic [1:0]    take_sum;
 
-  assign beat_fire = e_rr_valid & e_rr_ready;
-  assign line_fire = sum_valid & line_ready;
   assign sum_read = sum_valid & ~line_meta & ~line_merge;
   assign sum_merge = sum_valid & line_merge;
 
@@ -80,43 +88,30 @@ module lce_decompressor (
   assign merge_go = merge_room & ~sum_merge;
 
   for (genvar index = 0; index < 2; index++) begin : g_buffer_control
-    assign buffer_merge[index] = ort_kind_merge[buffer_id[index]];
-    assign buffer_read[index] = ~ort_kind_meta[buffer_id[index]] & ~buffer_merge[index];
-    assign buffer_go[index] = buffer_full[index] & (buffer_read[index] ? read_go : (~buffer_merge[index] | merge_go));
-    assign load_enable[index] = beat_fire & (fill_select == index);
+    assign landed[index] = beat_taken & (beat_index == index);
+    assign buffer_line[index] = buffer_full[index] | landed[index];
+    assign buffer_go[index] = buffer_line[index] & (buffer_read[index] ? read_go : (~buffer_merge[index] | merge_go));
     assign take_sum[index] = add_fire & (decode_select == index);
-    assign buffer_full_next[index] = load_enable[index] | (buffer_full[index] & ~take_sum[index]);
+    assign buffer_full_next[index] = buffer_line[index] & ~take_sum[index];
+    assign buffer_held_next[index] = buffer_full_next[index] | load_open[index];
   end
 
   assign add_fire = buffer_go[decode_select] & (~sum_valid | line_ready);
-  assign read_waiting = |(buffer_full & buffer_read);
-  assign reads_held = {1'b0, buffer_full[0] & buffer_read[0]} + {1'b0, buffer_full[1] & buffer_read[1]};
-
-  // A read beat is counted a cycle after it was taken, from the buffer it
-  // went into, to keep the e_rr inputs off the pacing counter.
-  logic beat_taken;
-  logic beat_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      beat_taken <= 1'b0;
-    else
-      beat_taken <= beat_fire;
-  end
-
-  always_ff @(posedge clk) begin
-    beat_index <= fill_select;
-  end
-
+  assign read_waiting = |(buffer_line & buffer_read);
+  assign reads_held = {1'b0, buffer_line[0] & buffer_read[0]} + {1'b0, buffer_line[1] & buffer_read[1]};
   assign read_taken = beat_taken & buffer_read[beat_index];
-  assign fill_select_next = buffer_full_next[0];
-  assign older_next = (buffer_full_next[0] & buffer_full_next[1]) ? (load_enable[0] ? 1'b1 : (load_enable[1] ? 1'b0 : older))
-                                                                : buffer_full_next[1];
+
+  assign ready_next = ~(buffer_held_next[0] & buffer_held_next[1]);
+  assign fill_select_next = buffer_held_next[0];
+  assign load_open_next[0] = ready_next & ~fill_select_next;
+  assign load_open_next[1] = ready_next & fill_select_next;
+  assign older_next = (buffer_held_next[0] & buffer_held_next[1]) ? (load_open[0] ? 1'b1 : (load_open[1] ? 1'b0 : older))
+                                                                : buffer_held_next[1];
 
   // The older line is passed over when it waits for its consumer and the
-  // other buffer holds a line.
-  assign older_blocked = buffer_full[older_next] & ~take_sum[older_next] & ~buffer_go[older_next];
-  assign decode_select_next = (older_blocked & buffer_full_next[~older_next]) ? ~older_next : older_next;
+  // other buffer holds a line or may take one now.
+  assign older_blocked = buffer_line[older_next] & ~take_sum[older_next] & ~buffer_go[older_next];
+  assign decode_select_next = (older_blocked & buffer_held_next[~older_next]) ? ~older_next : older_next;
 
   // The ready flop resets to 1 because both buffers are free. The top level
   // holds the port low while the synchronized reset is asserted.
@@ -128,27 +123,40 @@ module lce_decompressor (
       decode_select <= 1'b0;
       sum_valid <= 1'b0;
       e_rr_ready <= 1'b1;
+      load_open <= 2'b01;
+      beat_taken <= 1'b0;
     end else begin
       buffer_full <= buffer_full_next;
       older <= older_next;
       fill_select <= fill_select_next;
       decode_select <= decode_select_next;
       sum_valid <= add_fire | (sum_valid & ~line_ready);
-      e_rr_ready <= ~(buffer_full_next[0] & buffer_full_next[1]);
+      e_rr_ready <= ready_next;
+      load_open <= load_open_next;
+      beat_taken <= e_rr_valid & e_rr_ready;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_index <= fill_select;
   end
 
   // ------------------------------------------------------------------
   // line buffers
   // ------------------------------------------------------------------
+  // The kind of a returning line is read from the ORT with the port's id as
+  // it arrives and kept with the line, so the decode decision and the
+  // waiting read count start from registers.
   for (genvar index = 0; index < 2; index++) begin : g_buffer
     logic          load_clk;
     logic [1023:0] data;
     logic [4:0]    id;
+    logic          kind_read;
+    logic          kind_merge;
 
     lce_clock_gate u_cg_load (
       .clk     (clk),
-      .en      (load_enable[index]),
+      .en      (load_open[index]),
       .test_en (scan_en),
       .gclk    (load_clk)
     );
@@ -156,10 +164,14 @@ module lce_decompressor (
     always_ff @(posedge load_clk) begin
       data <= e_rr_data;
       id <= e_rr_id;
+      kind_read <= ~ort_kind_meta[e_rr_id] & ~ort_kind_merge[e_rr_id];
+      kind_merge <= ort_kind_merge[e_rr_id];
     end
 
     assign buffer_data[index] = data;
     assign buffer_id[index] = id;
+    assign buffer_read[index] = kind_read;
+    assign buffer_merge[index] = kind_merge;
   end
 
   // ------------------------------------------------------------------
