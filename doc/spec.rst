@@ -138,7 +138,9 @@ granted, and a granted request reaches the fabric ahead of every request
 granted after it. A write whose request waits in the holding register also
 holds back its first data beat, because no data beat is presented ahead of
 its request. The write data port has the same pair of registers, so
-``e_wd_ready`` also ends at its port registers.
+``e_wd_ready`` also ends at its port registers. It selects what the data
+register loads, and the data register's clock gate is opened by any beat on
+hand.
 
 The decompressor has two line buffers, each loaded whole from one ``e_rr``
 beat. The buffer open to the port is clocked in every cycle in which

@@ -312,7 +312,6 @@ module lce_east_write #(
   logic         hold_last;
   logic         hold_clock;
   logic         out_load;
-  logic         out_take;
   logic         data_clock;
 
   // The upper sector of an odd line's last beat is not written. The
@@ -322,7 +321,6 @@ module lce_east_write #(
   assign send_strb = current_is_line ? {{32{!line_half}}, 32'hFFFF_FFFF} : (64'h0000_0000_0000_00FF << (8 * current_offset));
 
   assign out_load = !e_wd_valid || e_wd_ready;
-  assign out_take = out_load && (hold_valid || send);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -356,15 +354,19 @@ module lce_east_write #(
     end
   end
 
+  // The data register's clock is opened by any beat on hand, and
+  // e_wd_ready only decides at its input whether a new beat is loaded,
+  // because a clock gate's enable must not come from a port.
   lce_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (out_take),
+    .en      (hold_valid || send),
     .test_en (scan_en),
     .gclk    (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    e_wd_data <= hold_valid ? hold_data : send_data;
+    if (out_load)
+      e_wd_data <= hold_valid ? hold_data : send_data;
   end
 
   assign idle = (count == 2'd0) && queue_empty && !e_wd_valid && !hold_valid;
