@@ -138,9 +138,7 @@ granted, and a granted request reaches the fabric ahead of every request
 granted after it. A write whose request waits in the holding register also
 holds back its first data beat, because no data beat is presented ahead of
 its request. The write data port has the same pair of registers, so
-``e_wd_ready`` also ends at its port registers. It selects what the data
-register loads, and the data register's clock gate is opened by any beat on
-hand.
+``e_wd_ready`` also ends at its port registers.
 
 The decompressor has two line buffers, each loaded whole from one ``e_rr``
 beat. The buffer open to the port is clocked in every cycle in which
@@ -678,7 +676,9 @@ tree until the mean register arrivals of the two agree within half a
 buffer's delay, so the register crossings between them need no hold repair.
 Port budgets count from each clock's mean register arrival. A clock gate's
 enable must come straight from a register, never from a port, because the
-gate is clocked ahead of its registers (3.4).
+gate is clocked ahead of its registers (3.4). The data registers of ``w_rr``
+and ``e_wd`` and the ``w_rr`` skid entry are therefore clocked whenever a
+beat is on hand, and the port's ready input only selects what they load.
 
 The crossings between ``tck`` and ``clk`` are the BIST start and macro select
 (start through a two-flop synchronizer, select captured on the synchronized

@@ -220,20 +220,26 @@ module lce_west_return (
     end
   end
 
+  // Both clock gates open on a beat on hand, and w_rr_ready only selects
+  // what the registers load, because a clock gate's enable must not come
+  // from a port. A push never meets a full skid entry, so the skid entry
+  // takes every pushed beat and is marked valid only when the output
+  // register cannot take it.
   lce_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (out_take_skid || out_take_push),
+    .en      (skid_valid || push),
     .test_en (scan_en),
     .gclk    (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    w_rr_data <= out_take_skid ? skid_data : push_data;
+    if (out_load)
+      w_rr_data <= skid_valid ? skid_data : push_data;
   end
 
   lce_clock_gate u_skid_gate (
     .clk     (clk),
-    .en      (skid_take_push),
+    .en      (push),
     .test_en (scan_en),
     .gclk    (skid_clock)
   );
