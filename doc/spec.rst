@@ -150,7 +150,11 @@ from the ORT with the port's id as the line arrives and kept with it. The
 ORT is read in cycle 1 for the line's code and destination. Every
 lane adds both the 8-bit and the 16-bit delta to the base, and the code picks
 one of the sums at the end of the cycle, so the ORT lookup is not in front of
-the adders. Uncompressed lines and metadata fills are copied into the same
+the adders. Each adder is split at the byte, so no carry runs through more
+than 8 bits. An 8-bit delta moves the upper byte of the base by at most one,
+and the upper byte of a 16-bit delta is added for both carries in. Every
+word has two registered copies of the buffer select, one for its raw word
+and one for its adder inputs. Uncompressed lines and metadata fills are copied into the same
 line register in that cycle, so a line buffer is free as soon as its line has
 left it, and the decompressor can take a line every cycle. The finished line
 is handed to the west return staging or to a merge register in one cycle, and

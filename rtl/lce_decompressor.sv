@@ -177,11 +177,14 @@ module lce_decompressor (
   // ------------------------------------------------------------------
   // buffer select copies
   // ------------------------------------------------------------------
-  // One copy of the buffer select for every word. Run 07's placed report
-  // showed fan-out buffering at the head of the adder with one copy for
-  // every four words (group_base_from -> sum_high_down, -91.3 ps).
-  // Synthesis must not merge the copies back.
+  // Every word has a copy of the buffer select for its raw word and
+  // another for its adder inputs. Run 07's placed report showed fan-out
+  // buffering at the head of the adder with one copy for every four words
+  // (group_base_from -> sum_high_down, -91.3 ps), and run 13 still had
+  // 73 loads on each word's single copy. Synthesis must not merge the
+  // copies back.
   logic [1:0][lce_pkg::WORDS-1:0] word_from;
+  logic [1:0][lce_pkg::WORDS-1:0] add_from;
 
   for (genvar word = 0; word < lce_pkg::WORDS; word++) begin : g_select
     (* keep *)
@@ -189,9 +192,13 @@ module lce_decompressor (
       if (!rst_n) begin
         word_from[0][word] <= 1'b1;
         word_from[1][word] <= 1'b0;
+        add_from[0][word] <= 1'b1;
+        add_from[1][word] <= 1'b0;
       end else begin
         word_from[0][word] <= ~decode_select_next;
         word_from[1][word] <= decode_select_next;
+        add_from[0][word] <= ~decode_select_next;
+        add_from[1][word] <= decode_select_next;
       end
     end
   end
@@ -230,10 +237,21 @@ module lce_decompressor (
 
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_adder
     logic [15:0] base_low;
+    logic [7:0]  base_high;
+    logic [7:0]  base_high_up;
+    logic [7:0]  base_high_down;
+    logic        base_high_ones;
+    logic        base_high_zero;
     logic [7:0]  delta8;
     logic [15:0] delta16;
-    logic [16:0] sum8;
-    logic [16:0] sum16;
+    logic [8:0]  low8;
+    logic [7:0]  high8;
+    logic [15:0] sum8;
+    logic [8:0]  low16;
+    logic [8:0]  high16_carry0;
+    logic [8:0]  high16_carry1;
+    logic [8:0]  high16;
+    logic [15:0] sum16;
     logic        up8;
     logic        down8;
     logic        keep8;
@@ -244,24 +262,41 @@ module lce_decompressor (
     // Each lane selects its own base and deltas with its own select copy.
     // The 8-bit delta i is byte 3+i and the 16-bit delta i bytes 2i+2 and
     // 2i+3.
-    assign base_low = ({16{word_from[0][word]}} & buffer_data[0][15:0])
-                    | ({16{word_from[1][word]}} & buffer_data[1][15:0]);
-    assign delta8 = ({8{word_from[0][word]}} & buffer_data[0][8*(word+3) +: 8])
-                  | ({8{word_from[1][word]}} & buffer_data[1][8*(word+3) +: 8]);
-    assign delta16 = ({16{word_from[0][word]}} & buffer_data[0][16*(word+1) +: 16])
-                   | ({16{word_from[1][word]}} & buffer_data[1][16*(word+1) +: 16]);
+    assign base_low = ({16{add_from[0][word]}} & buffer_data[0][15:0])
+                    | ({16{add_from[1][word]}} & buffer_data[1][15:0]);
+    assign delta8 = ({8{add_from[0][word]}} & buffer_data[0][8*(word+3) +: 8])
+                  | ({8{add_from[1][word]}} & buffer_data[1][8*(word+3) +: 8]);
+    assign delta16 = ({16{add_from[0][word]}} & buffer_data[0][16*(word+1) +: 16])
+                   | ({16{add_from[1][word]}} & buffer_data[1][16*(word+1) +: 16]);
 
-    assign sum8 = {1'b0, base_low} + {1'b0, {8{delta8[7]}}, delta8};
-    assign sum16 = {1'b0, base_low} + {1'b0, delta16};
-    assign up8 = sum8[16] & ~delta8[7];
-    assign down8 = ~sum8[16] & delta8[7];
-    assign keep8 = sum8[16] ~^ delta8[7];
-    assign up16 = sum16[16] & ~delta16[15];
-    assign down16 = ~sum16[16] & delta16[15];
-    assign keep16 = sum16[16] ~^ delta16[15];
+    // The adders are split at the byte so that no carry runs through more
+    // than 8 bits. An 8-bit delta moves the base's upper byte by at most
+    // one, and a 16-bit delta's upper byte is added for both carries in.
+    assign base_high = base_low[15:8];
+    assign base_high_up = base_high + 8'd1;
+    assign base_high_down = base_high - 8'd1;
+    assign base_high_ones = &base_high;
+    assign base_high_zero = ~|base_high;
 
-    assign next_low[word] = ({16{pick_bd8}} & sum8[15:0])
-                          | ({16{pick_bd16}} & sum16[15:0])
+    assign low8 = {1'b0, base_low[7:0]} + {1'b0, delta8};
+    assign high8 = delta8[7] ? (low8[8] ? base_high : base_high_down)
+                             : (low8[8] ? base_high_up : base_high);
+    assign sum8 = {high8, low8[7:0]};
+    assign up8 = ~delta8[7] & low8[8] & base_high_ones;
+    assign down8 = delta8[7] & ~low8[8] & base_high_zero;
+    assign keep8 = ~up8 & ~down8;
+
+    assign low16 = {1'b0, base_low[7:0]} + {1'b0, delta16[7:0]};
+    assign high16_carry0 = {1'b0, base_high} + {1'b0, delta16[15:8]};
+    assign high16_carry1 = {1'b0, base_high} + {1'b0, delta16[15:8]} + 9'd1;
+    assign high16 = low16[8] ? high16_carry1 : high16_carry0;
+    assign sum16 = {high16[7:0], low16[7:0]};
+    assign up16 = high16[8] & ~delta16[15];
+    assign down16 = ~high16[8] & delta16[15];
+    assign keep16 = high16[8] ~^ delta16[15];
+
+    assign next_low[word] = ({16{pick_bd8}} & sum8)
+                          | ({16{pick_bd16}} & sum16)
                           | ({16{pick_repeat}} & base_low)
                           | ({16{pick_raw}} & word_in[word][15:0]);
     assign next_high_raw[word] = word_in[word][31:16];
