@@ -44,40 +44,50 @@ module lce_decompressor (
   // buffer to decode is chosen a cycle ahead, because the adders take
   // their inputs through registered select copies, and the choice is
   // checked again in the decode cycle.
-  // e_rr_valid is only registered here. The buffer open to the port is
-  // clocked whenever e_rr_ready is high, and it holds a line from the next
-  // cycle on if the registered handshake says so. Until then it counts as
-  // taken, so the next beat goes to the other buffer, and it may already be
-  // chosen for decoding, which keeps a line a cycle.
+  // e_rr_valid is only registered. The next control state is computed
+  // twice, as if a line arrives in this cycle and as if none does, and the
+  // registered handshake picks one of the two in the next cycle. The
+  // buffer open to the port is clocked whenever e_rr_ready is high.
   logic [1:0]    buffer_full;
-  logic [1:0]    buffer_full_next;
-  logic [1:0]    buffer_line;
-  logic [1:0]    buffer_held_next;
   logic [1023:0] buffer_data [2];
   logic [4:0]    buffer_id   [2];
   logic [1:0]    buffer_read;
   logic [1:0]    buffer_merge;
   logic [1:0]    buffer_go;
   logic [1:0]    load_open;
-  logic [1:0]    load_open_next;
-  logic [1:0]    landed;
   logic          beat_taken;
   logic          beat_index;
   logic          older;
-  logic          older_next;
   logic          fill_select;
-  logic          fill_select_next;
   logic          decode_select;
-  logic          decode_select_next;
-  logic          ready_next;
   logic          add_fire;
   logic          sum_valid;
   logic          sum_read;
   logic          sum_merge;
   logic          read_go;
   logic          merge_go;
-  logic          older_blocked;
   logic [1:0]    take_sum;
+
+  // one copy for each outcome of the handshake
+  logic [1:0]    full_if      [2];
+  logic          older_if     [2];
+  logic          fill_if      [2];
+  logic          decode_if    [2];
+  logic          ready_if     [2];
+  logic [1:0]    open_if      [2];
+  logic [1:0]    full_next    [2];
+  logic          older_next   [2];
+  logic          fill_next    [2];
+  logic          decode_next  [2];
+  logic          ready_next   [2];
+  logic [1:0]    open_next    [2];
+
+  assign buffer_full = beat_taken ? full_if[1] : full_if[0];
+  assign older = beat_taken ? older_if[1] : older_if[0];
+  assign fill_select = beat_taken ? fill_if[1] : fill_if[0];
+  assign decode_select = beat_taken ? decode_if[1] : decode_if[0];
+  assign e_rr_ready = beat_taken ? ready_if[1] : ready_if[0];
+  assign load_open = beat_taken ? open_if[1] : open_if[0];
 
   assign sum_read = sum_valid & ~line_meta & ~line_merge;
   assign sum_merge = sum_valid & line_merge;
@@ -88,51 +98,61 @@ module lce_decompressor (
   assign merge_go = merge_room & ~sum_merge;
 
   for (genvar index = 0; index < 2; index++) begin : g_buffer_control
-    assign landed[index] = beat_taken & (beat_index == index);
-    assign buffer_line[index] = buffer_full[index] | landed[index];
-    assign buffer_go[index] = buffer_line[index] & (buffer_read[index] ? read_go : (~buffer_merge[index] | merge_go));
+    assign buffer_go[index] = buffer_full[index] & (buffer_read[index] ? read_go : (~buffer_merge[index] | merge_go));
     assign take_sum[index] = add_fire & (decode_select == index);
-    assign buffer_full_next[index] = buffer_line[index] & ~take_sum[index];
-    assign buffer_held_next[index] = buffer_full_next[index] | load_open[index];
   end
 
   assign add_fire = buffer_go[decode_select] & (~sum_valid | line_ready);
-  assign read_waiting = |(buffer_line & buffer_read);
-  assign reads_held = {1'b0, buffer_line[0] & buffer_read[0]} + {1'b0, buffer_line[1] & buffer_read[1]};
+  assign read_waiting = |(buffer_full & buffer_read);
+  assign reads_held = {1'b0, buffer_full[0] & buffer_read[0]} + {1'b0, buffer_full[1] & buffer_read[1]};
   assign read_taken = beat_taken & buffer_read[beat_index];
 
-  assign ready_next = ~(buffer_held_next[0] & buffer_held_next[1]);
-  assign fill_select_next = buffer_held_next[0];
-  assign load_open_next[0] = ready_next & ~fill_select_next;
-  assign load_open_next[1] = ready_next & fill_select_next;
-  assign older_next = (buffer_held_next[0] & buffer_held_next[1]) ? (load_open[0] ? 1'b1 : (load_open[1] ? 1'b0 : older))
-                                                                : buffer_held_next[1];
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+    logic [1:0] load;
+    logic       older_blocked;
 
-  // The older line is passed over when it waits for its consumer and the
-  // other buffer holds a line or may take one now.
-  assign older_blocked = buffer_line[older_next] & ~take_sum[older_next] & ~buffer_go[older_next];
-  assign decode_select_next = (older_blocked & buffer_held_next[~older_next]) ? ~older_next : older_next;
+    for (genvar index = 0; index < 2; index++) begin : g_load
+      assign load[index] = (outcome == 1) & load_open[index];
+      assign full_next[outcome][index] = load[index] | (buffer_full[index] & ~take_sum[index]);
+    end
 
-  // The ready flop resets to 1 because both buffers are free. The top level
-  // holds the port low while the synchronized reset is asserted.
+    assign fill_next[outcome] = full_next[outcome][0];
+    assign ready_next[outcome] = ~(full_next[outcome][0] & full_next[outcome][1]);
+    assign open_next[outcome][0] = ready_next[outcome] & ~fill_next[outcome];
+    assign open_next[outcome][1] = ready_next[outcome] & fill_next[outcome];
+    assign older_next[outcome] = (full_next[outcome][0] & full_next[outcome][1]) ? (load[0] ? 1'b1 : (load[1] ? 1'b0 : older))
+                                                                                : full_next[outcome][1];
+
+    // The older line is passed over when it waits for its consumer and the
+    // other buffer holds a line.
+    assign older_blocked = buffer_full[older_next[outcome]] & ~take_sum[older_next[outcome]] & ~buffer_go[older_next[outcome]];
+    assign decode_next[outcome] = (older_blocked & full_next[outcome][~older_next[outcome]]) ? ~older_next[outcome] : older_next[outcome];
+  end
+
+  // The port is ready from reset because both buffers are free. The top
+  // level holds it low while the synchronized reset is asserted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_full <= 2'b00;
-      older <= 1'b0;
-      fill_select <= 1'b0;
-      decode_select <= 1'b0;
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        full_if[outcome] <= 2'b00;
+        older_if[outcome] <= 1'b0;
+        fill_if[outcome] <= 1'b0;
+        decode_if[outcome] <= 1'b0;
+        ready_if[outcome] <= 1'b1;
+        open_if[outcome] <= 2'b01;
+      end
       sum_valid <= 1'b0;
-      e_rr_ready <= 1'b1;
-      load_open <= 2'b01;
       beat_taken <= 1'b0;
     end else begin
-      buffer_full <= buffer_full_next;
-      older <= older_next;
-      fill_select <= fill_select_next;
-      decode_select <= decode_select_next;
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        full_if[outcome] <= full_next[outcome];
+        older_if[outcome] <= older_next[outcome];
+        fill_if[outcome] <= fill_next[outcome];
+        decode_if[outcome] <= decode_next[outcome];
+        ready_if[outcome] <= ready_next[outcome];
+        open_if[outcome] <= open_next[outcome];
+      end
       sum_valid <= add_fire | (sum_valid & ~line_ready);
-      e_rr_ready <= ready_next;
-      load_open <= load_open_next;
       beat_taken <= e_rr_valid & e_rr_ready;
     end
   end
@@ -177,30 +197,44 @@ module lce_decompressor (
   // ------------------------------------------------------------------
   // buffer select copies
   // ------------------------------------------------------------------
-  // Every word has a copy of the buffer select for its raw word and
-  // another for its adder inputs. Run 07's placed report showed fan-out
-  // buffering at the head of the adder with one copy for every four words
-  // (group_base_from -> sum_high_down, -91.3 ps), and run 13 still had
-  // 73 loads on each word's single copy. Synthesis must not merge the
-  // copies back.
+  // Every word has copies of the buffer select for its raw word, its base
+  // and its deltas, each held for both outcomes of the port handshake and
+  // picked by the word's own registered copy of the handshake. Run 07's
+  // placed report showed fan-out buffering at the head of the adder with
+  // one copy for every four words (group_base_from -> sum_high_down,
+  // -91.3 ps), and run 13 still had 73 loads on each word's single copy.
+  // Synthesis must not merge the copies back.
   logic [1:0][lce_pkg::WORDS-1:0] word_from;
-  logic [1:0][lce_pkg::WORDS-1:0] add_from;
+  logic [1:0][lce_pkg::WORDS-1:0] base_from;
+  logic [1:0][lce_pkg::WORDS-1:0] delta_from;
 
   for (genvar word = 0; word < lce_pkg::WORDS; word++) begin : g_select
+    logic       landed;
+    logic [1:0] word_if;
+    logic [1:0] base_if;
+    logic [1:0] delta_if;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        word_from[0][word] <= 1'b1;
-        word_from[1][word] <= 1'b0;
-        add_from[0][word] <= 1'b1;
-        add_from[1][word] <= 1'b0;
+        landed <= 1'b0;
+        word_if <= 2'b00;
+        base_if <= 2'b00;
+        delta_if <= 2'b00;
       end else begin
-        word_from[0][word] <= ~decode_select_next;
-        word_from[1][word] <= decode_select_next;
-        add_from[0][word] <= ~decode_select_next;
-        add_from[1][word] <= decode_select_next;
+        landed <= e_rr_valid & e_rr_ready;
+        word_if <= {decode_next[1], decode_next[0]};
+        base_if <= {decode_next[1], decode_next[0]};
+        delta_if <= {decode_next[1], decode_next[0]};
       end
     end
+
+    assign word_from[1][word] = landed ? word_if[1] : word_if[0];
+    assign word_from[0][word] = ~word_from[1][word];
+    assign base_from[1][word] = landed ? base_if[1] : base_if[0];
+    assign base_from[0][word] = ~base_from[1][word];
+    assign delta_from[1][word] = landed ? delta_if[1] : delta_if[0];
+    assign delta_from[0][word] = ~delta_from[1][word];
   end
 
   // ------------------------------------------------------------------
@@ -262,12 +296,12 @@ module lce_decompressor (
     // Each lane selects its own base and deltas with its own select copy.
     // The 8-bit delta i is byte 3+i and the 16-bit delta i bytes 2i+2 and
     // 2i+3.
-    assign base_low = ({16{add_from[0][word]}} & buffer_data[0][15:0])
-                    | ({16{add_from[1][word]}} & buffer_data[1][15:0]);
-    assign delta8 = ({8{add_from[0][word]}} & buffer_data[0][8*(word+3) +: 8])
-                  | ({8{add_from[1][word]}} & buffer_data[1][8*(word+3) +: 8]);
-    assign delta16 = ({16{add_from[0][word]}} & buffer_data[0][16*(word+1) +: 16])
-                   | ({16{add_from[1][word]}} & buffer_data[1][16*(word+1) +: 16]);
+    assign base_low = ({16{base_from[0][word]}} & buffer_data[0][15:0])
+                    | ({16{base_from[1][word]}} & buffer_data[1][15:0]);
+    assign delta8 = ({8{delta_from[0][word]}} & buffer_data[0][8*(word+3) +: 8])
+                  | ({8{delta_from[1][word]}} & buffer_data[1][8*(word+3) +: 8]);
+    assign delta16 = ({16{delta_from[0][word]}} & buffer_data[0][16*(word+1) +: 16])
+                   | ({16{delta_from[1][word]}} & buffer_data[1][16*(word+1) +: 16]);
 
     // The adders are split at the byte so that no carry runs through more
     // than 8 bits. An 8-bit delta moves the base's upper byte by at most
