@@ -142,34 +142,35 @@ its request. The write data port has the same pair of registers, so
 
 The decompressor has two line buffers, each loaded whole from one ``e_rr``
 beat. The buffer open to the port is clocked in every cycle in which
-``e_rr_ready`` is high, and ``e_rr_valid`` is only registered. The buffer
-control computes its next state twice, as if a line arrives and as if none
-does, and the registered handshake picks one of the two in the next cycle, so
-the buffers behave as if they were loaded on the handshake. The line's kind
-(read return, old line or metadata fill) is read from the ORT with the port's
-id as the line arrives and kept with it. The ORT is read in cycle 1 for the
-line's code and destination. Every lane adds both the 8-bit and the 16-bit
-delta to the base, and the code picks one of the sums at the end of the cycle,
-so the ORT lookup is not in front of the adders. Each adder is split at the
-byte, so no carry runs through more than 8 bits. An 8-bit delta moves the
-upper byte of the base by at most one, and the upper byte of a 16-bit delta is
-added for both carries in. Every word has its own registered copies of the
-buffer select for its raw word, its base and its deltas. Uncompressed lines
-and metadata fills are copied into the same line register in that cycle, so a
-line buffer is free as soon as its line has left it, and the decompressor can
-take a line every cycle. The finished line is handed to the west return
-staging or to a merge register in one cycle, and those consumers set the rate.
-A buffer is decoded only when its consumer can take the line in the next
-cycle, the older buffer first. A read return that waits for the west port
-therefore stays in its buffer, and an old line for the merge buffer or a
-metadata fill in the other buffer passes it, so read returns queued behind
-``w_rr`` hold up old-line fetches only when both buffers hold reads. A read
-return waiting in a buffer goes ahead of zero answers into the west staging.
-The west staging has three line slots, used in turn. One sends its four beats
-while the others hold the next lines, so read returns that arrive close
-together wait there rather than in the decompressor's line buffers. The west
-output has a skid entry behind its register, so the decompressor never waits
-on ``w_rr_ready`` while a slot is free.
+``e_rr_ready`` is high. The buffer control computes its next state twice, as
+if a line arrives and as if none does, and a registered copy of the handshake
+picks one of the two in the next cycle, so the buffers behave as if they were
+loaded on the handshake. The handshake itself picks only the next
+``e_rr_ready`` and the buffers' clock gate enables, at their flops, so that
+these come straight from registers. The line's kind (read return, old line or
+metadata fill) is read from the ORT with the port's id as the line arrives and
+kept with it. The ORT is read in cycle 1 for the line's code and destination.
+Every lane adds both the 8-bit and the 16-bit delta to the base, and the code
+picks one of the sums at the end of the cycle, so the ORT lookup is not in
+front of the adders. Each adder is split at the byte, so no carry runs through
+more than 8 bits. An 8-bit delta moves the upper byte of the base by at most
+one, and the upper byte of a 16-bit delta is added for both carries in. Every
+word has its own registered copies of the buffer select for its raw word, its
+base and its deltas. Uncompressed lines and metadata fills are copied into the
+same line register in that cycle, so a line buffer is free as soon as its line
+has left it, and the decompressor can take a line every cycle. The finished
+line is handed to the west return staging or to a merge register in one cycle,
+and those consumers set the rate. A buffer is decoded only when its consumer
+can take the line in the next cycle, the older buffer first. A read return
+that waits for the west port therefore stays in its buffer, and an old line
+for the merge buffer or a metadata fill in the other buffer passes it, so read
+returns queued behind ``w_rr`` hold up old-line fetches only when both buffers
+hold reads. A read return waiting in a buffer goes ahead of zero answers into
+the west staging. The west staging has three line slots, used in turn. One
+sends its four beats while the others hold the next lines, so read returns
+that arrive close together wait there rather than in the decompressor's line
+buffers. The west output has a skid entry behind its register, so the
+decompressor never waits on ``w_rr_ready`` while a slot is free.
 
 The read return budget is below. Cycle 0 is the cycle in which the last
 compressed beat is handshaken on ``e_rr``, and the count ends in the cycle in

@@ -44,10 +44,12 @@ module lce_decompressor (
   // buffer to decode is chosen a cycle ahead, because the adders take
   // their inputs through registered select copies, and the choice is
   // checked again in the decode cycle.
-  // e_rr_valid is only registered. The next control state is computed
-  // twice, as if a line arrives in this cycle and as if none does, and the
-  // registered handshake picks one of the two in the next cycle. The
-  // buffer open to the port is clocked whenever e_rr_ready is high.
+  // The next control state is computed twice, as if a line arrives in this
+  // cycle and as if none does, and the registered handshake picks one of
+  // the two in the next cycle. Only e_rr_ready and the load gate enables
+  // are picked by the handshake itself, at their flops, so that they come
+  // straight from a register. The buffer open to the port is clocked
+  // whenever e_rr_ready is high.
   logic [1:0]    buffer_full;
   logic [1023:0] buffer_data [2];
   logic [4:0]    buffer_id   [2];
@@ -73,8 +75,6 @@ module lce_decompressor (
   logic          older_if     [2];
   logic          fill_if      [2];
   logic          decode_if    [2];
-  logic          ready_if     [2];
-  logic [1:0]    open_if      [2];
   logic [1:0]    full_next    [2];
   logic          older_next   [2];
   logic          fill_next    [2];
@@ -86,8 +86,6 @@ module lce_decompressor (
   assign older = beat_taken ? older_if[1] : older_if[0];
   assign fill_select = beat_taken ? fill_if[1] : fill_if[0];
   assign decode_select = beat_taken ? decode_if[1] : decode_if[0];
-  assign e_rr_ready = beat_taken ? ready_if[1] : ready_if[0];
-  assign load_open = beat_taken ? open_if[1] : open_if[0];
 
   assign sum_read = sum_valid & ~line_meta & ~line_merge;
   assign sum_merge = sum_valid & line_merge;
@@ -138,22 +136,22 @@ module lce_decompressor (
         older_if[outcome] <= 1'b0;
         fill_if[outcome] <= 1'b0;
         decode_if[outcome] <= 1'b0;
-        ready_if[outcome] <= 1'b1;
-        open_if[outcome] <= 2'b01;
       end
       sum_valid <= 1'b0;
       beat_taken <= 1'b0;
+      e_rr_ready <= 1'b1;
+      load_open <= 2'b01;
     end else begin
       for (int outcome = 0; outcome < 2; outcome++) begin
         full_if[outcome] <= full_next[outcome];
         older_if[outcome] <= older_next[outcome];
         fill_if[outcome] <= fill_next[outcome];
         decode_if[outcome] <= decode_next[outcome];
-        ready_if[outcome] <= ready_next[outcome];
-        open_if[outcome] <= open_next[outcome];
       end
       sum_valid <= add_fire | (sum_valid & ~line_ready);
       beat_taken <= e_rr_valid & e_rr_ready;
+      e_rr_ready <= (e_rr_valid & e_rr_ready) ? ready_next[1] : ready_next[0];
+      load_open <= (e_rr_valid & e_rr_ready) ? open_next[1] : open_next[0];
     end
   end
 
