@@ -272,12 +272,15 @@ module lce_east_write #(
     end
   end
 
+  // A buffer's fields and data are written on every handoff to it, also
+  // when the line leaves at once and the buffer stays empty, so that the
+  // grant and send decisions stay off their enables.
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
     logic         buffer_clock;
     logic [1023:0] data_q;
 
     always_ff @(posedge clk) begin
-      if (store_line && (handoff_slot == 1'(slot))) begin
+      if (handoff_data && (handoff_slot == 1'(slot))) begin
         buffer_sectors[slot] <= line_sectors;
         buffer_code[slot]    <= line_code;
         buffer_tag[slot]     <= line_tag;
@@ -286,7 +289,7 @@ module lce_east_write #(
 
     lce_clock_gate u_buffer_gate (
       .clk     (clk),
-      .en      (store_line && (handoff_slot == 1'(slot))),
+      .en      (handoff_data && (handoff_slot == 1'(slot))),
       .test_en (scan_en),
       .gclk    (buffer_clock)
     );
