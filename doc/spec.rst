@@ -154,23 +154,25 @@ Every lane adds both the 8-bit and the 16-bit delta to the base, and the code
 picks one of the sums at the end of the cycle, so the ORT lookup is not in
 front of the adders. Each adder is split at the byte, so no carry runs through
 more than 8 bits. An 8-bit delta moves the upper byte of the base by at most
-one, and the upper byte of a 16-bit delta is added for both carries in. Every
-word has its own registered copies of the buffer select for its raw word, its
-base and its deltas. Uncompressed lines and metadata fills are copied into the
-same line register in that cycle, so a line buffer is free as soon as its line
-has left it, and the decompressor can take a line every cycle. The finished
-line is handed to the west return staging or to a merge register in one cycle,
-and those consumers set the rate. A buffer is decoded only when its consumer
-can take the line in the next cycle, the older buffer first. A read return
-that waits for the west port therefore stays in its buffer, and an old line
-for the merge buffer or a metadata fill in the other buffer passes it, so read
-returns queued behind ``w_rr`` hold up old-line fetches only when both buffers
-hold reads. A read return waiting in a buffer goes ahead of zero answers into
-the west staging. The west staging has three line slots, used in turn. One
-sends its four beats while the others hold the next lines, so read returns
-that arrive close together wait there rather than in the decompressor's line
-buffers. The west output has a skid entry behind its register, so the
-decompressor never waits on ``w_rr_ready`` while a slot is free.
+one, so the line's upper base byte plus and minus one is formed once for all
+lanes, and the upper byte of a 16-bit delta is added for both carries in.
+Every word has its own registered copies of the buffer select for its raw
+word, its base and its deltas. Uncompressed lines and metadata fills are
+copied into the same line register in that cycle, so a line buffer is free as
+soon as its line has left it, and the decompressor can take a line every
+cycle. The finished line is handed to the west return staging or to a merge
+register in one cycle, and those consumers set the rate. A buffer is decoded
+only when its consumer can take the line in the next cycle, the older buffer
+first. A read return that waits for the west port therefore stays in its
+buffer, and an old line for the merge buffer or a metadata fill in the other
+buffer passes it, so read returns queued behind ``w_rr`` hold up old-line
+fetches only when both buffers hold reads. A read return waiting in a buffer
+goes ahead of zero answers into the west staging. The west staging has three
+line slots, used in turn. One sends its four beats while the others hold the
+next lines, so read returns that arrive close together wait there rather than
+in the decompressor's line buffers. The west output has a skid entry behind
+its register, so the decompressor never waits on ``w_rr_ready`` while a slot
+is free.
 
 The read return budget is below. Cycle 0 is the cycle in which the last
 compressed beat is handshaken on ``e_rr``, and the count ends in the cycle in

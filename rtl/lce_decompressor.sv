@@ -267,13 +267,25 @@ module lce_decompressor (
   logic        next_high_keep [1:lce_pkg::WORDS-1];
   logic        next_high_raw_pick [1:lce_pkg::WORDS-1];
 
+  // The base's upper byte one up and one down, and whether it is all ones
+  // or all zeros, are formed once for the line, with word 0's base select
+  // copy, in parallel with the lanes' low byte adders.
+  logic [7:0] line_high;
+  logic [7:0] line_high_up;
+  logic [7:0] line_high_down;
+  logic       line_high_ones;
+  logic       line_high_zero;
+
+  assign line_high = ({8{base_from[0][0]}} & buffer_data[0][15:8])
+                   | ({8{base_from[1][0]}} & buffer_data[1][15:8]);
+  assign line_high_up = line_high + 8'd1;
+  assign line_high_down = line_high - 8'd1;
+  assign line_high_ones = &line_high;
+  assign line_high_zero = ~|line_high;
+
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_adder
     logic [15:0] base_low;
     logic [7:0]  base_high;
-    logic [7:0]  base_high_up;
-    logic [7:0]  base_high_down;
-    logic        base_high_ones;
-    logic        base_high_zero;
     logic [7:0]  delta8;
     logic [15:0] delta16;
     logic [8:0]  low8;
@@ -305,17 +317,13 @@ module lce_decompressor (
     // than 8 bits. An 8-bit delta moves the base's upper byte by at most
     // one, and a 16-bit delta's upper byte is added for both carries in.
     assign base_high = base_low[15:8];
-    assign base_high_up = base_high + 8'd1;
-    assign base_high_down = base_high - 8'd1;
-    assign base_high_ones = &base_high;
-    assign base_high_zero = ~|base_high;
 
     assign low8 = {1'b0, base_low[7:0]} + {1'b0, delta8};
-    assign high8 = delta8[7] ? (low8[8] ? base_high : base_high_down)
-                             : (low8[8] ? base_high_up : base_high);
+    assign high8 = delta8[7] ? (low8[8] ? base_high : line_high_down)
+                             : (low8[8] ? line_high_up : base_high);
     assign sum8 = {high8, low8[7:0]};
-    assign up8 = ~delta8[7] & low8[8] & base_high_ones;
-    assign down8 = delta8[7] & ~low8[8] & base_high_zero;
+    assign up8 = ~delta8[7] & low8[8] & line_high_ones;
+    assign down8 = delta8[7] & ~low8[8] & line_high_zero;
     assign keep8 = ~up8 & ~down8;
 
     assign low16 = {1'b0, base_low[7:0]} + {1'b0, delta16[7:0]};
