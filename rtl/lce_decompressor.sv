@@ -44,33 +44,49 @@ module lce_decompressor (
   // buffer to decode is chosen a cycle ahead, because the adders take
   // their inputs through registered select copies, and the choice is
   // checked again in the decode cycle.
+  // The next control state is computed twice, as if a line arrives in this
+  // cycle and as if none does, and the registered handshake picks one of
+  // the two in the next cycle. Only e_rr_ready and the load gate enables
+  // are picked by the handshake itself, at their flops, so that they come
+  // straight from a register. The buffer open to the port is clocked
+  // whenever e_rr_ready is high.
   logic [1:0]    buffer_full;
-  logic [1:0]    buffer_full_next;
   logic [1023:0] buffer_data [2];
   logic [4:0]    buffer_id   [2];
   logic [1:0]    buffer_read;
   logic [1:0]    buffer_merge;
   logic [1:0]    buffer_go;
+  logic [1:0]    load_open;
+  logic          beat_taken;
+  logic          beat_index;
   logic          older;
-  logic          older_next;
   logic          fill_select;
-  logic          fill_select_next;
   logic          decode_select;
-  logic          decode_select_next;
-  logic          beat_fire;
   logic          add_fire;
-  logic          line_fire;
   logic          sum_valid;
   logic          sum_read;
   logic          sum_merge;
   logic          read_go;
   logic          merge_go;
-  logic          older_blocked;
-  logic [1:0]    load_enable;
   logic [1:0]    take_sum;
 
-  assign beat_fire = e_rr_valid & e_rr_ready;
-  assign line_fire = sum_valid & line_ready;
+  // one copy for each outcome of the handshake
+  logic [1:0]    full_if      [2];
+  logic          older_if     [2];
+  logic          fill_if      [2];
+  logic          decode_if    [2];
+  logic [1:0]    full_next    [2];
+  logic          older_next   [2];
+  logic          fill_next    [2];
+  logic          decode_next  [2];
+  logic          ready_next   [2];
+  logic [1:0]    open_next    [2];
+
+  assign buffer_full = beat_taken ? full_if[1] : full_if[0];
+  assign older = beat_taken ? older_if[1] : older_if[0];
+  assign fill_select = beat_taken ? fill_if[1] : fill_if[0];
+  assign decode_select = beat_taken ? decode_if[1] : decode_if[0];
+
   assign sum_read = sum_valid & ~line_meta & ~line_merge;
   assign sum_merge = sum_valid & line_merge;
 
@@ -80,75 +96,85 @@ module lce_decompressor (
   assign merge_go = merge_room & ~sum_merge;
 
   for (genvar index = 0; index < 2; index++) begin : g_buffer_control
-    assign buffer_merge[index] = ort_kind_merge[buffer_id[index]];
-    assign buffer_read[index] = ~ort_kind_meta[buffer_id[index]] & ~buffer_merge[index];
     assign buffer_go[index] = buffer_full[index] & (buffer_read[index] ? read_go : (~buffer_merge[index] | merge_go));
-    assign load_enable[index] = beat_fire & (fill_select == index);
     assign take_sum[index] = add_fire & (decode_select == index);
-    assign buffer_full_next[index] = load_enable[index] | (buffer_full[index] & ~take_sum[index]);
   end
 
   assign add_fire = buffer_go[decode_select] & (~sum_valid | line_ready);
   assign read_waiting = |(buffer_full & buffer_read);
   assign reads_held = {1'b0, buffer_full[0] & buffer_read[0]} + {1'b0, buffer_full[1] & buffer_read[1]};
+  assign read_taken = beat_taken & buffer_read[beat_index];
 
-  // A read beat is counted a cycle after it was taken, from the buffer it
-  // went into, to keep the e_rr inputs off the pacing counter.
-  logic beat_taken;
-  logic beat_index;
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+    logic [1:0] load;
+    logic       older_blocked;
 
+    for (genvar index = 0; index < 2; index++) begin : g_load
+      assign load[index] = (outcome == 1) & load_open[index];
+      assign full_next[outcome][index] = load[index] | (buffer_full[index] & ~take_sum[index]);
+    end
+
+    assign fill_next[outcome] = full_next[outcome][0];
+    assign ready_next[outcome] = ~(full_next[outcome][0] & full_next[outcome][1]);
+    assign open_next[outcome][0] = ready_next[outcome] & ~fill_next[outcome];
+    assign open_next[outcome][1] = ready_next[outcome] & fill_next[outcome];
+    assign older_next[outcome] = (full_next[outcome][0] & full_next[outcome][1]) ? (load[0] ? 1'b1 : (load[1] ? 1'b0 : older))
+                                                                                : full_next[outcome][1];
+
+    // The older line is passed over when it waits for its consumer and the
+    // other buffer holds a line.
+    assign older_blocked = buffer_full[older_next[outcome]] & ~take_sum[older_next[outcome]] & ~buffer_go[older_next[outcome]];
+    assign decode_next[outcome] = (older_blocked & full_next[outcome][~older_next[outcome]]) ? ~older_next[outcome] : older_next[outcome];
+  end
+
+  // The port is ready from reset because both buffers are free. The top
+  // level holds it low while the synchronized reset is asserted.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        full_if[outcome] <= 2'b00;
+        older_if[outcome] <= 1'b0;
+        fill_if[outcome] <= 1'b0;
+        decode_if[outcome] <= 1'b0;
+      end
+      sum_valid <= 1'b0;
       beat_taken <= 1'b0;
-    else
-      beat_taken <= beat_fire;
+      e_rr_ready <= 1'b1;
+      load_open <= 2'b01;
+    end else begin
+      for (int outcome = 0; outcome < 2; outcome++) begin
+        full_if[outcome] <= full_next[outcome];
+        older_if[outcome] <= older_next[outcome];
+        fill_if[outcome] <= fill_next[outcome];
+        decode_if[outcome] <= decode_next[outcome];
+      end
+      sum_valid <= add_fire | (sum_valid & ~line_ready);
+      beat_taken <= e_rr_valid & e_rr_ready;
+      e_rr_ready <= (e_rr_valid & e_rr_ready) ? ready_next[1] : ready_next[0];
+      load_open <= (e_rr_valid & e_rr_ready) ? open_next[1] : open_next[0];
+    end
   end
 
   always_ff @(posedge clk) begin
     beat_index <= fill_select;
   end
 
-  assign read_taken = beat_taken & buffer_read[beat_index];
-  assign fill_select_next = buffer_full_next[0];
-  assign older_next = (buffer_full_next[0] & buffer_full_next[1]) ? (load_enable[0] ? 1'b1 : (load_enable[1] ? 1'b0 : older))
-                                                                : buffer_full_next[1];
-
-  // The older line is passed over when it waits for its consumer and the
-  // other buffer holds a line.
-  assign older_blocked = buffer_full[older_next] & ~take_sum[older_next] & ~buffer_go[older_next];
-  assign decode_select_next = (older_blocked & buffer_full_next[~older_next]) ? ~older_next : older_next;
-
-  // The ready flop resets to 1 because both buffers are free. The top level
-  // holds the port low while the synchronized reset is asserted.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_full <= 2'b00;
-      older <= 1'b0;
-      fill_select <= 1'b0;
-      decode_select <= 1'b0;
-      sum_valid <= 1'b0;
-      e_rr_ready <= 1'b1;
-    end else begin
-      buffer_full <= buffer_full_next;
-      older <= older_next;
-      fill_select <= fill_select_next;
-      decode_select <= decode_select_next;
-      sum_valid <= add_fire | (sum_valid & ~line_ready);
-      e_rr_ready <= ~(buffer_full_next[0] & buffer_full_next[1]);
-    end
-  end
-
   // ------------------------------------------------------------------
   // line buffers
   // ------------------------------------------------------------------
+  // The kind of a returning line is read from the ORT with the port's id as
+  // it arrives and kept with the line, so the decode decision and the
+  // waiting read count start from registers.
   for (genvar index = 0; index < 2; index++) begin : g_buffer
     logic          load_clk;
     logic [1023:0] data;
     logic [4:0]    id;
+    logic          kind_read;
+    logic          kind_merge;
 
     lce_clock_gate u_cg_load (
       .clk     (clk),
-      .en      (load_enable[index]),
+      .en      (load_open[index]),
       .test_en (scan_en),
       .gclk    (load_clk)
     );
@@ -156,32 +182,57 @@ module lce_decompressor (
     always_ff @(posedge load_clk) begin
       data <= e_rr_data;
       id <= e_rr_id;
+      kind_read <= ~ort_kind_meta[e_rr_id] & ~ort_kind_merge[e_rr_id];
+      kind_merge <= ort_kind_merge[e_rr_id];
     end
 
     assign buffer_data[index] = data;
     assign buffer_id[index] = id;
+    assign buffer_read[index] = kind_read;
+    assign buffer_merge[index] = kind_merge;
   end
 
   // ------------------------------------------------------------------
   // buffer select copies
   // ------------------------------------------------------------------
-  // One copy of the buffer select for every word. Run 07's placed report
-  // showed fan-out buffering at the head of the adder with one copy for
-  // every four words (group_base_from -> sum_high_down, -91.3 ps).
+  // Every word has copies of the buffer select for its raw word, its base
+  // and its deltas, each held for both outcomes of the port handshake and
+  // picked by the word's own registered copy of the handshake. Run 07's
+  // placed report showed fan-out buffering at the head of the adder with
+  // one copy for every four words (group_base_from -> sum_high_down,
+  // -91.3 ps), and run 13 still had 73 loads on each word's single copy.
   // Synthesis must not merge the copies back.
   logic [1:0][lce_pkg::WORDS-1:0] word_from;
+  logic [1:0][lce_pkg::WORDS-1:0] base_from;
+  logic [1:0][lce_pkg::WORDS-1:0] delta_from;
 
   for (genvar word = 0; word < lce_pkg::WORDS; word++) begin : g_select
+    logic       landed;
+    logic [1:0] word_if;
+    logic [1:0] base_if;
+    logic [1:0] delta_if;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        word_from[0][word] <= 1'b1;
-        word_from[1][word] <= 1'b0;
+        landed <= 1'b0;
+        word_if <= 2'b00;
+        base_if <= 2'b00;
+        delta_if <= 2'b00;
       end else begin
-        word_from[0][word] <= ~decode_select_next;
-        word_from[1][word] <= decode_select_next;
+        landed <= e_rr_valid & e_rr_ready;
+        word_if <= {decode_next[1], decode_next[0]};
+        base_if <= {decode_next[1], decode_next[0]};
+        delta_if <= {decode_next[1], decode_next[0]};
       end
     end
+
+    assign word_from[1][word] = landed ? word_if[1] : word_if[0];
+    assign word_from[0][word] = ~word_from[1][word];
+    assign base_from[1][word] = landed ? base_if[1] : base_if[0];
+    assign base_from[0][word] = ~base_from[1][word];
+    assign delta_from[1][word] = landed ? delta_if[1] : delta_if[0];
+    assign delta_from[0][word] = ~delta_from[1][word];
   end
 
   // ------------------------------------------------------------------
@@ -216,12 +267,35 @@ module lce_decompressor (
   logic        next_high_keep [1:lce_pkg::WORDS-1];
   logic        next_high_raw_pick [1:lce_pkg::WORDS-1];
 
+  // The base's upper byte one up and one down, and whether it is all ones
+  // or all zeros, are formed once for the line, with word 0's base select
+  // copy, in parallel with the lanes' low byte adders.
+  logic [7:0] line_high;
+  logic [7:0] line_high_up;
+  logic [7:0] line_high_down;
+  logic       line_high_ones;
+  logic       line_high_zero;
+
+  assign line_high = ({8{base_from[0][0]}} & buffer_data[0][15:8])
+                   | ({8{base_from[1][0]}} & buffer_data[1][15:8]);
+  assign line_high_up = line_high + 8'd1;
+  assign line_high_down = line_high - 8'd1;
+  assign line_high_ones = &line_high;
+  assign line_high_zero = ~|line_high;
+
   for (genvar word = 1; word < lce_pkg::WORDS; word++) begin : g_adder
     logic [15:0] base_low;
+    logic [7:0]  base_high;
     logic [7:0]  delta8;
     logic [15:0] delta16;
-    logic [16:0] sum8;
-    logic [16:0] sum16;
+    logic [8:0]  low8;
+    logic [7:0]  high8;
+    logic [15:0] sum8;
+    logic [8:0]  low16;
+    logic [8:0]  high16_carry0;
+    logic [8:0]  high16_carry1;
+    logic [8:0]  high16;
+    logic [15:0] sum16;
     logic        up8;
     logic        down8;
     logic        keep8;
@@ -232,24 +306,37 @@ module lce_decompressor (
     // Each lane selects its own base and deltas with its own select copy.
     // The 8-bit delta i is byte 3+i and the 16-bit delta i bytes 2i+2 and
     // 2i+3.
-    assign base_low = ({16{word_from[0][word]}} & buffer_data[0][15:0])
-                    | ({16{word_from[1][word]}} & buffer_data[1][15:0]);
-    assign delta8 = ({8{word_from[0][word]}} & buffer_data[0][8*(word+3) +: 8])
-                  | ({8{word_from[1][word]}} & buffer_data[1][8*(word+3) +: 8]);
-    assign delta16 = ({16{word_from[0][word]}} & buffer_data[0][16*(word+1) +: 16])
-                   | ({16{word_from[1][word]}} & buffer_data[1][16*(word+1) +: 16]);
+    assign base_low = ({16{base_from[0][word]}} & buffer_data[0][15:0])
+                    | ({16{base_from[1][word]}} & buffer_data[1][15:0]);
+    assign delta8 = ({8{delta_from[0][word]}} & buffer_data[0][8*(word+3) +: 8])
+                  | ({8{delta_from[1][word]}} & buffer_data[1][8*(word+3) +: 8]);
+    assign delta16 = ({16{delta_from[0][word]}} & buffer_data[0][16*(word+1) +: 16])
+                   | ({16{delta_from[1][word]}} & buffer_data[1][16*(word+1) +: 16]);
 
-    assign sum8 = {1'b0, base_low} + {1'b0, {8{delta8[7]}}, delta8};
-    assign sum16 = {1'b0, base_low} + {1'b0, delta16};
-    assign up8 = sum8[16] & ~delta8[7];
-    assign down8 = ~sum8[16] & delta8[7];
-    assign keep8 = sum8[16] ~^ delta8[7];
-    assign up16 = sum16[16] & ~delta16[15];
-    assign down16 = ~sum16[16] & delta16[15];
-    assign keep16 = sum16[16] ~^ delta16[15];
+    // The adders are split at the byte so that no carry runs through more
+    // than 8 bits. An 8-bit delta moves the base's upper byte by at most
+    // one, and a 16-bit delta's upper byte is added for both carries in.
+    assign base_high = base_low[15:8];
 
-    assign next_low[word] = ({16{pick_bd8}} & sum8[15:0])
-                          | ({16{pick_bd16}} & sum16[15:0])
+    assign low8 = {1'b0, base_low[7:0]} + {1'b0, delta8};
+    assign high8 = delta8[7] ? (low8[8] ? base_high : line_high_down)
+                             : (low8[8] ? line_high_up : base_high);
+    assign sum8 = {high8, low8[7:0]};
+    assign up8 = ~delta8[7] & low8[8] & line_high_ones;
+    assign down8 = delta8[7] & ~low8[8] & line_high_zero;
+    assign keep8 = ~up8 & ~down8;
+
+    assign low16 = {1'b0, base_low[7:0]} + {1'b0, delta16[7:0]};
+    assign high16_carry0 = {1'b0, base_high} + {1'b0, delta16[15:8]};
+    assign high16_carry1 = {1'b0, base_high} + {1'b0, delta16[15:8]} + 9'd1;
+    assign high16 = low16[8] ? high16_carry1 : high16_carry0;
+    assign sum16 = {high16[7:0], low16[7:0]};
+    assign up16 = high16[8] & ~delta16[15];
+    assign down16 = ~high16[8] & delta16[15];
+    assign keep16 = high16[8] ~^ delta16[15];
+
+    assign next_low[word] = ({16{pick_bd8}} & sum8)
+                          | ({16{pick_bd16}} & sum16)
                           | ({16{pick_repeat}} & base_low)
                           | ({16{pick_raw}} & word_in[word][15:0]);
     assign next_high_raw[word] = word_in[word][31:16];

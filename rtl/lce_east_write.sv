@@ -272,12 +272,15 @@ module lce_east_write #(
     end
   end
 
+  // A buffer's fields and data are written on every handoff to it, also
+  // when the line leaves at once and the buffer stays empty, so that the
+  // grant and send decisions stay off their enables.
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
     logic         buffer_clock;
     logic [1023:0] data_q;
 
     always_ff @(posedge clk) begin
-      if (store_line && (handoff_slot == 1'(slot))) begin
+      if (handoff_data && (handoff_slot == 1'(slot))) begin
         buffer_sectors[slot] <= line_sectors;
         buffer_code[slot]    <= line_code;
         buffer_tag[slot]     <= line_tag;
@@ -286,7 +289,7 @@ module lce_east_write #(
 
     lce_clock_gate u_buffer_gate (
       .clk     (clk),
-      .en      (store_line && (handoff_slot == 1'(slot))),
+      .en      (handoff_data && (handoff_slot == 1'(slot))),
       .test_en (scan_en),
       .gclk    (buffer_clock)
     );
@@ -312,7 +315,6 @@ module lce_east_write #(
   logic         hold_last;
   logic         hold_clock;
   logic         out_load;
-  logic         out_take;
   logic         data_clock;
 
   // The upper sector of an odd line's last beat is not written. The
@@ -322,7 +324,6 @@ module lce_east_write #(
   assign send_strb = current_is_line ? {{32{!line_half}}, 32'hFFFF_FFFF} : (64'h0000_0000_0000_00FF << (8 * current_offset));
 
   assign out_load = !e_wd_valid || e_wd_ready;
-  assign out_take = out_load && (hold_valid || send);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -356,15 +357,19 @@ module lce_east_write #(
     end
   end
 
+  // The data register's clock is opened by any beat on hand, and
+  // e_wd_ready only decides at its input whether a new beat is loaded,
+  // because a clock gate's enable must not come from a port.
   lce_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (out_take),
+    .en      (hold_valid || send),
     .test_en (scan_en),
     .gclk    (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    e_wd_data <= hold_valid ? hold_data : send_data;
+    if (out_load)
+      e_wd_data <= hold_valid ? hold_data : send_data;
   end
 
   assign idle = (count == 2'd0) && queue_empty && !e_wd_valid && !hold_valid;
