@@ -468,9 +468,11 @@ over earlier ones and the old line under all of them. A full store joins with
 all 128 bytes valid. The entry needs no fetch when all 128 bytes are valid
 before the fetch is requested, and the line written east is then exactly the
 stores' bytes. A partial
-store to a line with no open entry takes a free entry. When all 16 entries
-are taken the store waits at dispatch, and ``w_st_ready`` falls once the
-assembly buffer and its skid entry are full.
+store to a line with no open entry takes a free entry. An entry is free again
+in the cycle in which its merged line enters the compressor, while the line's
+hold on later requests of its line lasts until its write request is granted
+(section 8.1). When all 16 entries are taken the store waits at dispatch, and
+``w_st_ready`` falls once the assembly buffer and its skid entry are full.
 
 8.5 Same ORT id
 ---------------

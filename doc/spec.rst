@@ -205,8 +205,9 @@ A request whose line matches an earlier request in flight, where either one is
 a store, is held at dispatch until the earlier one has issued its east request
 and written its new state. The engine checks this against a 16-entry order
 table, which holds full stores and reads from dispatch until their east
-request is granted (reads answered as zero lines until the answer), and
-against the merge buffer. The holds are below.
+request is granted (reads answered as zero lines until the answer) and merged
+lines from their hand-off to the compressor until their write request is
+granted, and against the merge buffer. The holds are below.
 
 =============  ======================================================================================
 request        held by
@@ -293,9 +294,7 @@ adders and unpack, line handed on                 2     2            2
 id free, or west output register                  1     1            none
 four west beats                                   none  4            none
 merge in place, one beat a cycle                  none  none         4
-compressor C1 to C3                               none  none         3
-east line buffer, write request granted           none  none         2
-life                                              51    60           62
+life                                              51    60           57
 ================================================  ====  ===========  ===========
 
 The resulting coverage is below.
@@ -307,7 +306,7 @@ table        entries  use at full rate                             in use at 48 
 ORT          32       reads and fetches, 2 lines every 4 cycles,   25.5 + 2      57 cycles
                       and 2 fills
 read window  16       reads from dispatch to their last west beat  15            52 cycles
-merge entry  16       partial stores, 1 line every 4 cycles        15.5          50 cycles
+merge entry  16       partial stores, 1 line every 4 cycles        14.25         55 cycles
 ===========  =======  ===========================================  ============  ==============
 
 A table that takes one request every 4 cycles keeps full rate while a life
@@ -316,7 +315,8 @@ the same number of cycles. The read window's 16 entries allow a life of
 4 x 16 = 64 cycles against 60 at the stated round trip, so full rate holds up
 to a round trip of 48 + 64 - 60 = 52 cycles. The ORT (two lines every 4
 cycles, with 2 entries held by fills) and the merge buffer are derived in the
-same way, and the merge buffer sets the bound at 50 cycles.
+same way, and the read window sets the bound at 52 cycles. A merge entry's
+life ends when its merged line is handed to the compressor (2.7).
 
 The read window limits the reads in flight, because a backlog of read returns
 queued in the fabric would otherwise delay old-line fetches on ``e_rr`` and
@@ -343,19 +343,20 @@ rule are counted from registered state and act one cycle late.
 The bench's throughput runs (testbench of commit fefe2f1) gave the figures
 below with the RTL of commit e58b055, before the staging slots, the pacing
 and the merge rules of 2.7 on the compressor input and on loaded entries,
-and with them. The stall columns are the bench's stall account: ``w_st``
-cycles lost while 16 lines with a partial store were not yet written east,
-and ``w_rr`` cycles without a beat while a read is outstanding.
+with them (commit cce4d55), and with merge entries freed at hand-off (2.7).
+The stall columns are the bench's stall account: ``w_st`` cycles lost while
+16 lines with a partial store were not yet written east, and ``w_rr`` cycles
+without a beat while a read is outstanding.
 
-==============  ==============  ==============  ============  =============
-run             store, cycles   return, cycles  merge stalls  ``w_rr`` idle
-                a line          a line
-==============  ==============  ==============  ============  =============
-``workload``    4.041 / 4.025   4.001 / 4.000   73 / 46       1 / 0
-``peak``        4.694 / 4.159   4.236 / 4.057   605 / 135     227 / 55
-``mixed``       4.033 / 4.000   4.000 / 4.000   31 / 0        0 / 0
-``joins``       4.467 / 4.230   4.011 / 4.000   222 / 103     8 / 0
-==============  ==============  ==============  ============  =============
+==============  =====================  =====================  ===============  =============
+run             store, cycles          return, cycles         merge stalls     ``w_rr`` idle
+                a line                 a line
+==============  =====================  =====================  ===============  =============
+``workload``    4.041 / 4.025 / 4.019  4.001 / 4.000 / 4.004  73 / 46 / 36     1 / 0 / 8
+``peak``        4.694 / 4.159 / 4.090  4.236 / 4.057 / 4.033  605 / 135 / 79   227 / 55 / 32
+``mixed``       4.033 / 4.000 / 4.000  4.000 / 4.000 / 4.000  31 / 0 / 0       0 / 0 / 0
+``joins``       4.467 / 4.230 / 4.205  4.011 / 4.000 / 4.017  222 / 103 / 127  8 / 0 / 12
+==============  =====================  =====================  ===============  =============
 
 Every figure above 4.0 misses the specification's throughput. In the peak
 run the remaining merge stalls come from old-line fetches that still wait
@@ -367,6 +368,14 @@ complete. The pacing figures were set from these runs. Two slots with a
 backlog of 3 and 7 reads in the fabric left the peak at 4.141 and 4.216
 cycles a line, and three slots with 7 reads in the fabric left the mixed
 run's returns at 4.010.
+
+Freeing merge entries at hand-off took about 5 cycles off an entry's life
+and cut the peak run's merge stalls from 135 to 79. In the same runs the
+returns of the workload and joins runs moved from 4.000 to 4.004 and 4.017.
+With the bench's seeds 2 to 5 the workload's returns were 4.000 to 4.001
+with the rule and 4.000 to 4.005 without it, and its stores 4.007 to 4.038
+against 4.025 to 4.127, so the return figures of seed 1 are read as the
+spread of the fabric's latencies and not as a cost of the rule.
 
 2.5 Metadata cache
 ------------------
@@ -531,7 +540,7 @@ The merge buffer holds 16 lines. Its data sits in 4 ``fakeregfile_64x64``
 macros (two-port, bit-masked writes), each holding 64 bits of every beat, at
 address {entry, beat}. Byte-valid flags sit in a fifth ``fakeregfile_64x64``
 at the same address, 32 flags a beat, with the upper 32 bits never written.
-An entry passes through four states.
+An entry passes through three states.
 
 =======  ======================================================================
 state    meaning
@@ -539,8 +548,6 @@ state    meaning
 open     the old line has not yet returned, and partial stores of its line join
 loaded   the old line is in a merge register and is being merged, and stores
          of its line join until the merged line is complete
-writing  the merged line is in the compressor, until its write request is
-         granted or its zero state is committed
 free     the entry can be taken by a new partial store
 =======  ======================================================================
 
@@ -587,6 +594,18 @@ to read is held for 6 cycles or more (four reads, the last merge and the
 hand-off), and longer while the compressor takes full stores. Three registers
 take such a burst without holding ``e_rr`` and the read returns behind it,
 although the average at the peak mix is one old line every 8 cycles.
+
+An entry is free from the cycle in which its merged line is handed to the
+compressor, because its macro beats have all been read by then. In that cycle
+the line takes an order-table entry as a store (2.3), which holds later reads
+and stores of its line until the line's write request is granted or its zero
+state is committed, exactly as the entry itself did before. The order table
+gives the merged line its last free entry and dispatch its first, and a
+merged line is handed off only while at least 4 order-table entries were free
+in the cycle before, so the two never take the same entry. A merge entry then
+lives from dispatch to hand-off, and the compressor, the east line buffer and
+the write grant, about 5 cycles a line at the peak mix, no longer count
+against the 16 entries.
 
 2.8 East requests
 -----------------
@@ -1142,8 +1161,9 @@ merged line takes any cycle without one. Full stores arrive at most once in 4
 cycles, so merged lines keep at least 3 cycles in 4, and the three merge
 registers hold the returned old lines meanwhile.
 
-The full store's join of an open merge entry (2.3), and joins of a loaded
-entry, came after the model runs above, and neither model has them. In the message model a full store is still
+The full store's join of an open merge entry (2.3), joins of a loaded
+entry, and the merged line's order-table entry from its hand-off (2.7) came
+after the model runs above, and neither model has them. In the message model a full store is still
 held by every merge entry of its line.
 
 The models leave out beats (a store and a return are one message each, so a

@@ -120,6 +120,10 @@ module lce (
   logic              store_full_soon;
   logic              comp_select_store;
   logic              comp_select_next;
+  logic              merge_order_take;
+  logic [32:0]       merge_order_addr;
+  logic              merge_order_room;
+  logic [3:0]        merge_order;
   logic [32:0]       store_addr;
   logic              store_full;
   logic [1023:0]     store_line;
@@ -417,6 +421,10 @@ module lce (
     .comp_ready        (comp_in_ready),
     .comp_select_store (comp_select_store),
     .comp_select_next  (comp_select_next),
+    .merge_take        (merge_order_take),
+    .merge_addr        (merge_order_addr),
+    .merge_room        (merge_order_room),
+    .merge_order       (merge_order),
     .commit_valid      (commit_valid),
     .commit_code       (commit_code),
     .commit_tag        (commit_tag),
@@ -515,8 +523,10 @@ module lce (
     .comp_ready    (comp_in_ready),
     .comp_line     (comp_in_line),
     .comp_tag      (comp_in_tag),
-    .commit_valid  (commit_valid),
-    .commit_tag    (commit_tag),
+    .order_take    (merge_order_take),
+    .order_addr    (merge_order_addr),
+    .order_room    (merge_order_room),
+    .order_index   (merge_order),
     .data_wen      (data_wen),
     .data_waddr    (data_waddr),
     .data_wdata    (data_wdata),

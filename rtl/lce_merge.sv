@@ -62,9 +62,11 @@ module lce_merge #(
   output logic [1023:0]     comp_line,
   output logic [TAG_W-1:0]  comp_tag,
 
-  // write issued east
-  input  logic              commit_valid,
-  input  logic [TAG_W-1:0]  commit_tag,
+  // order table entry of a merged line
+  output logic              order_take,
+  output logic [32:0]       order_addr,
+  input  logic              order_room,
+  input  logic [3:0]        order_index,
 
   // merge buffer macros
   output logic [3:0]        data_wen,
@@ -85,16 +87,11 @@ module lce_merge #(
   output logic              idle
 );
 
-  // Compressor tag: {index, merged, update buffer, line address}, where the
-  // index is the merge entry of a merged line or the order table entry of
-  // a full store.
+  // Compressor tag: {order table entry, merged, update buffer, line
+  // address}.
   logic [TAG_W-1:0]  store_tag;
-  logic              commit_merged;
-  logic [3:0]        commit_entry;
 
   assign store_tag = {store_order, 1'b0, store_buffer, store_addr};
-  assign commit_merged = commit_valid && commit_tag[35];
-  assign commit_entry = commit_tag[39:36];
 
   logic         direct_valid;
   logic [3:0]   direct_entry;
@@ -147,11 +144,12 @@ module lce_merge #(
     .tag_entry     (handoff_entry),
     .tag_addr      (tag_addr),
     .tag_buffer    (tag_buffer),
-    .commit        (commit_merged),
-    .commit_entry  (commit_entry),
     .entry_closed  (entry_closed),
     .idle          (table_idle)
   );
+
+  assign order_take = handoff;
+  assign order_addr = tag_addr;
 
   lce_merge_line #(
     .TAG_W (TAG_W)
@@ -181,6 +179,8 @@ module lce_merge #(
     .handoff_entry (handoff_entry),
     .tag_addr      (tag_addr),
     .tag_buffer    (tag_buffer),
+    .order_room    (order_room),
+    .order_index   (order_index),
     .store_select  (store_select),
     .select_ahead  (select_ahead),
     .store_soon    (store_soon),

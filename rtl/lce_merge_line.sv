@@ -35,6 +35,8 @@ module lce_merge_line #(
   output logic [3:0]        handoff_entry,
   input  logic [32:0]       tag_addr,
   input  logic [1:0]        tag_buffer,
+  input  logic              order_room,
+  input  logic [3:0]        order_index,
 
   // compressor input, shared with the assembly buffer
   input  logic              store_select,
@@ -234,7 +236,7 @@ module lce_merge_line #(
   logic [REGS-1:0]  held_next;
   logic [1:0]       head_next;
 
-  assign handoff = complete[head] && !store_select && !store_soon && comp_ready;
+  assign handoff = complete[head] && !store_select && !store_soon && order_room && comp_ready;
   assign head_next = handoff ? step(head) : head;
 
   for (genvar index = 0; index < REGS; index++) begin : g_next
@@ -395,8 +397,8 @@ module lce_merge_line #(
     assign comp_line[32*word +: 32] = select_copy ? store_line[32*word +: 32] : line_q[out_copy][32*word +: 32];
   end
 
-  assign comp_valid = store_select ? store_valid : (complete[head] && !store_soon);
-  assign comp_tag = store_select ? store_tag : {handoff_entry, 1'b1, tag_buffer, tag_addr};
+  assign comp_valid = store_select ? store_valid : (complete[head] && !store_soon && order_room);
+  assign comp_tag = store_select ? store_tag : {order_index, 1'b1, tag_buffer, tag_addr};
 
   assign idle = (held == '0) && !flag_pending;
 

@@ -46,10 +46,6 @@ module lce_merge_table (
   input  logic [3:0]   tag_entry,
   output logic [32:0]  tag_addr,
   output logic [1:0]   tag_buffer,
-
-  // write issued east, or zero line committed
-  input  logic         commit,
-  input  logic [3:0]   commit_entry,
   input  logic [15:0]  entry_closed,
 
   output logic         idle
@@ -60,7 +56,6 @@ module lce_merge_table (
   localparam logic [1:0] FREE    = 2'd0;
   localparam logic [1:0] OPEN    = 2'd1;
   localparam logic [1:0] LOADED  = 2'd2;
-  localparam logic [1:0] WRITING = 2'd3;
 
   logic [1:0]   state       [ENTRIES];
   logic [32:0]  addr        [ENTRIES];
@@ -209,7 +204,7 @@ module lce_merge_table (
   // entries as they will stand, once with and once without the entry
   // queried now. The answer of the query selects between the two, so the
   // query and the code write start at flip-flops. An entry without its
-  // code is never loaded, handed off or committed, so only an allocation
+  // code is never loaded or handed off, so only an allocation
   // adds to the set.
   logic [ENTRIES-1:0] code_wanted;
   logic [ENTRIES-1:0] code_asked;
@@ -297,11 +292,11 @@ module lce_merge_table (
             fetch_issued[entry] <= 1'b1;
           if (full_update && (full_entry == 4'(entry)))
             beats_full[entry][full_beat] <= full_value;
+          // A merged line's order table entry holds its line from the
+          // hand-off, so the entry is free as the line enters the compressor.
           if (load && (load_entry == 4'(entry)))
             state[entry] <= LOADED;
           else if (handoff && (handoff_entry == 4'(entry)))
-            state[entry] <= WRITING;
-          else if (commit && (commit_entry == 4'(entry)))
             state[entry] <= FREE;
         end
       end

@@ -56,6 +56,10 @@ module lce_meta #(
   input  logic              comp_ready,
   output logic              comp_select_store,
   output logic              comp_select_next,
+  input  logic              merge_take,
+  input  logic [32:0]       merge_addr,
+  output logic              merge_room,
+  output logic [3:0]        merge_order,
 
   // new state of a stored line
   input  logic              commit_valid,
@@ -184,15 +188,14 @@ module lce_meta #(
   logic        order_empty;
   logic        release_zero;
   logic [3:0]  release_zero_index;
-  logic        commit_merged;
   logic [1:0]  commit_buffer;
   logic [3:0]  commit_line;
   logic [3:0]  commit_index;
 
-  // Compressor tag: {index, merged, update buffer, line address}.
+  // Compressor tag: {order table entry, merged, update buffer, line
+  // address}.
   assign commit_line = commit_tag[3:0];
   assign commit_buffer = commit_tag[34:33];
-  assign commit_merged = commit_tag[35];
   assign commit_index = commit_tag[39:36];
 
   lce_meta_order u_order (
@@ -227,11 +230,15 @@ module lce_meta #(
     .read_request        (read_request),
     .read_issue          (read_issue),
     .order_index         (order_index),
+    .merge_take          (merge_take),
+    .merge_addr          (merge_addr),
+    .merge_room          (merge_room),
+    .merge_index         (merge_order),
     .release_read        (read_grant),
     .release_read_index  (read_grant_order),
     .release_zero        (release_zero),
     .release_zero_index  (release_zero_index),
-    .release_store       (commit_valid && !commit_merged),
+    .release_store       (commit_valid),
     .release_store_index (commit_index),
     .empty               (order_empty),
     .event_partial_store (evt_partial_store)

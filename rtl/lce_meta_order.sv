@@ -45,6 +45,12 @@ module lce_meta_order (
   input  logic         read_issue,
   output logic [3:0]   order_index,
 
+  // merged line entering the compressor
+  input  logic         merge_take,
+  input  logic [32:0]  merge_addr,
+  output logic         merge_room,
+  output logic [3:0]   merge_index,
+
   // releases
   input  logic         release_read,
   input  logic [3:0]   release_read_index,
@@ -135,8 +141,8 @@ module lce_meta_order (
       for (int entry = 0; entry < ENTRIES; entry++) begin
         store_match[entry]  <= valid[entry] && (addr[entry] == store_addr);
         read_match[entry]   <= valid[entry] && is_store[entry] && (addr[entry] == read_addr);
-        store_recent[entry] <= take && (order_index == 4'(entry)) && (dispatch_addr == store_addr);
-        read_recent[entry]  <= full_go && (order_index == 4'(entry)) && (dispatch_addr == read_addr);
+        store_recent[entry] <= (take && (order_index == 4'(entry)) && (dispatch_addr == store_addr)) || (merge_take && (merge_index == 4'(entry)) && (merge_addr == store_addr));
+        read_recent[entry]  <= (full_go && (order_index == 4'(entry)) && (dispatch_addr == read_addr)) || (merge_take && (merge_index == 4'(entry)) && (merge_addr == read_addr));
       end
     end
   end
@@ -163,6 +169,44 @@ module lce_meta_order (
   assign top_first = first_of_four(group_any);
   assign free_valid = top_first[2];
   assign order_index = {top_first[1:0], group_first[top_first[1:0]][1:0]};
+
+  // merged lines take the last free entry
+  // A merged line holds later requests of its line from the cycle it
+  // enters the compressor, so its merge entry is free from then on. It
+  // takes the last free entry while dispatch takes the first. The room
+  // flag is a flop that needs four free entries, because two can be taken
+  // in the cycle it is loaded and two distinct ones are needed in the
+  // cycle it is used.
+  logic [15:0] free_reversed;
+  logic [2:0]  last_group [4];
+  logic [3:0]  last_any;
+  logic [2:0]  last_top;
+  logic [4:0]  free_count;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_reverse
+    assign free_reversed[entry] = free[ENTRIES - 1 - entry];
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_last
+    assign last_group[group] = first_of_four(free_reversed[4*group +: 4]);
+    assign last_any[group] = last_group[group][2];
+  end
+
+  assign last_top = first_of_four(last_any);
+  assign merge_index = ~{last_top[1:0], last_group[last_top[1:0]][1:0]};
+
+  always_comb begin
+    free_count = 5'd0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      free_count = free_count + {4'd0, free[entry]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_room <= 1'b0;
+    else
+      merge_room <= (free_count >= 5'd4);
+  end
 
   // ---------------------------------------------------------------
   // holds and dispatch
@@ -214,6 +258,9 @@ module lce_meta_order (
         if (take && (order_index == 4'(entry))) begin
           valid[entry]    <= 1'b1;
           is_store[entry] <= full_go;
+        end else if (merge_take && (merge_index == 4'(entry))) begin
+          valid[entry]    <= 1'b1;
+          is_store[entry] <= 1'b1;
         end else if ((release_read && (release_read_index == 4'(entry))) || (release_zero && (release_zero_index == 4'(entry))) || (release_store && (release_store_index == 4'(entry)))) begin
           valid[entry] <= 1'b0;
         end
@@ -227,7 +274,9 @@ module lce_meta_order (
   // address flops.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (free[entry] && (order_index == 4'(entry)))
+      if (merge_take && (merge_index == 4'(entry)))
+        addr[entry] <= merge_addr;
+      else if (free[entry] && (order_index == 4'(entry)))
         addr[entry] <= dispatch_addr;
     end
   end
