@@ -372,10 +372,22 @@ run's returns at 4.010.
 Freeing merge entries at hand-off took about 5 cycles off an entry's life
 and cut the peak run's merge stalls from 135 to 79. In the same runs the
 returns of the workload and joins runs moved from 4.000 to 4.004 and 4.017.
-With the bench's seeds 2 to 5 the workload's returns were 4.000 to 4.001
-with the rule and 4.000 to 4.005 without it, and its stores 4.007 to 4.038
-against 4.025 to 4.127, so the return figures of seed 1 are read as the
-spread of the fabric's latencies and not as a cost of the rule.
+One seed moves by a few hundredths from any change of timing, so the same
+bench was also run with seeds 1 to 20, which gave the mean figures below
+(store and return, cycles a line) before and after the rule.
+
+==============  ===============  ===============
+run             before           after
+==============  ===============  ===============
+``workload``    4.063 / 4.001    4.031 / 4.001
+``peak``        4.156 / 4.053    4.077 / 4.065
+``mixed``       4.000 / 4.002    4.000 / 4.003
+``joins``       4.302 / 4.004    4.288 / 4.008
+==============  ===============  ===============
+
+The store figures improve on every run. The peak run's returns lose about
+0.012 cycles a line, most likely because old lines are now fetched at a
+higher rate and share ``e_rr`` with the read returns.
 
 2.5 Metadata cache
 ------------------
