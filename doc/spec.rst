@@ -153,7 +153,14 @@ take the line in the next cycle, the older buffer first. A read return that
 waits for the west port therefore stays in its buffer, and an old line for
 the merge buffer or a metadata fill in the other buffer passes it, so read
 returns queued behind ``w_rr`` hold up old-line fetches only when both
-buffers hold reads. A read return waiting in a buffer goes ahead of zero
+buffers hold reads. A read passes an older read held for the west port
+only in the cycle after it was loaded, before its kind is known to the
+select. Without this limit a stream of returns through one buffer kept a
+read in the other for about 100 cycles (bench run ``joins`` with seed 31,
+where the fabric model found the read's id unused). Holding a read also
+against a line in its load cycle, whose kind is not yet known, left the mean
+peak figures over seeds 1 to 20 at 4.119 and 4.084 cycles a line against
+4.077 and 4.065, because an old line behind a held read then waits a cycle. A read return waiting in a buffer goes ahead of zero
 answers into the west staging. The west staging has three line slots, used
 in turn. One sends its four beats while the others hold the next lines, so
 read returns that arrive close together wait there rather than in the

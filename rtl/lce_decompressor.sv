@@ -114,9 +114,17 @@ module lce_decompressor (
                                                                 : buffer_full_next[1];
 
   // The older line is passed over when it waits for its consumer and the
-  // other buffer holds a line.
+  // other buffer holds a line. A read does not pass a held read once its
+  // kind is known, because the select is set a cycle ahead while the west
+  // staging is full, and a stream of reads through one buffer would
+  // otherwise keep the read in the other waiting. The pass to a line in
+  // its load cycle stays, so an old line reaches the merge registers at
+  // once.
+  logic read_over_read;
+
+  assign read_over_read = buffer_full[~older_next] & ~take_sum[~older_next] & buffer_read[0] & buffer_read[1];
   assign older_blocked = buffer_full[older_next] & ~take_sum[older_next] & ~buffer_go[older_next];
-  assign decode_select_next = (older_blocked & buffer_full_next[~older_next]) ? ~older_next : older_next;
+  assign decode_select_next = (older_blocked & buffer_full_next[~older_next] & ~read_over_read) ? ~older_next : older_next;
 
   // The ready flop resets to 1 because both buffers are free. The top level
   // holds the port low while the synchronized reset is asserted.
