@@ -81,6 +81,7 @@ module lce_decompressor (
   logic          decode_next  [2];
   logic          ready_next   [2];
   logic [1:0]    open_next    [2];
+  logic          read_over_read [2];
 
   assign buffer_full = beat_taken ? full_if[1] : full_if[0];
   assign older = beat_taken ? older_if[1] : older_if[0];
@@ -122,9 +123,14 @@ module lce_decompressor (
                                                                                 : full_next[outcome][1];
 
     // The older line is passed over when it waits for its consumer and the
-    // other buffer holds a line.
+    // other buffer holds a line. A read does not pass a held read once it
+    // has stayed past its load cycle, because a stream of reads through one
+    // buffer would otherwise keep the read in the other waiting. The pass to
+    // a line in its load cycle stays, so an old line reaches the merge
+    // registers at once.
+    assign read_over_read[outcome] = buffer_full[~older_next[outcome]] & ~take_sum[~older_next[outcome]] & buffer_read[0] & buffer_read[1];
     assign older_blocked = buffer_full[older_next[outcome]] & ~take_sum[older_next[outcome]] & ~buffer_go[older_next[outcome]];
-    assign decode_next[outcome] = (older_blocked & full_next[outcome][~older_next[outcome]]) ? ~older_next[outcome] : older_next[outcome];
+    assign decode_next[outcome] = (older_blocked & full_next[outcome][~older_next[outcome]] & ~read_over_read[outcome]) ? ~older_next[outcome] : older_next[outcome];
   end
 
   // The port is ready from reset because both buffers are free. The top
