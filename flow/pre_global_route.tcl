@@ -1,15 +1,35 @@
 # ------------------------------------------------------------------
-# pre_global_route.tcl   setup-only repair after global routing
+# pre_global_route.tcl   repair after global routing
 # ------------------------------------------------------------------
 # The flow's repair after global routing takes no iteration limit of its
 # own. Where an endpoint is out of reach it goes round for hours, so setup
-# repair gets the same cap as after the tree. Hold is repaired after the
-# tree only: after global routing it went over 1,000 iterations (run 06)
-# and 2,000 (run 05) adding buffers without moving the total hold slack.
+# repair gets the same cap as after the tree.
+#
+# Setup repair here swaps threshold voltages on paths that end at SRAM
+# inputs, and in run 11 its 610 swaps took u_mdata0 address pins from the
+# tree stage's 35 ps of hold margin to -12.2 ps at the fast corner. Hold is
+# therefore repaired again after it, with the tree stage's 35 ps at the SRAM
+# inputs alone: 43 ps of hold uncertainty on the SRAM clock pins, 35 ps over
+# the common 8 ps, and no margin elsewhere. With the common 15 ps margin on
+# every endpoint, the pass put in 1,488 buffers on run 11's global route,
+# most of them on endpoints that the tree stage had left just under 15 ps.
+# The pass is capped, since an uncapped hold repair here went over 1,000
+# iterations in run 06 and 2,000 in run 05 without moving the total slack.
 if {[info commands ::lce_repair_timing_uncapped] eq ""} {
     rename ::repair_timing_helper ::lce_repair_timing_uncapped
     proc ::repair_timing_helper {args} {
         ::lce_repair_timing_uncapped -setup -max_iterations 600 {*}$args \
             -setup_margin $::env(LCE_SETUP_MARGIN)
+
+        set sram_clock_pins {}
+        foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"]] {
+            if {[get_property $pin lib_pin_name] in {clk wclk rclk}} {
+                lappend sram_clock_pins $pin
+            }
+        }
+        puts "pre global route: [llength $sram_clock_pins] SRAM clock pins with 43 ps of hold uncertainty"
+        set_clock_uncertainty -hold 43 $sram_clock_pins
+        repair_timing -hold -hold_margin 0 -max_iterations 300 -verbose
+        unset_clock_uncertainty -hold $sram_clock_pins
     }
 }
