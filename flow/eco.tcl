@@ -2,12 +2,13 @@
 # eco.tcl   timing repair on the routed database
 # ------------------------------------------------------------------
 # Run through the flow's environment (make eco) in a build folder of its
-# own, which holds a copy of the routed run's 6_1_fill.odb as 6_0_routed.odb.
-# It writes 6_1_fill.odb again, so the flow's final report and GDS stream
-# follow unchanged.
+# own, which holds a copy of the routed run's 6_1_fill.odb as 6_0_routed.odb
+# and of its 6_final.spef as 6_0_routed.spef. It writes 6_1_fill.odb again,
+# so the flow's final report and GDS stream follow unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -16,121 +17,268 @@ set block   [ord::get_db_block]
 # ------------------------------------------------------------------
 # parasitics
 # ------------------------------------------------------------------
-# The kit has one extraction rule set, so each corner reads the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_0_routed.spef
-file delete $::env(DESIGN_NAME).totCap
+# The routed run's own extraction, read for each corner. Nets that repair
+# changes are estimated from placement.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $results/6_0_routed.spef
 }
+est::set_parasitics_src placement
 
-proc lce_eco_report {stage} {
-    set file [open $::env(REPORTS_DIR)/6_0_eco_$stage.rpt w]
-    foreach corner $::env(CORNERS) {
-        set setup [sta::worst_slack -scene $corner -max]
-        set hold  [sta::worst_slack -scene $corner -min]
-        puts $file [format "%-6s setup %8.1f ps  hold %8.1f ps" $corner $setup $hold]
-        puts [format "eco %s: %-6s setup %8.1f ps  hold %8.1f ps" $stage $corner $setup $hold]
-    }
-    puts $file [format "setup tns %.1f ps  hold tns %.1f ps" [sta::total_negative_slack -max] \
-                    [sta::total_negative_slack -min]]
-    close $file
+set file [open $reports/6_0_eco_before.rpt w]
+foreach corner $::env(CORNERS) {
+    set line [format "%-6s setup %8.1f ps  hold %8.1f ps" $corner \
+                  [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+    puts $file $line
+    puts "eco before: $line"
 }
-lce_eco_report before
+close $file
+
+# ------------------------------------------------------------------
+# cells and connections before repair
+# ------------------------------------------------------------------
+# A cell's footprint is its master without the threshold voltage suffix:
+# the LVT, RVT and SLVT cells of the kit share every pin and obstruction
+# shape, so a swap between them keeps the wires valid.
+proc lce_footprint {inst} {
+    regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} base
+    return [list $base [$inst getOrient] {*}[$inst getLocation]]
+}
+
+proc lce_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [lce_footprint $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [lce_net_pins $net]
+    }
+}
+
+# A net is routed again when its pins changed, or when one of its cells is
+# new, moved or of another footprint. Its wire goes as soon as a repair step
+# has changed it, since repair may rebuffer a net along its wire where it
+# has one.
+set ::lce_eco_nets [dict create]
+proc lce_eco_clear_wires {stage} {
+    global cells_before pins_before block
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lce_net_pins $net]} {
+            dict set ::lce_eco_nets $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [lce_footprint $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set ::lce_eco_nets [$net getName] $net
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $::lce_eco_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            dict unset ::lce_eco_nets $name
+            continue
+        }
+        dict set ::lce_eco_nets $name $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco $stage: [dict size $::lce_eco_nets] nets changed, $destroyed more wires destroyed"
+}
 
 # ------------------------------------------------------------------
 # repair
 # ------------------------------------------------------------------
-# Existing cells are locked, so that only new and resized cells move.
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
 global_route -start_incremental
 
-set ::lce_eco_nets [dict create]
 # A synchronizer's first stage ahead of a lockup latch changes place with the
 # flop before it; chains.txt is written again.
 source $::env(LCE_ROOT)/scripts/scan_sync_swap.tcl
 source $::env(LCE_ROOT)/flow/eco_clock.tcl
+lce_eco_clear_wires clock
 
 # test_mode is held by case analysis in the flow's constraints, and a held
 # net gets no slew repair, yet sign-off limits its slew in every mode.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300
-repair_timing -setup -max_iterations 300
+lce_eco_clear_wires slew
+
+# SRAM inputs get the tree stage's 35 ps of hold margin (flow/post_cts.tcl).
+set sram_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"]] {
+    if {[get_property $pin lib_pin_name] in {clk wclk rclk}} {
+        lappend sram_clock_pins $pin
+    }
+}
+set_clock_uncertainty -hold 28 $sram_clock_pins
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
+lce_eco_clear_wires hold
+
+# Removing a buffer merges the global routes of its two nets, and on the
+# routes that global_route -start_incremental builds from a routed
+# database's guides the merge stopped with GRT-0703 (run 12), so setup
+# repair removes no buffer.
+repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
+lce_eco_clear_wires setup
 
 # As after the tree, one hold pass leaves endpoints behind, and setup repair
 # can take back some of the margin.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300
-detailed_placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
-set touched [dict create]
+# ------------------------------------------------------------------
+# legalization
+# ------------------------------------------------------------------
+# Cells whose footprint is unchanged are locked, so that only new and
+# resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        dict set touched [$net getName] $net
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [lce_footprint $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-set touched [dict merge $touched $::lce_eco_nets]
-puts "eco: [dict size $touched] nets changed"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------
+# global route of the changed nets
+# ------------------------------------------------------------------
+# Every other wire stays as routed.
+lce_eco_clear_wires placed
+set touched $::lce_eco_nets
+puts "eco: [expr {[llength [$block getNets]] - [dict size $touched]}] nets keep their wires"
 global_route -end_incremental
 
-# Every signal and clock wire goes, and the whole block is routed again from
-# the guides. With only the changed nets' wires destroyed, the router read
-# every guide of the block and reported 1,993,845 markers at 30% of its
-# first pass, past 54 GB (run 09).
-set destroyed 0
+set guides 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    incr guides [llength [$net getGuides]]
+}
+puts "eco: $guides guides in the block"
+set unguided 0
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        puts "eco: $name has no guides"
+        incr unguided
     }
 }
-puts "eco: $destroyed wires destroyed"
+if {$unguided > 0} {
+    error "eco: $unguided changed nets have no guides"
+}
 write_db $results/6_0_eco_guided.odb
 
 # ------------------------------------------------------------------
-# detailed route, fill and supplies
+# detailed route of the changed nets, fill and supplies
 # ------------------------------------------------------------------
-# In run 06, 3 markers at abutting SRAM pins outlasted every iteration and
-# held the router for all of the flow's 64, so the ECO stops after 16.
-detailed_route -output_drc $reports/6_0_eco_drc.rpt -droute_end_iter 16 -verbose 1
+# A net with a ROUTED wire is taken as routed: while any net has one, the
+# router's first three passes run in its incremental mode and route only the
+# nets without a wire. Guides of the routed nets are dropped all the same, so
+# that track assignment works on the changed nets alone (21,397 wires in
+# place of 1,033,823 in run 12) rather than on every guide of the block.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+        $net clearGuides
+        incr cleared
+    }
+}
+puts "eco: guides dropped on $cleared routed nets"
+
+# Pin access over the whole block takes 18 minutes on 6 threads, and the
+# database already holds the access points of every cell that repair left
+# alone. A new or swapped cell takes those of a placed cell of its master and
+# orientation on the same M1 track phase (M2 tracks repeat every row), which
+# is the class that pin access would give it.
+set twins [dict create]
+set orphans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set key [list [[$inst getMaster] getName] [$inst getOrient] [expr {[lindex [$inst getLocation] 0] % 36}]]
+    if {[$inst getPinAccessIdx] >= 0} {
+        if {![dict exists $twins $key]} {
+            dict set twins $key $inst
+        }
+    } else {
+        lappend orphans [list $inst $key]
+    }
+}
+set pin_access "-no_pin_access"
+foreach entry $orphans {
+    lassign $entry inst key
+    if {![dict exists $twins $key]} {
+        puts "eco: no placed twin for [$inst getName] ([lindex $key 0]), pin access runs in full"
+        set pin_access ""
+        break
+    }
+    set twin [dict get $twins $key]
+    $inst setPinAccessIdx [$twin getPinAccessIdx]
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+        foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+            $iterm setAccessPoint [$point getMPin] $point
+        }
+    }
+}
+puts "eco: access points of [llength $orphans] cells taken from placed twins"
+
+# Each incremental pass still visits every tile of the block, and in run 12
+# the first one passed 24 GB at a tenth of the block on 6 threads. In run 06,
+# 3 markers at abutting SRAM pins outlasted every pass, so the ECO stops
+# after 16.
+detailed_route -output_drc $reports/6_0_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 16 -verbose 1 {*}$pin_access
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-estimate_parasitics -global_routing
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_0_eco.spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/6_0_eco.spef
+set open 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        puts "eco: [$net getName] has no wire"
+        incr open
+    }
 }
-lce_eco_report after
+if {$open > 0} {
+    error "eco: $open nets have no wire after detailed routing"
+}
 
 orfs_write_db $results/6_1_fill.odb
 file copy -force $results/6_0_routed.sdc $results/6_1_fill.sdc

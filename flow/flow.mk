@@ -95,6 +95,7 @@ eco:
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/
 	cp $(ECO_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_0_routed.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_0_routed.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_0_routed.spef
 	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -20,3 +20,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 11-tree-margins,clock tree with repair,-0.019,,0.015,,,,
 11-tree-margins,global route (setup repair),-0.019,-0.093,-0.012,0,,,
 11-tree-margins,detailed route and sign-off,-0.019,-0.17,-0.017,0,0,18824,129437
+12-eco-incremental,ECO repair on run 11 (own timing; routing stopped),-0.002,-0.002,,,,,

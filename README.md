@@ -89,10 +89,14 @@ cause in synthesis is not yet found.
 
 The ECO stage (`make eco`) repairs hold, setup and slew on the routed database,
 splits clock leaves with a sink over 70 ps and moves port registers that are far
-from the mean clock arrival to a nearby leaf of the same clock. It destroys every
-signal and clock wire and routes the block again from the guides (commit
-6f0d8c3), so it costs as much as the flow's own detailed routing, and it has not
-yet been run to its end on any database.
+from the mean clock arrival to a nearby leaf of the same clock. It now keeps the
+wires of every net that repair leaves alone and routes only the changed ones
+(runs/12-eco-incremental.rst). On run 11 its repair took setup at SS from
+-18.6 to -1.6 ps in its own timing and kept the wires of 127,801 of 131,548
+nets, but the router's incremental pass still visits every tile of the block,
+and it passed the 24 GB that the run was allowed at a tenth of the block, so
+the stage has still not been run to its end and no ECO database has been
+signed off.
 
 ## Closed and open
 
@@ -119,11 +123,13 @@ metadata channel bound of the design review, which stays open because the ports 
 fixed, the rtl check's register pairing on this machine's synthesis, and run 11's
 misses in slack and clocks. Coverage runs in CI and stays open while the peak
 run fails; mutants join CI once every bench run passes. Next: the cause of the
-register names in synthesis; the ECO stage on run 11 (about 2 hours of routing);
+register names in synthesis; the ECO stage's routing on run 11, which needs
+more memory than one incremental pass of the router got in run 12;
 clock gate enables, which after global routing were the worst setup endpoints
 because a gate's clock pin arrives some 290 ps before its registers' (cloning each
-gate near its registers is one way); and the SRAM address hold paths, which setup
-repair after global routing should not speed up past their hold margin.
+gate near its registers is one way); and a full run with the hold repair after
+global routing (flow/pre_global_route.tcl), which on run 11's global-route
+database took the SRAM inputs from -8.4 to +22.0 ps at FF.
 
 ## Tools
 
