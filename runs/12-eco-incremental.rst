@@ -60,8 +60,8 @@ the flow's ``DONT_USE_CELLS`` applied               the stage had not set them, 
 2 Repair
 --------
 
-The stage read run 11's own extraction for both corners and saw exactly
-what sign-off had seen::
+The stage read run 11's own extraction for both corners, and its worst setup
+at SS and hold at FF were sign-off's::
 
     eco before: slow   setup    -18.6 ps  hold      7.6 ps
     eco before: fast   setup    188.9 ps  hold    -17.1 ps
@@ -96,8 +96,8 @@ single leaves.
 ------------------
 
 Loading with run 11's parasitics, repair, legalization and the incremental
-global route took 14 minutes. Each attempt at the detailed route was stopped in the first
-pass, before the budget of 24 GB was passed:
+global route took 14 minutes. Each attempt at the detailed route was stopped
+in the first pass, before the budget of 24 GB was passed:
 
 =======  =====================  ==========================  ===================================
 try      guides                 pin access, allocator       memory in the first pass
@@ -132,10 +132,17 @@ block, so the memory follows the share of the block done and not the thread
 count. A whole pass would need far more than 24 GB, of the order of the 41
 to 47 GB of run 11's full first pass; that was not measured. At the pace of
 try A the pass would take about 35 minutes on 6 threads, so even with the
-memory the stage would end near an hour (14 minutes before routing, the pass,
-fill and the final report's 11 minutes), not well under it. The copied access points and the dropped guides worked as far as
-the router got (no pin without access or guide was reported) and save 18
-minutes of the stage, but they do not touch the pass itself.
+memory the stage would end near an hour (14 minutes before routing, the
+pass, fill and the final report's 11 minutes), not well under it. The copied
+access points and the dropped guides worked as far as the router got (no pin
+without access or guide was reported) and save 18 minutes of the stage, but
+they do not touch the pass itself.
+
+Run 09's ECO, which also kept the unchanged wires and every guide, passed
+54 GB at 30% of its first pass. That fits the growth of try A, so the memory
+of that attempt came from the pass itself and not from nets routed twice.
+Its 1,993,845 markers were not reproduced: every try here was stopped before
+30%, where run 11's first pass first reported markers.
 
 4 Hold after global routing
 ---------------------------
@@ -222,4 +229,5 @@ estimates for changed nets. The hold change after global routing was tried
 on run 11's global-route database only, not in a full flow run. The first
 pass's marker report of run 11 does not exist, so section 5 rests on the
 router's counts and the global-route data. ``make eco`` as committed has not
-been run to its end.
+been run to its end, and the copied access points have not been carried
+through a finished route.
