@@ -149,29 +149,38 @@ Its 1,993,845 markers were not reproduced: every try here was stopped before
 
 flow/pre_global_route.tcl now repairs hold after the setup repair, with the
 SRAM clock pins at 43 ps of hold uncertainty and no margin elsewhere, which
-gives the SRAM inputs the tree stage's 35 ps over the common 8 ps. The whole
-flow was not run with it. A script loaded run 11's ``5_1_grt.odb``, routed
-it again globally in the same session, sourced the hook and ran it, then
-legalized and routed incrementally as the flow does (1 thread, 31 min,
-4.4 GB):
+gives the SRAM inputs the tree stage's 35 ps over the common 8 ps. The flow's
+global-route step (ORFS ``do-5_1_grt``) ran with it from run 11's
+``4_cts.odb`` on 6 threads, in 54 min with a peak of 5.2 GB, and repeated run
+11's step up to the hook: 24 slew repairs, then setup repair from 1,066
+endpoints to -19.003 ps with 610 VT swaps. The hold pass then read::
 
-=========================  =================  =================  ==============
-figure                     before             after repair       after global
-                                                                 route
-=========================  =================  =================  ==============
-setup, slow                -21.5 ps           -21.5 ps           -21.5 ps
-hold, fast                 -8.5 ps            +0.1 ps            +0.1 ps
-worst SRAM input, fast     -8.4 ps            +23.2 ps           +22.0 ps
-hold buffers               none               622                622
-=========================  =================  =================  ==============
+    pre global route: 16 SRAM clock pins with 43 ps of hold uncertainty
+    [INFO RSZ-0046] Found 466 endpoints with hold violations.
+        final |       0 |     757 |            0 |    +0.2% | -10.324 | -16.597 | u_mdata0.u_ram/waddr_in[1]
+    [WARNING RSZ-0066] Unable to repair all hold violations.
 
-The pass stops short of 35 ps at ``u_mdata0.u_ram/waddr_in[1]``
-(RSZ-0066), where more delay would cost setup. A first version kept the
-common 15 ps margin on every endpoint: it put in 1,488 buffers, mostly on
-endpoints that the tree stage had left just under 15 ps, and the incremental
-global route after it, on routes loaded from the database's guides rather
-than built in the session, stopped with GRT-0116 (congestion). The in-session
-route of the second version finished without overflow.
+The incremental global route after it found no overflow. The figures below
+were read from each ``5_1_grt.odb`` with global-route parasitics.
+
+=========================  ==============  ====================
+figure                     run 11          run 11 with the hook
+=========================  ==============  ====================
+setup, slow                -19.0 ps        -19.0 ps
+setup TNS                  -93.0 ps        -109.6 ps
+hold, fast                 -12.2 ps        +0.5 ps
+hold TNS                   -45.9 ps        0.0 ps
+worst SRAM input, fast     -12.2 ps        +25.5 ps
+hold buffers added here    none            757
+=========================  ==============  ====================
+
+The pass stops short of 35 ps at ``u_mdata0.u_ram/waddr_in[1]``, where more
+delay would cost setup, and the buffers cost 16.6 ps of setup TNS. A first
+version kept the common 15 ps margin on every endpoint; on run 11's
+``5_1_grt.odb`` it put in 1,488 buffers, mostly on endpoints that the tree
+stage had left just under 15 ps, and its incremental global route, on routes
+loaded from the database's guides rather than built in the session, stopped
+with GRT-0116 (congestion). The detailed route after the hook was not run.
 
 5 Markers of run 11's first routing pass
 ----------------------------------------
@@ -225,8 +234,9 @@ share.
 No ECO database was routed, so ``signoff run`` of slack, clocks, electrical
 and routing was not run on one, and run 11's misses in slack and clocks
 stand. The repair figures in section 2 are the stage's own, with placement
-estimates for changed nets. The hold change after global routing was tried
-on run 11's global-route database only, not in a full flow run. The first
+estimates for changed nets. The hold change after global routing went
+through the global-route step only; detailed routing and sign-off after it
+were not run. The first
 pass's marker report of run 11 does not exist, so section 5 rests on the
 router's counts and the global-route data. ``make eco`` as committed has not
 been run to its end, and the copied access points have not been carried

@@ -128,8 +128,9 @@ more memory than one incremental pass of the router got in run 12;
 clock gate enables, which after global routing were the worst setup endpoints
 because a gate's clock pin arrives some 290 ps before its registers' (cloning each
 gate near its registers is one way); and a full run with the hold repair after
-global routing (flow/pre_global_route.tcl), which on run 11's global-route
-database took the SRAM inputs from -8.4 to +22.0 ps at FF.
+global routing (flow/pre_global_route.tcl), which in the global-route step
+from run 11's tree database took the SRAM inputs at FF from -12.2 to
++25.5 ps.
 
 ## Tools
 
