@@ -80,7 +80,7 @@ module lce_west_return (
   logic [SLOTS-1:0]  slot_valid;
   logic [SLOTS-1:0]  slot_zero;
   logic [5:0]        slot_id   [SLOTS];
-  logic [1023:0]     slot_data [SLOTS];
+  logic [SLOTS-1:0][1023:0] slot_data;
   logic [1:0]        head;
   logic [1:0]        tail;
   logic [1:0]     stage_beat;

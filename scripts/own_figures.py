@@ -21,7 +21,8 @@ CHAIN_SPREAD_LIMIT = 8
 HOLD_AREA_LIMIT_PCT = 8.0
 UTILIZATION_TARGET_PCT = 48.0
 UTILIZATION_TOLERANCE_PCT = 1.0
-INSTANCE_TARGET = 50000
+# the planned size of the specification, corrected after trial synthesis
+INSTANCE_TARGET = 130000
 INSTANCE_TOLERANCE = 0.10
 
 # Cells of these LEF classes carry no function: fill, decap and well taps.
