@@ -43,10 +43,11 @@ form. Uncompressed is always allowed.
 ====================
 
 The block is made of the units below, one or more modules each, one module per
-file. Cell counts are estimates until the first synthesis.
+file. The last column is the first estimate of each unit's cells, made before
+any synthesis.
 
 ====================  ======================================================  ====================================  ======
-unit                  function                                                main storage                          cells
+unit                  function                                                main storage                          first
 ====================  ======================================================  ====================================  ======
 ``lce_west_if``       west port registers, store beat gather, read request    4-slot assembly buffer (1,152 bits),  5,000
                       queue, zero answers, read return staging                4-entry read queue, 3 x 1,024-bit
@@ -64,16 +65,51 @@ unit                  function                                                ma
 ``lce_mbist``         March C- engine on ``clk``                              flip-flops                            1,000
 ====================  ======================================================  ====================================  ======
 
-The estimate totals about 54,000 placed instances with scan, clock tree,
-repair buffers and the BIST muxes in the macro wrappers. The first synthesis at
-32 lanes gave about 105,000 cells, twice the estimate, and the die of
-section 6 is sized from it. ``LANES`` (16 or 32,
-default 32) sets the compressor's word lanes. At 32 lanes a line is evaluated
-in one cycle per stage and a line can enter every cycle. At 16 lanes the lanes
+The first estimate totalled about 54,000 placed instances with scan, clock
+tree, repair buffers and the BIST muxes in the macro wrappers. ``LANES`` (16
+or 32) sets the compressor's word lanes. At 32 lanes a line is evaluated in
+one cycle per stage and a line can enter every cycle. At 16 lanes the lanes
 take a line in two halves, so a line can enter every second cycle and the
-compressor's latency grows by one cycle. The west port delivers a line every 4
-cycles at most, so throughput is the same at either setting. ``LANES`` is set
-after the first synthesis to come nearest 50,000 placed instances.
+compressor's latency grows by one cycle. The west port delivers a line every
+4 cycles at most, so throughput is the same at either setting. The first
+synthesis at 32 lanes gave about 105,000 cells, and 16 lanes, the smallest
+setting, is used. Trial synthesis at 16 lanes then gave 111,210 cells, most of
+them in line-wide registers, so the planned size is corrected to about
+130,000 placed instances. Nothing is added to reach a size and no function is
+cut.
+
+The synthesis of commit 020f076 (run 15), with the widened east channels, is
+broken down by unit below. Sequential cells are flops, clock gates and
+latches. Combinational cells are given to the unit of the first register or
+macro whose input cone reaches them (scripts/unit_breakdown.py).
+
+========================  ==========  =============  =======
+unit                      sequential  combinational  cells
+========================  ==========  =============  =======
+``lce_meta``              3,604       22,118         25,722
+``lce_merge``             4,185       16,676         20,861
+``lce_compressor``        4,329       14,726         19,055
+``lce_west_if``           5,776       12,646         18,422
+``lce_east_if``           3,815       12,654         16,469
+``lce_decompressor``      3,462       12,478         15,940
+``lce_csr``               459         2,491          2,950
+``lce_ort``               416         1,466          1,882
+``lce_mbist``             101         1,723          1,824
+``lce_tap``               102         328            430
+macro wrappers            0           578            578
+reset synchronizers       4           2              6
+other                     0           19             19
+total                     26,253      97,798         124,051
+========================  ==========  =============  =======
+
+From synthesis to the final database run 11 grew by 16% (111,210 cells to
+129,437 placed instances), in scan lockup latches, the clock tree, hold
+buffers and repair buffers. At that growth the synthesis above would place
+about 144,000 instances, over the planned size by 11%. The excess is the
+revised east channels (wider port, holding and line registers), the three
+line slots of the west return staging and the decompressor's copies of its
+selects, each added for a throughput or timing miss that the bench or a
+placement showed.
 
 2.1 Store path
 --------------
