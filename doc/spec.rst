@@ -1022,26 +1022,30 @@ pins.
 ------------
 
 The die is a rectangle 1.5 times as tall as wide at 48% starting
-utilization, sized from the synthesized area. The areas that size it are
-below, from the early estimate and from the first synthesis, which gave about
-105,000 cells, 21,700 of them flops, at 32 lanes. The outline is fixed from
-the synthesis at RTL freeze.
+utilization, sized from the synthesized area by flow/floorplan.py. The areas
+that size it are below, from the early estimate, from the first synthesis
+(about 105,000 cells at 32 lanes) and from the synthesis of run 15 (commit
+020f076, 124,062 cells at 16 lanes, with the widened east channels). The
+outline is fixed from the synthesis at RTL freeze.
 
-========================================  ==========  ===============
-item                                      estimate    first synthesis
-========================================  ==========  ===============
-standard cells                            7,000 um2   14,074 um2
-scan flop increment                       included    1,574 um2
-6 x ``fakeram7_128x64`` (16.72 x 21.60)   2,167 um2   2,167 um2
-5 x ``fakeregfile_64x64`` (8.36 x 28.00)  1,170 um2   1,170 um2
-total                                     10,337 um2  18,985 um2
-core at 48%                               21,536 um2  39,552 um2
-========================================  ==========  ===============
+========================================  ==========  ===============  ==========
+item                                      estimate    first synthesis  run 15
+========================================  ==========  ===============  ==========
+standard cells                            7,000 um2   14,074 um2       17,099 um2
+scan flop increment                       included    1,574 um2        1,907 um2
+6 x ``fakeram7_128x64`` (16.72 x 21.60)   2,167 um2   2,167 um2        2,167 um2
+5 x ``fakeregfile_64x64`` (8.36 x 28.00)  1,170 um2   1,170 um2        1,170 um2
+total                                     10,337 um2  18,985 um2       22,344 um2
+core at 48%                               21,536 um2  39,552 um2       46,550 um2
+========================================  ==========  ===============  ==========
 
-A core of width w and height 1.5 w gives w = sqrt(39,552 / 1.5) = 162.4 um.
-The core is 161.46 um by 244.35 um (48.1%), and with a margin of 2.16 um on
-every side the die is 165.78 um wide and 248.67 um tall. The estimate would
-have given a die of about 120 um by 180 um.
+A core of width w and height 1.5 w gives w = sqrt(46,550 / 1.5) = 176.2 um.
+Run 15's core is 175.50 um by 265.41 um (47.97%), and with a margin of 2.16
+um on every side its die is 179.82 um wide and 269.73 um tall, 48,503 um2.
+That is over the outline goal of the specification's limits (48,000 um2) by
+1%, because of the growth given in section 2. The first synthesis gave a die
+of 165.78 um by 248.67 um, and the estimate would have given one of about
+120 um by 180 um.
 
 6.2 Arrangement
 ---------------
