@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {{
     puts $out "INST [$inst getName] [$master getType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }}
 foreach bterm [$block getBTerms] {{
+    if {{[$bterm getSigType] in {{POWER GROUND}}}} {{
+        continue
+    }}
     foreach pin [$bterm getBPins] {{
         foreach box [$pin getBoxes] {{
             puts $out "PIN [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
