@@ -80,3 +80,30 @@ in other units.
 The picture shows the placed block, standard cells coloured by unit
 (scripts/unit_picture.py).
 
+3 Clock tree, stopped in repair
+-------------------------------
+
+The tree stage built the tree, balanced ``ctl_clk`` to ``clk`` and split
+long leaves in 20 min, then spent 25 min in its setup repair, which had
+reached -85.8 ps after 180 of its 600 iterations when it was stopped to end
+within the session. ``4_1_balanced.odb``, written before the repair, gives
+the arrivals below at the slow corner with placement parasitics.
+
+==============================================  ======================
+figure                                          run 15
+==============================================  ======================
+clock gates after cloning                       1,159
+gate clock pin ahead of its registers           59.5 ps mean, 17 to 69
+gated registers' arrival                        414 to 485 ps
+free registers' arrival                         431 to 587 ps, mean 465
+mean register arrival, slow and fast            459.5 ps, 296.5 ps
+``clk`` minus ``ctl_clk`` mean arrival          -9.1 ps (13 buffers)
+clock leaves split                              4
+setup at the start of repair, slow              about -110 ps
+==============================================  ======================
+
+The gate clones hold the gate lead at about 60 ps as in run 13. The free
+registers' latest arrival (587 ps) belongs to a leaf far from its sinks,
+which the split at 60 ps of slew did not reach. The repair's figures, hold
+repair, global routing, detailed routing, sign-off and the own checks were
+not run on this RTL.

@@ -37,8 +37,9 @@ Run 15 (runs/15-revised-rtl-placement.rst) synthesized and placed commit 020f076
 last commit that changes RTL: 124,062 cells, a die of 179.82 by 269.73 um, and
 -127.7 ps of setup at detailed placement against the -47 ps bound, on an east port
 id that still reaches the decompressor through logic, on metadata paths that
-`lce_meta.sv` has had since run 10 and on two gate enables. Its tree stage was
-started and is described in its record. Run 13 (runs/13-gate-clones-east-widths.rst)
+`lce_meta.sv` has had since run 10 and on two gate enables. Its tree stage built
+the tree (clock gates 60 ps ahead of their registers, `ctl_clk` within 9.1 ps of
+`clk`) and was stopped in its setup repair at -85.8 ps, to end within the session. Run 13 (runs/13-gate-clones-east-widths.rst)
 is the first placement of the widened channels and of the clock gate clones. CI
 (`make ci`) passed on a fresh clone of commit 020f076 (48 min, 4 passed, 0 failed),
 beside run 15. Later commits change documents, records, open items, the bump feed
