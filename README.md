@@ -66,7 +66,7 @@ are of commit 020f076 with seed 1, and every other figure names its run.
 | static IR drop | 2.4% at the workload's power | VDD 1.59%, VSS 1.74% (estimate, old RTL and half-partial workload) | run 11 |
 | DRC, LVS | clean | pass (old RTL; LVS traced to cell pins, the kit has no device deck) | run 11 |
 
-## This pass
+## Changes since run 11
 
 | change | commits | effect |
 |---|---|---|
@@ -98,8 +98,8 @@ four-state reset, BIST through the TAP with done and pass for all 11 macros).
 
 Open, each in signoff/pending with its figure and cause:
 
-- Throughput of the peak, joins and workload runs. Three rounds of RTL changes in
-  this pass took the peak from 4.694 / 4.236 to 4.090 / 4.033 cycles a line. What is
+- Throughput of the peak, joins and workload runs. Three rounds of RTL changes since run 11
+  took the peak from 4.694 / 4.236 to 4.090 / 4.033 cycles a line. What is
   left is merge entries all taken: an entry lives about 54 cycles against the 64
   that 16 entries cover at full rate, because old-line fetches wait on `e_rr` behind
   read returns that the fabric's latency spread bunches while `w_rr` drains at
