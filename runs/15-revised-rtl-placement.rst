@@ -1,7 +1,7 @@
 Run 15: placement of the revised RTL
 ====================================
 
-Run 15 places the RTL of this pass's last commit that changes RTL, 020f076:
+Run 15 places the RTL of commit 020f076, the last commit that changes RTL:
 the widened east channels, the stall fixes of three rounds, the timing
 rebuild of the decompressor and east write units after run 13, and the
 packed west return staging. It ran ``make place`` and then ``make cts`` with
