@@ -107,6 +107,11 @@ and merge groups did not appear in run 10's placement (-11.4 ps), and
 effects of the larger faults until a placement without them shows
 otherwise.
 
+.. image:: 13-placed-units.png
+
+The picture shows run 13's placed block, standard cells coloured by unit
+(scripts/unit_picture.py).
+
 3 Clock tree
 ------------
 
