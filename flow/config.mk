@@ -7,7 +7,7 @@ export LCE_PLAN   = $(LCE_BUILD)/plan
 
 export DESIGN_NAME = lce
 export PLATFORM    = asap7
-export NUM_CORES   = 8
+export NUM_CORES   = 7
 
 KIT = $(FLOW_HOME)/platforms/asap7
 
