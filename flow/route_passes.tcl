@@ -7,10 +7,13 @@
 # Run 11's first pass so grew to 42 GB and its second to 47.7 GB. With
 # 14-gcell tiles the first pass grew by 4.1 GB to a tenth of the block,
 # against 9.3 GB with the router's 7 (run 17, on run 11's global route).
-# The three passes that route every net therefore get wider tiles, and
-# the later passes, which reroute only tiles with markers, keep the
-# router's own schedule. The router widens those later tiles where a
-# batch is congested, and run through this schedule it does not.
+# The first two passes that route every net therefore get wider tiles.
+# The third takes the router's own 7-gcell tiles: on 14-gcell tiles it
+# had done a fifth of the block after 56 minutes in run 20 (31 GB),
+# where the first pass took 44 minutes and the second 10. The later
+# passes, which reroute only tiles with markers, keep the router's own
+# schedule. The router widens those later tiles where a batch is
+# congested, and run through this schedule it does not.
 #
 # Sourced after detailed_route -single_step_dr, which stops after track
 # assignment.
@@ -59,7 +62,7 @@ proc lce_route_passes {tile every_net_ripup {limit 65}} {
     set passes [list \
         [list $tile 0                       3 8 0 8 0.950 $every_net_ripup 1] \
         [list $tile [expr {-2 * $tile / 7}] 3 8 8 8 0.950 $every_net_ripup 1] \
-        [list $tile [expr {-5 * $tile / 7}] 3 8 8 8 0.950 $every_net_ripup 1] \
+        [list 7     -5                      3 8 8 8 0.950 $every_net_ripup 1] \
         {*}$::lce_route_schedule]
     set pass 0
     foreach step [lrange $passes 0 [expr {$limit - 1}]] {
