@@ -9,8 +9,10 @@
 # against 9.3 GB with the router's 7 (run 17, on run 11's global route).
 # The first two passes that route every net therefore get wider tiles.
 # The third takes the router's own 7-gcell tiles: on 14-gcell tiles it
-# had done a fifth of the block after 56 minutes in run 20 (31 GB),
-# where the first pass took 44 minutes and the second 10. The later
+# had done a fifth of the block after 56 minutes in run 20 (31 GB). On
+# 7-gcell tiles (run 22) it grew from 25.8 GB to 40.2 GB over its first
+# 30% and then held near 41 GB, above what a 48 GB machine leaves for
+# anything else, so run 22 ran it with swap space added. The later
 # passes, which reroute only tiles with markers, keep the router's own
 # schedule. The router widens those later tiles where a batch is
 # congested, and run through this schedule it does not.

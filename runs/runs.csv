@@ -36,3 +36,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 20-timing-met-at-global-route,clock tree with repair,-0.030,,0.014,,,22019,139914
 20-timing-met-at-global-route,global route with repair,0.014,0.0,0.003,0,,22054,140318
 21-read-queue-flag,detailed placement (ideal clocks),-0.135,-34.87,-0.007,,,,
+22-clean-rebuild,detailed placement (ideal clocks),-0.178,-34.77,-0.008,,,,
+22-clean-rebuild,clock tree with repair,-0.030,,0.014,,,,
+22-clean-rebuild,global route with repair,0.014,0.0,0.003,0,,,
+22-clean-rebuild,detailed route after three passes (stopped in the fourth),,,,,6386,,

@@ -12,7 +12,13 @@ read_db $::env(PROBE_ODB)
 set tile $::env(PROBE_TILE)
 puts "probe: $::env(PROBE_THREADS) threads, tiles of $tile gcells"
 
-detailed_route -no_pin_access -single_step_dr -verbose 1 \
+# PROBE_PIN_ACCESS=1 runs the router's pin access, as the flow's detailed
+# routing does, for a database from global routing.
+set pin_access [list -no_pin_access]
+if {[info exists ::env(PROBE_PIN_ACCESS)] && $::env(PROBE_PIN_ACCESS)} {
+    set pin_access {}
+}
+detailed_route {*}$pin_access -single_step_dr -verbose 1 \
     -output_drc $::env(PROBE_OUT)/drc.rpt
 
 # size offset maze_iterations drc_cost marker_cost fixed_shape_cost decay ripup follow_guide

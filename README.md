@@ -33,8 +33,14 @@ return staging lines, and the timing rebuilds of runs 15 to 19.
 Run 20 (runs/20-timing-met-at-global-route.rst) met timing at global routing with
 the flow's own constraints and parasitics: +13.8 ps of setup at SS and +2.8 ps of
 hold at FF, no overflow, 140,318 instances and hold buffers at 4.05% of cell area.
-Its detailed routing was started on the flow of commit a067f6c; its sign-off has not
-been run, so no sign-off figure yet describes the frozen RTL. The last routed
+Its detailed routing was lost with the machine it ran on. Run 22
+(runs/22-clean-rebuild.rst) rebuilt the frozen RTL by `make signoff` from an empty
+build folder on a new machine, with the flow of commit 570dfb5: every figure to
+global routing equals run 20's (placement -177.9 ps, global routing +13.8 ps setup and
++2.8 ps hold) in about an hour, so the flow repeats exactly at its pinned 7 threads.
+Its detailed routing was stopped after 3 h 22 min, in its fourth pass with 4,764
+markers left, since it could not end within the session; no sign-off figure yet
+describes the frozen RTL. The last routed
 database with a full sign-off report is still run 11 (RTL of commit 0f573ae, the old
 east widths); its figures remain in signoff/pending and in the table below, marked
 as the old RTL's. Runs 16 to 19 placed the RTL changes that led to run 20, and run 17
@@ -84,6 +90,8 @@ are of commit de99553 with seed 1, and every other figure names its run.
 | split clock leaves fed beside the leaf buffer | 1355f83 | no register behind a split leaf 138 ps late, as in run 15 |
 | detailed routing's first passes on 14-gcell tiles, layer adjustments at global routing | 0e53c05 to 07d76dc | first-pass memory growth to a fifth of the block 9.7 GB against 22.3 GB (run 17 probes) |
 | `e_wd_last` reset | de99553 | the four-state reset simulation of the RTL passes again |
+| flow pinned at 7 threads | 24a1b09 | run 22 repeats run 20 exactly to global routing on another machine |
+| third full routing pass on the router's 7-gcell tiles | 570dfb5 | the pass took 86 min (run 20: a fifth of the block in 56 min on 14-gcell tiles), but the router grew to 42.2 GB (run 22) |
 
 ## Closed and open
 
@@ -115,7 +123,12 @@ Open, each in signoff/pending with its figure and cause:
   to -134.5 ps in runs 19 to 21, so the bound reads the placer's spread as much as
   the RTL.
 - The level on the frozen RTL: detailed routing, sign-off and the own checks on its
-  final netlist have not been completed. Run 11's misses (setup at SS, hold at FF,
+  final netlist have not been completed. Run 22's routing left 37,245, 7,762 and
+  6,386 markers after its first three passes, spread over the whole block. A third of
+  those that outlast the first passes are signal wires against the VDD and VSS via
+  stacks from the M2 rails to the M5 straps, which stand every 2.7 um; the largest
+  other group is M2 end-of-line keep-out at the pins of scan flops and OA211x2 cells in
+  clusters at about 70% local utilization. Run 11's misses (setup at SS, hold at FF,
   port skew at the port registers, clock slew at TT, and the rtl check's register
   names, whose cause is fixed in synthesis) stand until then.
 - The ECO stage's routing, which needed about 45 GB in the router's incremental pass
