@@ -111,7 +111,31 @@ routing with the markers left after the third pass: red where VDD or VSS
 is among a marker's sources, blue otherwise. The red ones stand in
 columns, along the M5 straps.
 
-STRAP_PROBE_PLACEHOLDER
+A probe tested the first cause after routing was stopped: the grid of
+run 22's global-route database was rebuilt with the core M5 straps at
+5.4 um (scripts/route_strap_probe.tcl) and the router's first pass run
+on it alone, with the flow's settings (scripts/route_probe.sh with
+PROBE_PIN_ACCESS=1, 14-gcell tiles, 12 threads, beside a CI run on 3):
+
+==========================================  ===========  ===========
+first pass                                  M5 at 2.7    M5 at 5.4
+                                            (run 22)     (probe)
+==========================================  ===========  ===========
+M2-to-M5 supply vias                        58,248       29,862
+markers                                     37,245       32,410
+with a supply net among their sources       5,229        2,518
+of those, M3 spacing to VDD or VSS          3,365        1,563
+time                                        39 min       47 min
+router's memory, peak                       28.6 GB      26.5 GB
+==========================================  ===========  ===========
+
+Halving the straps halved the supply markers and took 13% off the
+first pass's count; the M2 end-of-line markers at the cells' pins stay
+(8,546 against 8,162 in the report). The straps went to 2.7 um for the
+VSS drop at row ends beside macro halos (runs 06 and 09, 3.06% and
+2.52% against 2.4% at 5.4 um), so the kit's pitch everywhere would trade
+routing for that drop. Neither the probe's grid nor its later passes
+were taken further, and no drop was computed for it.
 
 3 Not done
 ----------
@@ -119,4 +143,10 @@ STRAP_PROBE_PLACEHOLDER
 No routed database, sign-off run, hand-off view or own check on the
 final netlist came out of run 22: the whole flow to global routing took
 about an hour, but detailed routing had taken 3 h 22 min and four
-passes with 4,764 markers left when it was stopped.
+passes with 4,764 markers left when it was stopped. The next run's
+changes that this record supports: M5 straps at 5.4 um away from the
+row ends beside macro halos, keeping 2.7 um there, with the drop
+computed at global routing before routing; and the third full pass
+back on 14-gcell tiles or left out, since on 7-gcell tiles it needs
+42 GB. Cell padding on SDFHx1 and OA211x2 for their pin access is a
+further candidate, which no probe has tried.

@@ -44,10 +44,10 @@ describes the frozen RTL. The last routed
 database with a full sign-off report is still run 11 (RTL of commit 0f573ae, the old
 east widths); its figures remain in signoff/pending and in the table below, marked
 as the old RTL's. Runs 16 to 19 placed the RTL changes that led to run 20, and run 17
-measured the router's memory on run 11's database. CI (`make ci`) passed on a fresh
-clone of commit dcd50ad, with an empty HOME and the flow on 3 threads beside run 20's
-detailed routing (30 min, 4 passed, 0 failed); later commits change records,
-documents and open items only.
+measured the router's memory on run 11's database. CI (`.ci/run`, which calls `make ci`) passed on a fresh
+clone of commit 01cc920, with an empty HOME and the flow on 3 threads beside a routing
+probe (29 min, 4 passed, 0 failed); later commits change records, documents and open
+items only.
 
 The table gives the customer's targets against what has been measured. Bench figures
 are of commit de99553 with seed 1, and every other figure names its run.
@@ -135,9 +135,12 @@ Open, each in signoff/pending with its figure and cause:
   on run 11. Its passes now run on 28-gcell tiles and were checked only on the
   platform's small design (run 17).
 
-Next: detailed routing and one `make signoff` of the frozen RTL from a clean checkout,
-the ECO stage on that routed database, and the merge entries' lifetime for the peak
-runs.
+Next: the core M5 straps at the kit's 5.4 um away from the row ends beside macro
+halos (a probe on run 22's database halved the supply markers of the first routing
+pass, 5,229 to 2,518, and took its count from 37,245 to 32,410), the third full
+routing pass back within the machine's memory, then detailed routing and one
+`make signoff` of the frozen RTL from a clean checkout, the ECO stage on that routed
+database, and the merge entries' lifetime for the peak runs.
 
 ## Tools
 
