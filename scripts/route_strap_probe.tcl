@@ -40,9 +40,6 @@ set stacks 0
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] && [$box getTechLayer] ne "NULL"} {
-                continue
-            }
             if {[$box isVia]} {
                 set via [$box getBlockVia]
                 if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
