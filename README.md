@@ -50,7 +50,7 @@ probe (29 min, 4 passed, 0 failed); later commits change records, documents and 
 routing probe script scripts/route_strap_probe.tcl, which CI does not run.
 
 The table gives the customer's targets against what has been measured. Bench figures
-are of commit de99553 with seed 1, and every other figure names its run.
+are of commit de99553 with seed 1, and every other figure names its run: run 20 is the RTL of commit de99553 with the flow of commit a067f6c, whose figures to global routing run 22 (the same RTL, flow of commit 570dfb5) repeated exactly, and run 11 is the old RTL of commit 0f573ae.
 
 | target | limit | measured | source |
 |---|---|---|---|
