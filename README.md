@@ -45,9 +45,8 @@ database with a full sign-off report is still run 11 (RTL of commit 0f573ae, the
 east widths); its figures remain in signoff/pending and in the table below, marked
 as the old RTL's. Runs 16 to 19 placed the RTL changes that led to run 20, and run 17
 measured the router's memory on run 11's database. CI (`.ci/run`, which calls `make ci`) passed on a fresh
-clone of commit 01cc920, with an empty HOME and the flow on 3 threads beside a routing
-probe (29 min, 4 passed, 0 failed); later commits change records, documents and the
-routing probe script scripts/route_strap_probe.tcl, which CI does not run.
+clone of commit 6fc4533, with an empty HOME and the flow on 7 threads (22 min, 4 passed,
+0 failed); later commits change the README only.
 
 The table gives the customer's targets against what has been measured. Bench figures
 are of commit de99553 with seed 1, and every other figure names its run: run 20 is the RTL of commit de99553 with the flow of commit a067f6c, whose figures to global routing run 22 (the same RTL, flow of commit 570dfb5) repeated exactly, and run 11 is the old RTL of commit 0f573ae.
