@@ -38,13 +38,22 @@ model:
 # ------------------------------------------------------------------
 # sign-off
 # ------------------------------------------------------------------
-# The whole level from a clean checkout: flow to GDS, hand-off views, the
-# sign-off command and the project's own checks. Every step runs, and the
-# target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: handoff sources
-	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/lce $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks CHECKS_FLOW=$(FLOW_BUILD) || failed="$$failed own-checks"; \
+# The whole level from a clean checkout: flow to GDS, the swap ECO (the
+# database that signs off), then side by side the sign-off command and, in
+# turn, the hand-off views and the project's own checks, all on the ECO's
+# database. Every step runs, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_OUT  := build/signoff/lce
+
+signoff: signoff-db sources
+	@mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_OUT).rc; failed=""; \
+	( $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) \
+	      $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).out 2>&1; echo $$? > $(SIGNOFF_OUT).rc ) & \
+	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(SIGNOFF_BUILD) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory own-checks CHECKS_FLOW=$(SIGNOFF_BUILD) || failed="$$failed own-checks"; \
+	wait; cat $(SIGNOFF_OUT).out; \
+	test "$$(cat $(SIGNOFF_OUT).rc 2>/dev/null)" = 0 || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
 

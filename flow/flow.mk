@@ -91,7 +91,16 @@ ECO_RESULTS  = $(ECO_FROM)/results/asap7/lce/base
 # (make eco-swap) swaps threshold voltages only and keeps every wire.
 ECO_SCRIPT  ?= eco.tcl
 
-.PHONY: eco eco-swap
+.PHONY: eco eco-swap signoff-db
+
+# The database that signs off: the swap ECO of the routed run, in a build
+# folder of its own, so that the routed run stays as it was. With no
+# violation the ECO swaps nothing and the database equals the routed one.
+SIGNOFF_BUILD ?= $(FLOW_ROOT)/build/signoff-db
+
+signoff-db: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-swap \
+	    ECO_FROM=$(FLOW_BUILD) FLOW_BUILD=$(SIGNOFF_BUILD)
 
 eco-swap:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco ECO_SCRIPT=eco_swap.tcl
@@ -125,8 +134,8 @@ FLOW_SESSION = start=$$(date +%s); \
 
 .PHONY: handoff handoff-views handoff-check sources
 
-handoff: final
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
+handoff: signoff-db
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views FLOW_BUILD=$(SIGNOFF_BUILD)
 
 # The views alone, for a run that was built by other targets (make eco),
 # then read back.
