@@ -870,9 +870,19 @@ cluster of at most 32 registers within 40 um (half perimeter) from an
 ``ICGx4`` at the cluster's centre, with the enable and test enable of the
 original. Each clone's clock pin then leads its registers by about 60 ps.
 
-The SRAM clock pins are taken off the clock net before the tree is built and
-joined afterwards to the leaf of the nearest register on the free clock, so
-the macros are clocked with the flops around them. The ``ctl_clk`` tree is
+The SRAM clock pins are taken off the clock net before the tree is built.
+Afterwards each pin gets a ``BUFx12f`` of its own, fed from the net that feeds
+the leaf buffer of the nearest register on the free clock, so the macros are
+clocked at the level of the flops around them. An SRAM clock pin is 25 fF, as
+much as some forty flops, and on a register leaf it slowed that leaf's
+registers by about 30 ps and broke the clock slew limit at TT on them (run 23).
+
+The tree builder's fifth level drives its leaf buffers from one ``BUFx8``,
+and where registers are sparse one such net can reach about 100 um across a
+corner of the block. A trunk net with leaf buffers over 50 um from its
+driver gets, for each group of such sinks within 50 um, a ``BUFx12f``
+halfway to the group's centre, and its driver becomes a ``BUFx16f``. The
+``ctl_clk`` tree is
 balanced to ``clk`` by buffers at its root (3.1). A leaf whose slowest sink
 sees more than 60 ps of slew at SS with placement parasitics is split after
 the tree, so that a far register gets a buffer of its own and its arrival

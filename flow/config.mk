@@ -111,6 +111,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LCE_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Trunk sinks over this many um from their driver get a repeater
+# (scripts/clock_trunk_repeat.tcl); the tree's own nets reach about 45 um.
+export LCE_TRUNK_REACH        ?= 50.0
 
 # ------------------------------------------------------------------
 # routing and final report

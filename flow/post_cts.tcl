@@ -66,6 +66,21 @@ foreach entry $::lce_macro_clocks {
 }
 puts "post cts: [llength $::lce_macro_clocks] SRAM clock pins on register leaves"
 
+# Then each macro takes its clock pins off that leaf onto a buffer of its
+# own beside the leaf's buffer (scripts/clock_macro_leaf.tcl).
+source $::env(LCE_ROOT)/scripts/clock_macro_leaf.tcl
+lce_macro_clock_buffers $::lce_macro_clocks lce_macro_clock "post cts"
+
+# ------------------------------------------------------------------
+# far sinks of clock trunk nets
+# ------------------------------------------------------------------
+# Port registers at a far corner of a fifth-level trunk net were clocked up
+# to 73 ps after the mean in run 23 (scripts/clock_trunk_repeat.tcl). The
+# SRAM clock buffers above count among the trunk's sinks.
+source $::env(LCE_ROOT)/scripts/clock_trunk_repeat.tcl
+lce_repeat_far_trunks $::env(LCE_TRUNK_REACH) 50.0 lce_trunk_repeat "post cts"
+detailed_placement
+
 # ------------------------------------------------------------------
 # scan chains by clock leaf
 # ------------------------------------------------------------------
