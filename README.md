@@ -46,9 +46,19 @@ through the TAP for all 11 macros, layout figures) passed on both final netlists
 and the hand-off views of the ECO's database (GDS, LEF, Liberty and SPEF for each
 corner, netlist, stand-alone constraints for each mode, chain order, TAP map) were
 built and read back with `HANDOFF CHECK PASS` in 41 minutes.
-No `make signoff` from a clean checkout has yet run with this routing schedule, and
-the sign-off command has not yet been run whole on the ECO's database: the split
-runs and the checks still open are listed below and in the run record. CI (`.ci/run`,
+Since commit 5919458, `make signoff` signs off the swap ECO's database
+(build/signoff-db) and runs the sign-off command beside the hand-off views and the
+own checks. Run 24 is the first `make signoff` from a clean checkout of that commit
+(runs/24-clean-signoff.rst); its state is given there and under Closed and open.
+Run 25 (runs/25-tree-port-skew.rst) probed two clock tree changes, kept in commit
+3965de0: a buffer for each SRAM clock pin in place of a place on a register leaf,
+and repeaters for the far sinks of long trunk nets. From run 22's placement, at
+global routing, the `clk` port registers then lie from -36.4 to +38.9 ps of the
+mean arrival of all `clk` registers at SS (none over the 47.15 ps limit), where
+run 22 had -27.7 to +70.3 ps and 22 over, with setup +11.2 ps and hold +2.5 ps and
+no overflow; at the tree stage no clock pin is over 60 ps of slew at TT (run 22: 7,
+worst 78.6 ps). These are the project's own readings of an unrouted probe; no
+routed run has this tree yet. CI (`.ci/run`,
 which calls `make ci`) passed on a fresh clone of commit ccf920a, with an empty HOME
 and the flow on 7 threads (30 min, 4 passed, 0 failed); the commit after it changes
 this sentence only.
@@ -104,6 +114,8 @@ d11a188; run 11 is the old RTL of commit 0f573ae.
 | two every-net routing passes, then the router's marker schedule, on 14 threads | 8fff225 | detailed routing to 0 markers in 2 h 23 min and five passes (run 23), where run 22 was stopped after 3 h 22 min with 4,764 |
 | scan trace through HB delay cells; `e_rr_last` listed as an unread input; read-back of an unannotated port | 30da04e, 79a672c, d7e26d7 | chain order for the test team and the hand-off read-back on a routed run whose hold repair used HB cells |
 | threshold-voltage ECO on the routed database (`make eco-swap`) | d11a188 | 3 swaps, no wire touched: sign-off slack from -1.9 / -0.8 ps to +6.0 / +5.1 ps (run 23 ECO) |
+| `make signoff` on the swap ECO's database (`make signoff-db`), sign-off command beside the hand-off views and own checks | 5919458 | the database that signs off is the one that `make signoff` builds; the views no longer add an hour to it (run 24) |
+| a buffer for each SRAM clock pin; repeaters for far trunk sinks | 3965de0 | port registers at global routing from -27.7 / +70.3 ps (22 over) to -36.4 / +38.9 ps (none over) at SS; TT clock slew at the tree stage from 78.6 to 32.1 ps at the worst (run 25, not routed) |
 
 ## Closed and open
 
@@ -132,35 +144,33 @@ Open, each in signoff/pending with its figure and cause:
   that 16 entries cover at full rate, because old-line fetches wait on `e_rr` behind
   read returns that the fabric's latency spread bunches while `w_rr` drains at
   exactly its rate. Coverage and mutants wait for every bench run to pass, and the
-  gate-level runs fail on the same two runs (on the final netlist with other figures,
-  4.033 / 4.057 and 4.392 / 4.037, from the simulation of its tree and delays; not
-  traced).
+  gate-level runs fail on the same two runs. The synthesized netlist repeats the
+  RTL's figures and stall account exactly; the final netlist of run 23 gives others
+  (4.033 / 4.057 and 4.392 / 4.037, the same from all four starts), taking other
+  cycle-level decisions in the zero-delay simulation of its clock tree (peak run:
+  16 metadata misses against 15). Its cause is not found.
 - The outline, 0.4% over its goal (48,212 against 48,000 um2, run 20), after the west
   return staging's third line slot and the decompressor's select copies.
 - The placed timing bound: -177.9 ps at placement in run 20, whose tree stage and
   global routing then met timing, as did run 23 after the swap ECO. The same
   decompressor structure placed from -18.3 to -134.5 ps in runs 19 to 21, so the
   bound reads the placer's spread as much as the RTL.
-- Clock port skew and clock slew at TT: the rows stand with run 11's figures. On run
-  23 the own figures give the `clk` port registers 370.7 to 474.9 ps at SS about a
-  mean of 402.4 ps, 72.5 ps late at the worst against 47.1, so port skew is expected
-  to stay open; the sign-off command's clocks, sdc, constrained and exceptions checks
-  (single-threaded sessions of over 1.5 h each) and its routing, goals and record
-  checks had not ended on run 23 when this README was written.
-- A whole sign-off run of the ECO's database, and one `make signoff` from a clean
-  checkout with the routing schedule of commit 8fff225 and the swap ECO in it: the
-  swap ECO is a separate target today, and `make signoff` signs off the flow's own
-  routed database.
+- Clock port skew and clock slew at TT: the rows stand with run 11's figures and the
+  own readings of run 23 (port registers up to 73.8 ps after the mean at SS, 37 over
+  the limit; 13 clock pins over 60 ps at TT, worst 94.3 ps, all on leaves that also
+  drove SRAM clock pins). The tree changes of commit 3965de0 bring both within their
+  limits at global routing in run 25 (own readings), but no routed run has them yet.
+- The whole sign-off command on an ECO database, and a `make signoff` from a clean
+  checkout that ends: run 24 (commit 5919458, without the tree changes) was still
+  running when this README was written; see its record.
 - The full ECO stage (`make eco`), which repairs with buffers and routes the changed
   nets: on run 23 its routing pass visits every tile and had done a fifth of the block
   in about 21 minutes, so it was stopped. The swap ECO served run 23.
 
-Next: the swap ECO inside `make signoff` (its database as the one signed off), then
-one `make signoff` from a clean checkout of the frozen RTL (about 1 h to global
-routing, 2.5 h of routing) with every check and the hand-off views on the result; the
-clock leaves of the far port registers (the decompressor's select registers, up to
-+55 ps from the mean in the ECO's own list); and the merge entries' lifetime for the
-peak runs.
+Next: read run 24's sign-off results; one `make signoff` from a clean checkout with
+the tree changes of commit 3965de0 (about 1 h to global routing, 2.5 h of routing,
+then about 2.5 h of sign-off whose clock and exception audits are single-threaded);
+and the merge entries' lifetime for the peak runs.
 
 ## Tools
 
@@ -180,12 +190,13 @@ signed off.
 | `make synth floorplan place cts route final` | the flow stages, a database after each (`FLOW_BUILD=` gives a separate build folder) |
 | `make eco-swap ECO_FROM=... FLOW_BUILD=...` | threshold-voltage swaps on the worst setup and hold paths of a routed run, in a build folder of its own, keeping every wire, then the final report and GDS |
 | `make eco ECO_FROM=... FLOW_BUILD=...` | clock leaf and port register moves, slew, hold and setup repair on a routed run in a build folder of its own, routing only the changed nets, then the final report and GDS (both folders as absolute paths) |
-| `make handoff` | the flow to GDS, then `make handoff-views` |
-| `make handoff-views` | GDS, LEF, Liberty and SPEF for each corner (one session each), netlist, a stand-alone SDC for each mode, chain order and TAP map in build/flow/handoff, then `make handoff-check` |
+| `make signoff-db` | the flow to GDS, then `make eco-swap` from build/flow into build/signoff-db: the database that signs off |
+| `make handoff` | `make signoff-db`, then `make handoff-views` on build/signoff-db |
+| `make handoff-views` | GDS, LEF, Liberty and SPEF for each corner (one session each), netlist, a stand-alone SDC for each mode, chain order and TAP map in FLOW_BUILD/handoff, then `make handoff-check` |
 | `make handoff-check` | each view read back by the tool that consumes it |
 | `make sources` | the bump feed points of `[power] sources` from the floorplan, into signoff/lce.sources.toml |
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, layout figures |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` of every check, and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | from a clean checkout: `make signoff-db`, then `signoff run` of every check on build/signoff-db (10 cores, log in build/signoff/lce.out) beside the hand-off views and then the own checks on the same database; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 
 ## Layout of the repository
 
