@@ -24,14 +24,47 @@ repair 37 min. The databases after placement, the tree stage and global
 routing are identical, byte for byte (sha1), to run 22's, which was built
 from the same flow inputs on the same thread count in another folder.
 
-2 Detailed routing
-------------------
+2 Detailed routing and the stages after it
+------------------------------------------
 
-The first pass gave run 23's 37,245 markers in 54.7 minutes (run 23: 35.5;
-this one shared the cores with run 25).
+======  ========  ==========  ========================
+pass    time      markers     router's memory, peak
+======  ========  ==========  ========================
+0       54.8 min  37,245      29.3 GB
+1       78.9 min  7,762       32.7 GB
+2       54.5 min  306         41.2 GB
+3       7.0 min   3           41.2 GB
+4       0.4 min   0           41.2 GB
+======  ========  ==========  ========================
 
-3 State
--------
+The stage took 3 h 26 min (process peak 42.2 GB, no swap space used),
+against run 23's 2 h 23.5 min for the same five counts: the first two
+passes shared the cores with run 25 and with CI on a fresh clone, and the
+third ran alone but took 54.5 minutes against 40.4. Fill, the final report
+(7.5 min) and GDS followed.
 
-This record was written while the run went on; its later stages are in
-the next update of this record or of the README.
+The routed and final databases and the final netlist are identical, byte
+for byte (sha1 of ``5_2_route.odb``, ``6_final.odb`` and ``6_final.v``),
+to run 23's, so the flow from a clean checkout repeats run 23 exactly on
+this machine at these thread counts.
+
+3 Swap ECO
+----------
+
+``make signoff-db`` (``make eco-swap`` from build/flow into
+build/signoff-db): setup -1.9 ps at SS and hold -0.8 ps at FF before it,
+three cells swapped, +6.0 ps and +5.1 ps after it, as in run 23's ECO; its
+final netlist is identical (sha1) to run 23 ECO's. The ECO itself took
+about 3 minutes, and with its final report and GDS about 14.
+
+4 State at the time of writing
+------------------------------
+
+At 06:55 the sign-off command started on build/signoff-db, beside the
+hand-off views and then the own checks. Its results, and the record of its
+figures (``--record``, runs/signoff.csv), are not in this record: they were
+not out when the repository was last updated, and the next update of this
+record gives them. Since the database is run 23 ECO's, the split sign-off
+runs of run 23 ECO (runs/23-routed-signoff.rst) stand for it meanwhile;
+the clocks, sdc, constrained, exceptions, goals and record checks have
+never ended on a routed database of the frozen RTL.

@@ -49,7 +49,14 @@ built and read back with `HANDOFF CHECK PASS` in 41 minutes.
 Since commit 5919458, `make signoff` signs off the swap ECO's database
 (build/signoff-db) and runs the sign-off command beside the hand-off views and the
 own checks. Run 24 is the first `make signoff` from a clean checkout of that commit
-(runs/24-clean-signoff.rst); its state is given there and under Closed and open.
+(runs/24-clean-signoff.rst). Its databases after placement, the tree stage and
+global routing are identical, byte for byte, to run 22's, and its routed and final
+databases, final netlist and swap ECO netlist to run 23's: detailed routing gave the
+same five marker counts (37,245 to 0) in 3 h 26 min on shared cores, and the swap
+ECO the same three swaps (setup +6.0 ps at SS, hold +5.1 ps at FF after it). Its
+sign-off command, hand-off views and own checks started at 06:55 and had not ended
+when this README was last written, so the run 23 ECO figures below stand for the
+same database.
 Run 25 (runs/25-tree-port-skew.rst) probed two clock tree changes, kept in commit
 3965de0: a buffer for each SRAM clock pin in place of a place on a register leaf,
 and repeaters for the far sinks of long trunk nets. From run 22's placement, at
@@ -59,9 +66,9 @@ run 22 had -27.7 to +70.3 ps and 22 over, with setup +11.2 ps and hold +2.5 ps a
 no overflow; at the tree stage no clock pin is over 60 ps of slew at TT (run 22: 7,
 worst 78.6 ps). These are the project's own readings of an unrouted probe; no
 routed run has this tree yet. CI (`.ci/run`,
-which calls `make ci`) passed on a fresh clone of commit ccf920a, with an empty HOME
-and the flow on 7 threads (30 min, 4 passed, 0 failed); the commit after it changes
-this sentence only.
+which calls `make ci`) passed on a fresh clone of commit d344cc7, with an empty HOME
+and the flow on 4 threads (33 min, 4 passed, 0 failed); the commits after it change
+the README and run 24's record only.
 
 The table gives the customer's targets against what has been measured. Bench figures
 are of commit de99553 with seed 1, and every other figure names its run: run 20 is
