@@ -45,3 +45,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 23-routed-signoff,swap ECO (3 cells) and sign-off slack,0.006,0.0,0.005,0,,,140329
 25-tree-port-skew,tree stage (probe from run 22's placement),-0.010,,0.014,,,,
 25-tree-port-skew,global route (probe),0.0112,0.0,0.0025,0,,,
+24-clean-signoff,detailed route (clean make signoff; equal to run 23),-0.002,-0.002,-0.001,0,0,,140329
+24-clean-signoff,swap ECO inside make signoff (3 cells),0.006,0.0,0.005,0,,,140329
