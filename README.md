@@ -68,7 +68,7 @@ worst 78.6 ps). These are the project's own readings of an unrouted probe; no
 routed run has this tree yet. CI (`.ci/run`,
 which calls `make ci`) passed on a fresh clone of commit d344cc7, with an empty HOME
 and the flow on 4 threads (33 min, 4 passed, 0 failed); the commits after it change
-the README and run 24's record only.
+the README and the run records only.
 
 The table gives the customer's targets against what has been measured. Bench figures
 are of commit de99553 with seed 1, and every other figure names its run: run 20 is
