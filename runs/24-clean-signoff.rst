@@ -46,7 +46,10 @@ third ran alone but took 54.5 minutes against 40.4. Fill, the final report
 The routed and final databases and the final netlist are identical, byte
 for byte (sha1 of ``5_2_route.odb``, ``6_final.odb`` and ``6_final.v``),
 to run 23's, so the flow from a clean checkout repeats run 23 exactly on
-this machine at these thread counts.
+this machine at these thread counts. Its layout picture is therefore run
+23's (runs/23-routed-units.png, drawn from the identical ``6_final.odb``).
+
+.. image:: 23-routed-units.png
 
 3 Swap ECO
 ----------
