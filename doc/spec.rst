@@ -450,6 +450,35 @@ The store figures improve on every run. The peak run's returns lose about
 0.012 cycles a line, most likely because old lines are now fetched at a
 higher rate and share ``e_rr`` with the read returns.
 
+Every figure above was drawn with one random stream shared by all the
+processes of the bench. The order in which a simulator runs the processes
+that one clock edge wakes is not defined, and it changed with the netlist
+compiled: the final netlist of run 23 drew other stimulus from the same
+seed and gave other figures (peak 4.033 / 4.057), although the sign-off
+command proves it equal to the synthesized netlist. The testbench now
+gives each process a stream of its own (the test
+sequence, the slice model, the fabric model, the register port model, the
+background traffic and the status poller), and the RTL, the synthesized
+netlist and run 23 ECO's final netlist give the same figures; in the peak
+run the two netlists hold the same value in all 26,206 flops and on every
+port in every cycle. The figures of the frozen RTL with the separate
+streams, seed 1 from the sign-off command's bench check and seeds 1 to 20
+from scripts/seed_sweep.sh (store and return, cycles a line):
+
+==============  ===============  ===============  ==========================
+run             seed 1           seeds 1 to 20    runs that pass, of 20
+==============  ===============  ===============  ==========================
+``workload``    4.020 / 4.000    4.033 / 4.001    held by the goals, not the
+                                                  bench run
+``peak``        4.091 / 4.062    4.106 / 4.068    0
+``mixed``       4.000 / 4.004    4.000 / 4.002    11
+``joins``       4.241 / 4.000    4.218 / 4.001    0
+==============  ===============  ===============  ==========================
+
+The means move by about as much as one seed does; the mixed run, which
+passed with the shared stream at seed 1, misses the return limit by 4
+cycles in 4,096 with its own, so it is listed with the others.
+
 2.5 Metadata cache
 ------------------
 

@@ -60,14 +60,19 @@ three cells swapped, +6.0 ps and +5.1 ps after it, as in run 23's ECO; its
 final netlist is identical (sha1) to run 23 ECO's. The ECO itself took
 about 3 minutes, and with its final report and GDS about 14.
 
-4 State at the time of writing
-------------------------------
+4 Sign-off, cut short
+--------------------
 
 At 06:55 the sign-off command started on build/signoff-db, beside the
-hand-off views and then the own checks. Its results, and the record of its
-figures (``--record``, runs/signoff.csv), are not in this record: they were
-not out when the repository was last updated, and the next update of this
-record gives them. Since the database is run 23 ECO's, the split sign-off
-runs of run 23 ECO (runs/23-routed-signoff.rst) stand for it meanwhile;
-the clocks, sdc, constrained, exceptions, goals and record checks have
-never ended on a routed database of the frozen RTL.
+hand-off views and then the own checks. The working session that ran it
+ended a few minutes later, and every process of the run stopped with it:
+the command's log ends after its lock (2 of 2), size (2 of 2), placement
+(4 of 4) and structure (7 of 7) checks, all passed, with frozen, rebuilt
+and antenna not applicable; the hand-off views stopped after the GDS merge
+and the bump sources, and the own checks never started. ``make signoff``
+printed no verdict and ``--record`` wrote no runs/signoff.csv. So run 24
+gives no sign-off result beyond those four checks; the split sign-off runs
+of run 23 ECO (runs/23-routed-signoff.rst), whose database is identical,
+stand for it, and the clocks, sdc, constrained, exceptions, goals and
+record checks have never ended on a routed database of the frozen RTL.
+Run 26 repeats the whole level with the clock tree changes of run 25.

@@ -814,10 +814,13 @@ module lce_tb;
     forever begin
       @(posedge clk);
       if (traffic_on && rst_n && pool.size() > 0) begin
+        // stream 4, for the draws up to rng_select(0); nothing here waits
+        rng_select(4);
         if (st_queue.size() < traffic_depth && rand_pct(traffic_store_pct))
           traffic_store(pool[rand_range(0, pool.size() - 1)]);
         if (rd_queue.size() < traffic_depth && rand_pct(traffic_read_pct))
           push_read(pool[rand_range(0, pool.size() - 1)]);
+        rng_select(0);
       end
     end
   endtask
@@ -863,7 +866,7 @@ module lce_tb;
       @(posedge ctl_clk);
       if (poll_on && ctl_rst_n && rst_n) begin
         reg_read(REG_STATUS, value);
-        k = rand_range(0, COUNTERS - 1);
+        k = rand_range_on(5, 0, COUNTERS - 1);
         reg_read(REG_CNT_STORE + 8'(4 * k), value);
         if (!reg_aborted) begin
           if (epoch != core_resets) begin

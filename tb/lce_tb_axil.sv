@@ -69,6 +69,25 @@ module lce_tb_axil
   bit          aborted_of [int];
   longint      ar_cycle_of [int];
 
+  // This model's own random stream, so that its draws do not depend on
+  // the order in which the simulator runs the bench's processes
+  // (ref_model::rng_seed).
+  localparam int RNG_STREAM = 3;
+  function automatic longint unsigned rand64();
+    return rand64_on(RNG_STREAM);
+  endfunction
+  function automatic logic [31:0] rand32();
+    longint unsigned x;
+    x = rand64_on(RNG_STREAM);
+    return x[63:32];
+  endfunction
+  function automatic int rand_range(int lo, int hi);
+    return rand_range_on(RNG_STREAM, lo, hi);
+  endfunction
+  function automatic bit rand_pct(int percent);
+    return rand_range_on(RNG_STREAM, 0, 99) < percent;
+  endfunction
+
   function automatic int post(bit write, logic [7:0] addr, logic [31:0] data, logic [3:0] strb);
     command_t c;
     c.write = write;

@@ -87,6 +87,25 @@ module lce_tb_fabric
   // ---------------------------------------------------------------
   // address and ordering checks
   // ---------------------------------------------------------------
+  // This model's own random stream, so that its draws do not depend on
+  // the order in which the simulator runs the bench's processes
+  // (ref_model::rng_seed).
+  localparam int RNG_STREAM = 2;
+  function automatic longint unsigned rand64();
+    return rand64_on(RNG_STREAM);
+  endfunction
+  function automatic logic [31:0] rand32();
+    longint unsigned x;
+    x = rand64_on(RNG_STREAM);
+    return x[63:32];
+  endfunction
+  function automatic int rand_range(int lo, int hi);
+    return rand_range_on(RNG_STREAM, lo, hi);
+  endfunction
+  function automatic bit rand_pct(int percent);
+    return rand_range_on(RNG_STREAM, 0, 99) < percent;
+  endfunction
+
   function automatic bit overlap(logic [34:0] a, int na, logic [34:0] b, int nb);
     return (a < b + 35'(nb)) && (b < a + 35'(na));
   endfunction

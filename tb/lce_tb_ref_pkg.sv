@@ -211,23 +211,45 @@ package lce_tb_ref_pkg;
     // ---------------------------------------------------------------
     // pseudo-random numbers (xorshift64*), seeded per run
     // ---------------------------------------------------------------
-    static longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+    // Processes that draw in the same time step draw from streams of
+    // their own: the test sequence from stream 0, the slice model from 1,
+    // the fabric model from 2, the register port model from 3, the
+    // background traffic from 4 and the status poller from 5. The order in
+    // which a simulator runs the processes that one clock edge wakes is not
+    // defined, so with one shared stream the stimulus, and with it every
+    // throughput figure, changed with the netlist that was simulated.
+    // Stream 0 is seeded as the single stream was.
+    localparam int RNG_STREAMS = 6;
+    static longint unsigned rng_streams [RNG_STREAMS];
+    static int rng_current = 0;
 
     static function void rng_seed(longint unsigned seed);
-      rng_state = seed ^ 64'h9E37_79B9_7F4A_7C15;
-      if (rng_state == 0)
-        rng_state = 64'h1;
-      for (int i = 0; i < 8; i++)
-        void'(rand64());
+      for (int s = 0; s < RNG_STREAMS; s++) begin
+        rng_streams[s] = seed ^ 64'h9E37_79B9_7F4A_7C15 ^ (64'(s) * 64'hD1B5_4A32_D192_ED03);
+        if (rng_streams[s] == 0)
+          rng_streams[s] = 64'h1;
+      end
+      for (int s = 0; s < RNG_STREAMS; s++) begin
+        rng_current = s;
+        for (int i = 0; i < 8; i++)
+          void'(rand64());
+      end
+      rng_current = 0;
+    endfunction
+
+    // The draws of a process that runs without waiting between these two
+    // calls come from stream s.
+    static function void rng_select(int s);
+      rng_current = s;
     endfunction
 
     static function longint unsigned rand64();
       longint unsigned x;
-      x = rng_state;
+      x = rng_streams[rng_current];
       x ^= x >> 12;
       x ^= x << 25;
       x ^= x >> 27;
-      rng_state = x;
+      rng_streams[rng_current] = x;
       return x * 64'h2545_F491_4F6C_DD1D;
     endfunction
 
@@ -248,6 +270,26 @@ package lce_tb_ref_pkg;
 
     static function bit rand_pct(int percent);
       return rand_range(0, 99) < percent;
+    endfunction
+
+    static function longint unsigned rand64_on(int s);
+      int keep;
+      longint unsigned x;
+      keep = rng_current;
+      rng_current = s;
+      x = rand64();
+      rng_current = keep;
+      return x;
+    endfunction
+
+    static function int rand_range_on(int s, int lo, int hi);
+      int keep;
+      int x;
+      keep = rng_current;
+      rng_current = s;
+      x = rand_range(lo, hi);
+      rng_current = keep;
+      return x;
     endfunction
 
     static function line_t rand_line();
@@ -462,6 +504,18 @@ package lce_tb_ref_pkg;
 
   function automatic void rng_seed(longint unsigned seed);
     ref_model::rng_seed(seed);
+  endfunction
+
+  function automatic void rng_select(int s);
+    ref_model::rng_select(s);
+  endfunction
+
+  function automatic longint unsigned rand64_on(int s);
+    return ref_model::rand64_on(s);
+  endfunction
+
+  function automatic int rand_range_on(int s, int lo, int hi);
+    return ref_model::rand_range_on(s, lo, hi);
   endfunction
 
   function automatic longint unsigned rand64();

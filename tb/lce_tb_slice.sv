@@ -54,6 +54,25 @@ module lce_tb_slice
   logic [262:0] rr_last_payload;
   longint      rr_first_cycle;
 
+  // This model's own random stream, so that its draws do not depend on
+  // the order in which the simulator runs the bench's processes
+  // (ref_model::rng_seed).
+  localparam int RNG_STREAM = 1;
+  function automatic longint unsigned rand64();
+    return rand64_on(RNG_STREAM);
+  endfunction
+  function automatic logic [31:0] rand32();
+    longint unsigned x;
+    x = rand64_on(RNG_STREAM);
+    return x[63:32];
+  endfunction
+  function automatic int rand_range(int lo, int hi);
+    return rand_range_on(RNG_STREAM, lo, hi);
+  endfunction
+  function automatic bit rand_pct(int percent);
+    return rand_range_on(RNG_STREAM, 0, 99) < percent;
+  endfunction
+
   function automatic int free_id();
     for (int k = 0; k < 64; k++)
       if (!reads[(id_next + k) % 64].busy)
