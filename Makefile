@@ -60,7 +60,7 @@ signoff: signoff-db sources
 # ------------------------------------------------------------------
 # continuous integration
 # ------------------------------------------------------------------
-CI_STEPS = ci-bench ci-model ci-place ci-early
+CI_STEPS = ci-bench ci-bench-order ci-model ci-place ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -74,6 +74,11 @@ ci:
 # Coverage runs from RTL freeze on. Mutants join once every bench run passes.
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/ci-bench
+
+# The bench's stimulus must not follow the simulator's process order: two
+# Verilator builds (plain, line coverage) give the same port traces.
+ci-bench-order:
+	scripts/bench_order_check.sh build/bench-order
 
 ci-model: model-test
 

@@ -127,11 +127,12 @@ DR-22  A partial store opens a merge entry and   medium    A full store joins th
 The channel bound of DR-17 is removed by the wider ``e_rr`` of DR-19, and
 the throughput runs named for DR-17, DR-19 and DR-22 hold both figures to 4.0
 cycles a line. Four of them still miss it, at the frozen RTL with seed 1
-and each bench process drawing from its own random stream: the peak run
-(store 4.091, return 4.062 cycles a line), the joins run (4.241 and
-4.000), the workload run (store 4.020) and the mixed run (return 4.004);
-with the one shared stream of commit 7a6656d they were 4.090 / 4.033,
-4.205 / 4.017, 4.019 / 4.004 and 4.000 / 4.000 (specification, section
-2.4). The cause is the same in the first three. Every merge entry is taken, because an old-line fetch waits
+and the bench's race-free stimulus: the peak run (store 4.035, return
+4.053 cycles a line), the joins run (4.199 and 4.045), the workload run
+(store 4.030) and the mixed run (return 4.003); with the earlier bench,
+whose stimulus followed the simulator's process order, they were 4.090 /
+4.033, 4.205 / 4.017, 4.019 / 4.004 and 4.000 / 4.000 at commit 7a6656d
+(specification, section 2.4). The cause is the same in the first three.
+Every merge entry is taken, because an old-line fetch waits
 behind read returns bunched by the fabric's latency spread, so DR-19 and
 DR-22 stay open until those runs pass.

@@ -450,34 +450,56 @@ The store figures improve on every run. The peak run's returns lose about
 0.012 cycles a line, most likely because old lines are now fetched at a
 higher rate and share ``e_rr`` with the read returns.
 
-Every figure above was drawn with one random stream shared by all the
-processes of the bench. The order in which a simulator runs the processes
-that one clock edge wakes is not defined, and it changed with the netlist
-compiled: the final netlist of run 23 drew other stimulus from the same
-seed and gave other figures (peak 4.033 / 4.057), although the sign-off
-command proves it equal to the synthesized netlist. The testbench now
-gives each process a stream of its own (the test
-sequence, the slice model, the fabric model, the register port model, the
-background traffic and the status poller), and the RTL, the synthesized
-netlist and run 23 ECO's final netlist give the same figures; in the peak
-run the two netlists hold the same value in all 26,206 flops and on every
-port in every cycle. The figures of the frozen RTL with the separate
-streams, seed 1 from the sign-off command's bench check and seeds 1 to 20
-from scripts/seed_sweep.sh (store and return, cycles a line):
+Every figure above was drawn by a bench whose stimulus followed the order
+in which the simulator ran the processes that one clock edge wakes, which
+the language leaves open. That order changed with the netlist compiled, so
+the final netlist of run 23 drew other stimulus from the same seed and gave
+other figures (peak 4.033 / 4.057), although the sign-off command proves it
+equal to the synthesized netlist. Four causes were found and removed:
+
+* all processes drew from one random stream; each now draws from its own
+  (the test sequence, the slice model, the fabric model, the register port
+  model, the background traffic and the status poller);
+* the test sequence queued reads and changed the slice and fabric models'
+  settings at the same edge at which the models read them; an entry or a
+  setting now takes effect at the first edge after it changes (entries carry
+  the time at which they were queued, settings are sampled at the falling
+  edge), and the reads of the throughput runs and the background traffic
+  are chosen away from the edge;
+* two draws in one expression or in one call's arguments, whose order is
+  not defined, are now one to a statement;
+* Verilator evaluates both branches of a wide conditional, including one
+  that an if and else assigning one variable become, and short-circuits
+  some conditions only in some builds (the public Verilator issues 3395,
+  4982 and 7155 describe this), so a draw never stands in a conditional's
+  branch or behind another operand of ``&&``, and a drawn wide value is
+  only assigned by an if without an else.
+
+scripts/bench_order_check.sh builds the bench twice, plain and with line
+coverage (which orders the processes otherwise), and compares every port
+that the bench drives or reads in every cycle of each of the twelve bench
+runs; CI runs it. It failed on the bench with only the first cause
+removed (the register, reset, BIST and stress runs differed) and passes
+now. The signoff command's gate-level runs then give exactly the RTL's
+figures on the synthesized and the final netlist.
+
+The figures of the frozen RTL with this bench, seed 1 from the sign-off
+command's bench check and seeds 1 to 20 from scripts/seed_sweep.sh (store
+and return, cycles a line):
 
 ==============  ===============  ===============  ==========================
 run             seed 1           seeds 1 to 20    runs that pass, of 20
 ==============  ===============  ===============  ==========================
-``workload``    4.020 / 4.000    4.033 / 4.001    held by the goals, not the
+``workload``    4.030 / 4.000    4.029 / 4.001    held by the goals, not the
                                                   bench run
-``peak``        4.091 / 4.062    4.106 / 4.068    0
-``mixed``       4.000 / 4.004    4.000 / 4.002    11
-``joins``       4.241 / 4.000    4.218 / 4.001    0
+``peak``        4.035 / 4.053    4.078 / 4.054    0
+``mixed``       4.000 / 4.003    4.000 / 4.003    10
+``joins``       4.199 / 4.045    4.261 / 4.017    0
 ==============  ===============  ===============  ==========================
 
-The means move by about as much as one seed does; the mixed run, which
-passed with the shared stream at seed 1, misses the return limit by 4
-cycles in 4,096 with its own, so it is listed with the others.
+The means move by about as much as one seed does. The mixed run, which
+passed at seed 1 with the earlier stimulus, misses the return limit by 3
+cycles in 4,096 and is listed with the others.
 
 2.5 Metadata cache
 ------------------

@@ -606,6 +606,8 @@ module lce_tb;
     rst_n = 1'b0;
     st_queue.delete();
     rd_queue.delete();
+    st_queue_at.delete();
+    rd_queue_at.delete();
     foreach (reads[i])
       reads[i].busy = 1'b0;
     reads_outstanding = 0;
@@ -797,29 +799,50 @@ module lce_tb;
   int          traffic_partial_pct = 50;
   int          traffic_depth = 2;
 
+  // A store of a new line of the given kind with a partial mask, the line
+  // drawn before the mask: the order in which a simulator evaluates two
+  // calls that draw, in one expression or one call's arguments, is not
+  // defined, and Verilator may evaluate a wide conditional's both sides.
+  function automatic void push_partial(logic [32:0] line, gen_kind_t kind);
+    line_t value;
+    bytes_t mask;
+    value = gen_line(kind);
+    mask = partial_mask();
+    push_store(line, value, mask);
+  endfunction
+
   function automatic void traffic_store(logic [32:0] line);
     bytes_t mask;
     line_t value;
     value = gen_line(any_kind());
-    if (rand_pct(traffic_partial_pct))
-      mask = rand_pct(3) ? '0 : partial_mask();
-    else
-      mask = '1;
+    // A wide value drawn in one branch of an if or a conditional is drawn
+    // whichever branch is taken in some Verilator builds (the two branches
+    // become one conditional that evaluates both), so a drawn wide value is
+    // only ever assigned by an if without an else.
+    mask = '1;
+    if (rand_pct(traffic_partial_pct)) begin
+      mask = '0;
+      if (!rand_pct(3))
+        mask = partial_mask();
+    end
     // bytes that are not written carry noise
     push_store(line, value & expand_mask(mask) | rand_line() & ~expand_mask(mask), mask);
   endfunction
 
 
   task automatic traffic_process();
+    // away from the clock edge, for the reason given in throughput_run
     forever begin
-      @(posedge clk);
+      off_edge();
       if (traffic_on && rst_n && pool.size() > 0) begin
         // stream 4, for the draws up to rng_select(0); nothing here waits
         rng_select(4);
-        if (st_queue.size() < traffic_depth && rand_pct(traffic_store_pct))
-          traffic_store(pool[rand_range(0, pool.size() - 1)]);
-        if (rd_queue.size() < traffic_depth && rand_pct(traffic_read_pct))
-          push_read(pool[rand_range(0, pool.size() - 1)]);
+        if (st_queue.size() < traffic_depth)
+          if (rand_pct(traffic_store_pct))
+            traffic_store(pool[rand_range(0, pool.size() - 1)]);
+        if (rd_queue.size() < traffic_depth)
+          if (rand_pct(traffic_read_pct))
+            push_read(pool[rand_range(0, pool.size() - 1)]);
         rng_select(0);
       end
     end
@@ -1046,7 +1069,10 @@ module lce_tb;
 
     fresh = 0;
     for (int i = 0; i < stores; i++) begin
-      kind = incompressible ? GEN_RAW : workload_kind();
+      if (incompressible)
+        kind = GEN_RAW;
+      else
+        kind = workload_kind();
       target = gen_line(kind);
       if (revisit_pct > 0 && rand_pct(revisit_pct)) begin
         int pick;
@@ -1058,7 +1084,11 @@ module lce_tb;
           line = stream[pick];
           stream.push_back(line);
           opened.push_back(1'b0);
-          push_store(line, target, rand_pct(75) ? '1 : partial_mask());
+          // (a drawn wide value only in an if without an else: traffic_store)
+          mask = '1;
+          if (!rand_pct(75))
+            mask = partial_mask();
+          push_store(line, target, mask);
           continue;
         end
       end
@@ -1072,14 +1102,22 @@ module lce_tb;
         preload(line, old_value, choose_code(old_value, 4'hF));
         push_store(line, target & expand_mask(mask) | rand_line() & ~expand_mask(mask), mask);
       end else begin
-        old_value = gen_line(incompressible ? GEN_RAW : workload_kind());
+        if (incompressible)
+          kind = GEN_RAW;
+        else
+          kind = workload_kind();
+        old_value = gen_line(kind);
         preload(line, old_value, choose_code(old_value, 4'hF));
         push_store(line, target, '1);
       end
     end
     reads_wanted = stores;
     for (int i = 0; i < reads_wanted; i++) begin
-      old_value = gen_line(incompressible ? GEN_RAW : workload_kind());
+      if (incompressible)
+        kind = GEN_RAW;
+      else
+        kind = workload_kind();
+      old_value = gen_line(kind);
       preload(AREA_READ + 33'(i), old_value, incompressible ? CODE_RAW : any_fitting_code(old_value));
     end
 
@@ -1101,8 +1139,11 @@ module lce_tb;
     pushed = 0;
     preload_next = 0;
     trail_next = 0;
+    // Reads are chosen away from the clock edge, after the slice model has
+    // taken its read and the store monitor has counted this edge's store:
+    // at the edge the choice would follow the simulator's process order.
     while (pushed < reads_wanted) begin
-      @(posedge clk);
+      off_edge();
       while (rd_queue.size() < 2 && pushed < reads_wanted) begin
         // R16: now and then a read of a line whose merge entry is open
         if (revisit_pct > 0 && pushed % 32 == 31 && cnt_stores > base_stores)
@@ -1303,7 +1344,7 @@ module lce_tb;
     end
     if (second_store) begin
       st_hold = 1'b1;
-      push_store(line, gen_line(any_kind()), partial_mask());
+      push_partial(line, any_kind());
     end
     first_end = -1;
     second_start = -1;
@@ -1428,21 +1469,21 @@ module lce_tb;
           push_store(line, gen_line(any_kind()), '1);
         end
         1: begin
-          push_store(line, gen_line(any_kind()), partial_mask());
+          push_partial(line, any_kind());
           push_store(line, gen_line(any_kind()), '1);
         end
         2: begin
           push_store(line, gen_line(any_kind()), '1);
-          push_store(line, gen_line(any_kind()), partial_mask());
+          push_partial(line, any_kind());
         end
         3: begin
-          push_store(line, gen_line(any_kind()), partial_mask());
-          push_store(line, gen_line(any_kind()), partial_mask());
-          push_store(line, gen_line(any_kind()), partial_mask());
+          push_partial(line, any_kind());
+          push_partial(line, any_kind());
+          push_partial(line, any_kind());
         end
         4: begin
           push_read(line);
-          push_store(line, gen_line(any_kind()), partial_mask());
+          push_partial(line, any_kind());
           push_read(line);
         end
         default: begin
@@ -1464,9 +1505,9 @@ module lce_tb;
     fab_lat_max = 10;
     for (int gap = 0; gap < 40; gap += 4) begin
       line = AREA_POOL + 33'(192 + gap / 4);
-      push_store(line, gen_line(any_kind()), partial_mask());
+      push_partial(line, any_kind());
       st_hold = 1'b1;
-      push_store(line, gen_line(any_kind()), partial_mask());
+      push_partial(line, any_kind());
       cycles(gap);
       st_hold = 1'b0;
       wait_settled(3000);
@@ -1483,7 +1524,7 @@ module lce_tb;
     line = AREA_POOL + 33'(221);
     push_store(line, '0, '1);
     wait_settled(3000);
-    push_store(line, gen_line(GEN_BD8), partial_mask());
+    push_partial(line, GEN_BD8);
     push_store(line, gen_line(GEN_REPEAT), '0);
     wait_settled(3000);
     push_read(line);
@@ -1506,7 +1547,7 @@ module lce_tb;
     fab_lat_min = 60;
     fab_lat_max = 60;
     for (int i = 0; i < 24; i++)
-      push_store(AREA_POOL + 33'(256 + i), gen_line(any_kind()), partial_mask());
+      push_partial(AREA_POOL + 33'(256 + i), any_kind());
     wait_settled(6000);
     drain_check("merge buffer full");
 
@@ -1516,7 +1557,10 @@ module lce_tb;
     for (int delay = 0; delay < 9; delay++) begin
       line = AREA_POOL + 33'(300 + delay);
       rd_hold = 1'b1;
-      push_store(line, gen_line(any_kind()), (delay % 2 == 0) ? '1 : partial_mask());
+      if (delay % 2 == 0)
+        push_store(line, gen_line(any_kind()), '1);
+      else
+        push_partial(line, any_kind());
       push_read(line);
       release_read_at_store_beat(1 + delay % 3, delay / 3);
       wait_settled(3000);
@@ -1620,7 +1664,10 @@ module lce_tb;
     base = AREA_POOL + 33'h2_0000 + 33'(16 * 8);
     for (int i = 0; i < 8; i++) begin
       push_store(base + 33'(i), gen_line(any_kind()), '1);
-      push_store(base + ALIAS_STEP + 33'(i), gen_line(any_kind()), (i % 3 == 0) ? partial_mask() : '1);
+      if (i % 3 == 0)
+        push_partial(base + ALIAS_STEP + 33'(i), any_kind());
+      else
+        push_store(base + ALIAS_STEP + 33'(i), gen_line(any_kind()), '1);
     end
     wait_settled(3000);
     prior = obs_writebacks;
@@ -1649,7 +1696,7 @@ module lce_tb;
       hit_region(base + 33'(a) * ALIAS_STEP);
     fab_lat_min = 48;
     fab_lat_max = 48;
-    push_store(base, gen_line(GEN_BD8), partial_mask());
+    push_partial(base, GEN_BD8);
     push_store(base + 33'd1, gen_line(GEN_REPEAT), '1);
     for (int a = 3; a < 6; a++)
       push_read(base + 33'(a) * ALIAS_STEP + 33'd2);
@@ -1674,7 +1721,7 @@ module lce_tb;
     fab_lat_max = 48;
     fab_hold_fills = 1'b1;
     for (int i = 0; i < 15; i++)
-      push_store(base + 33'(i), gen_line(any_kind()), partial_mask());
+      push_partial(base + 33'(i), any_kind());
     push_read(base + 33'h7_0000 + 33'(16 * 3));
     push_read(base + 33'h7_0000 + 33'(16 * 3 + 1));
     wait_settled(6000);
@@ -1916,7 +1963,7 @@ module lce_tb;
     poll_status(ST_IDLE, 1'b1, 2000, "drain before reset");
     core_reset(10);
     push_read(pool[5]);
-    push_store(pool[9], gen_line(GEN_BD16), partial_mask());
+    push_partial(pool[9], GEN_BD16);
     cycles(SWEEP_EDGES + 4);
     drain_closed = 1'b1;
     cycles(300);
@@ -2182,7 +2229,7 @@ module lce_tb;
       enable_settle();
       for (int k = 0; k < 9; k++)
         push_store(line + 33'(16 * (enable % 4) + k), gen_line(k < 5 ? gen_kind_t'(k) : GEN_EDGE), '1);
-      push_store(line + 33'(16 * (enable % 4) + 9), gen_line(any_kind()), partial_mask());
+      push_partial(line + 33'(16 * (enable % 4) + 9), any_kind());
       push_store(line + 33'(16 * (enable % 4) + 10), '0, partial_mask());
       wait_settled(3000);
       for (int k = 0; k < 11; k++)
@@ -2247,6 +2294,26 @@ module lce_tb;
     print_figures(store_fig, return_fig);
     hold_figures("full stores behind open entries", store_fig, return_fig);
   endtask
+
+  // ---------------------------------------------------------------
+  // port trace (+port_trace): every port the bench drives or reads, once
+  // a cycle away from the clock edge, as PORT lines in the log, for
+  // scripts/bench_order_check.sh, which compares two builds' traces
+  // ---------------------------------------------------------------
+  bit port_trace_on = 1'b0;
+  initial
+    port_trace_on = $test$plusargs("port_trace");
+  always @(negedge clk)
+    if (port_trace_on)
+      $display("PORT %0d %b%b%h%h%h%b %b%b%h%h %b%b%h%h%b %b%b%b%h%h%h%b %b%b%b%h%h%b %b%b%b%b%b%b%h%h%h%h %b%b%b%b\n", cycle,
+              w_st_valid, w_st_ready, w_st_addr, w_st_data, w_st_mask, w_st_last,
+              w_rd_valid, w_rd_ready, w_rd_addr, w_rd_id,
+              w_rr_valid, w_rr_ready, w_rr_id, w_rr_data, w_rr_last,
+              e_req_valid, e_req_ready, e_req_write, e_req_addr, e_req_sectors, e_req_id, e_wd_valid,
+              e_wd_ready, e_rr_valid, e_rr_ready, e_rr_id, e_rr_data, e_rr_last,
+              s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bready, s_axil_rready, s_axil_awready,
+              s_axil_awaddr, s_axil_wdata, s_axil_araddr, s_axil_rdata,
+              rst_n, ctl_rst_n, tap_tms, tap_tdi);
 
   // ===============================================================
   // run selection

@@ -144,8 +144,13 @@ module lce_tb_axil
     int guard;
     aw_done = 1'b0;
     w_done = 1'b0;
-    aw_wait = random_timing ? rand_range(0, 2) : 0;
-    w_wait = random_timing ? rand_range(0, 2) : 0;
+    // (draws never in a conditional's branch: Verilator may evaluate both)
+    aw_wait = 0;
+    w_wait = 0;
+    if (random_timing) begin
+      aw_wait = rand_range(0, 2);
+      w_wait = rand_range(0, 2);
+    end
     resp = 2'bxx;
     aborted = 1'b0;
     guard = 0;
@@ -187,7 +192,10 @@ module lce_tb_axil
       end
     end
     forever begin
-      s_axil_bready = random_timing ? rand_pct(60) : 1'b1;
+      if (random_timing)
+        s_axil_bready = rand_pct(60);
+      else
+        s_axil_bready = 1'b1;
       @(posedge ctl_clk);
       if (!ctl_rst_n) begin
         aborted = 1'b1;
@@ -241,7 +249,10 @@ module lce_tb_axil
     @(negedge ctl_clk);
     s_axil_arvalid = 1'b0;
     forever begin
-      s_axil_rready = random_timing ? rand_pct(60) : 1'b1;
+      if (random_timing)
+        s_axil_rready = rand_pct(60);
+      else
+        s_axil_rready = 1'b1;
       @(posedge ctl_clk);
       if (!ctl_rst_n) begin
         aborted = 1'b1;

@@ -87,6 +87,35 @@ module lce_tb_fabric
   // ---------------------------------------------------------------
   // address and ordering checks
   // ---------------------------------------------------------------
+  // The test sequence's settings as they stood at the last falling clock
+  // edge: a setting changed at a rising edge then takes effect at the next
+  // one, whichever process the simulator runs first.
+  int fab_lat_min_q;
+  int fab_lat_max_q;
+  int fab_req_ready_pct_q;
+  int fab_wd_ready_pct_q;
+  int fab_fill_extra_q;
+  bit fab_hold_fills_q;
+  bit slice_junk_q;
+  always @(negedge clk) begin
+    fab_lat_min_q = fab_lat_min;
+    fab_lat_max_q = fab_lat_max;
+    fab_req_ready_pct_q = fab_req_ready_pct;
+    fab_wd_ready_pct_q = fab_wd_ready_pct;
+    fab_fill_extra_q = fab_fill_extra;
+    fab_hold_fills_q = fab_hold_fills;
+    slice_junk_q = slice_junk;
+  end
+  initial begin
+    fab_lat_min_q = fab_lat_min;
+    fab_lat_max_q = fab_lat_max;
+    fab_req_ready_pct_q = fab_req_ready_pct;
+    fab_wd_ready_pct_q = fab_wd_ready_pct;
+    fab_fill_extra_q = fab_fill_extra;
+    fab_hold_fills_q = fab_hold_fills;
+    slice_junk_q = slice_junk;
+  end
+
   // This model's own random stream, so that its draws do not depend on
   // the order in which the simulator runs the bench's processes
   // (ref_model::rng_seed).
@@ -132,8 +161,11 @@ module lce_tb_fabric
     for (int s = 0; s < sectors; s++)
       data[256*s +: 256] = mem_get(addr + 35'(s));
     // sector slots past the count carry noise that the engine must ignore
+    // (one draw to a statement: the order of two calls in one expression
+    // is not defined)
     for (int s = sectors; s < 4; s++)
-      data[256*s +: 256] = {rand64(), rand64(), rand64(), rand64()};
+      for (int w = 3; w >= 0; w--)
+        data[256*s + 64*w +: 64] = rand64();
     return data;
   endfunction
 
@@ -272,9 +304,9 @@ module lce_tb_fabric
       r.seq = req_seq++;
       r.meta = meta;
       r.id = e_req_id;
-      r.due = cycle + longint'(rand_range(fab_lat_min, fab_lat_max)) - 1;
+      r.due = cycle + longint'(rand_range(fab_lat_min_q, fab_lat_max_q)) - 1;
       if (meta)
-        r.due += fab_fill_extra;
+        r.due += fab_fill_extra_q;
       r.taken = 1'b0;
       r.data = '0;
       r.accepted = cycle;
@@ -300,7 +332,7 @@ module lce_tb_fabric
         data_waiting = 1'b1;
     foreach (pending[i])
       if (pending[i].taken && pending[i].due <= cycle && !blocked_by_read(pending[i])
-          && !(fab_hold_fills && pending[i].meta && data_waiting))
+          && !(fab_hold_fills_q && pending[i].meta && data_waiting))
         if (best < 0 || pending[i].due < pending[best].due)
           best = i;
     return best;
@@ -400,16 +432,22 @@ module lce_tb_fabric
         drive_beat();
       else begin
         e_rr_valid <= 1'b0;
-        e_rr_last <= slice_junk ? rand_pct(50) : 1'b0;
-        if (slice_junk) begin
-          e_rr_data <= {16{rand64()}};
+        // (draws never in a conditional's branch: Verilator may evaluate both)
+        if (slice_junk_q)
+          e_rr_last <= rand_pct(50);
+        else
+          e_rr_last <= 1'b0;
+        if (slice_junk_q) begin
+          longint unsigned junk;
+          junk = rand64();
+          e_rr_data <= {16{junk}};
           e_rr_id <= 5'(rand32());
         end
       end
 
       // DR-15: back-pressure on requests and write data, never tied to e_rr
-      e_req_ready <= rand_pct(fab_req_ready_pct);
-      e_wd_ready <= rand_pct(fab_wd_ready_pct);
+      e_req_ready <= rand_pct(fab_req_ready_pct_q);
+      e_wd_ready <= rand_pct(fab_wd_ready_pct_q);
     end
   end
 

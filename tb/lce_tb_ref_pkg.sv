@@ -435,7 +435,12 @@ package lce_tb_ref_pkg;
       int pick;
       style = rand_range(0, 5);
       case (style)
-        0: mask = {rand64(), rand64()};
+        // Draws go one to a statement: the order in which a simulator
+        // evaluates two calls in one expression is not defined.
+        0: begin
+          mask[127:64] = rand64();
+          mask[63:0] = rand64();
+        end
         1: mask = {64'd0, 64'hFFFF_FFFF_FFFF_FFFF};
         2: begin
           mask = '1;
@@ -447,8 +452,21 @@ package lce_tb_ref_pkg;
           pick = rand_range(0, 127);
           mask[pick] = 1'b1;
         end
-        4: mask = {32'd0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'd0} ^ {4{rand32() & 32'h0F0F_0000}};
-        default: mask = {rand64() | rand64(), rand64() | rand64()};
+        4: begin
+          logic [31:0] r;
+          r = rand32();
+          mask = {32'd0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'd0} ^ {4{r & 32'h0F0F_0000}};
+        end
+        default: begin
+          longint unsigned a;
+          longint unsigned b;
+          a = rand64();
+          b = rand64();
+          mask[127:64] = a | b;
+          a = rand64();
+          b = rand64();
+          mask[63:0] = a | b;
+        end
       endcase
       if (mask == '1) begin
         pick = rand_range(0, 127);

@@ -51,6 +51,12 @@ package lce_tb_score_pkg;
 
   store_req_t  st_queue [$];
   logic [32:0] rd_queue [$];
+  // The time at which each entry was queued. The slice model takes an
+  // entry only at a clock edge after that time, so that an entry queued
+  // at an edge waits for the next one whichever process the simulator
+  // runs first.
+  realtime     st_queue_at [$];
+  realtime     rd_queue_at [$];
   bit          trace_on = 1'b0;
   longint      trace_st_first [$];
   longint      trace_st_last [$];
@@ -196,10 +202,12 @@ package lce_tb_score_pkg;
       r.data = data;
       r.mask = mask;
       st_queue.push_back(r);
+      st_queue_at.push_back($realtime);
     endfunction
 
     static function void push_read(logic [32:0] line);
       rd_queue.push_back(line);
+      rd_queue_at.push_back($realtime);
     endfunction
 
     // Lines still in flight may enter the compressor under the new

@@ -54,6 +54,44 @@ module lce_tb_slice
   logic [262:0] rr_last_payload;
   longint      rr_first_cycle;
 
+  // The test sequence's settings as they stood at the last falling clock
+  // edge: a setting changed at a rising edge then takes effect at the next
+  // one, whichever process the simulator runs first.
+  int slice_rr_ready_pct_q;
+  int slice_st_gap_pct_q;
+  int slice_rd_gap_pct_q;
+  bit slice_junk_q;
+  bit slice_addr_junk_q;
+  int slice_rd_spacing_q;
+  int slice_rd_burst_q;
+  bit rd_hold_q;
+  bit st_hold_q;
+  bit slice_rr_strict_q;
+  always @(negedge clk) begin
+    slice_rr_ready_pct_q = slice_rr_ready_pct;
+    slice_st_gap_pct_q = slice_st_gap_pct;
+    slice_rd_gap_pct_q = slice_rd_gap_pct;
+    slice_junk_q = slice_junk;
+    slice_addr_junk_q = slice_addr_junk;
+    slice_rd_spacing_q = slice_rd_spacing;
+    slice_rd_burst_q = slice_rd_burst;
+    rd_hold_q = rd_hold;
+    st_hold_q = st_hold;
+    slice_rr_strict_q = slice_rr_strict;
+  end
+  initial begin
+    slice_rr_ready_pct_q = slice_rr_ready_pct;
+    slice_st_gap_pct_q = slice_st_gap_pct;
+    slice_rd_gap_pct_q = slice_rd_gap_pct;
+    slice_junk_q = slice_junk;
+    slice_addr_junk_q = slice_addr_junk;
+    slice_rd_spacing_q = slice_rd_spacing;
+    slice_rd_burst_q = slice_rd_burst;
+    rd_hold_q = rd_hold;
+    st_hold_q = st_hold;
+    slice_rr_strict_q = slice_rr_strict;
+  end
+
   // This model's own random stream, so that its draws do not depend on
   // the order in which the simulator runs the bench's processes
   // (ref_model::rng_seed).
@@ -82,17 +120,23 @@ module lce_tb_slice
 
   task automatic drive_store_beat();
     w_st_valid <= 1'b1;
-    w_st_addr <= (slice_addr_junk && st_beat != 0) ? 33'(rand64()) : st_current.line;
+    // (draws never in a conditional's branch: Verilator may evaluate both)
+    if (slice_addr_junk_q && st_beat != 0)
+      w_st_addr <= 33'(rand64());
+    else
+      w_st_addr <= st_current.line;
     w_st_data <= st_current.data[256*st_beat +: 256];
     w_st_mask <= st_current.mask[32*st_beat +: 32];
     w_st_last <= (st_beat == 3);
   endtask
 
   task automatic idle_store();
+    longint unsigned junk;
     w_st_valid <= 1'b0;
-    if (slice_junk) begin
+    if (slice_junk_q) begin
       w_st_addr <= 33'(rand64());
-      w_st_data <= {4{rand64()}};
+      junk = rand64();
+      w_st_data <= {4{junk}};
       w_st_mask <= rand32();
       w_st_last <= rand_pct(50);
     end
@@ -100,7 +144,7 @@ module lce_tb_slice
 
   task automatic idle_read();
     w_rd_valid <= 1'b0;
-    if (slice_junk) begin
+    if (slice_junk_q) begin
       w_rd_addr <= 33'(rand64());
       w_rd_id <= 6'(rand32());
     end
@@ -141,16 +185,23 @@ module lce_tb_slice
         end else
           st_beat++;
         if (st_active) begin
-          if (rand_pct(slice_st_gap_pct))
+          if (rand_pct(slice_st_gap_pct_q))
             idle_store();
           else
             drive_store_beat();
         end
-      end else if (st_active && !w_st_valid && !rand_pct(slice_st_gap_pct))
-        drive_store_beat();
+      end else if (st_active && !w_st_valid) begin
+        if (!rand_pct(slice_st_gap_pct_q))
+          drive_store_beat();
+      end
       if (!st_active) begin
-        if (st_queue.size() > 0 && !st_hold && !rand_pct(slice_st_gap_pct)) begin
+        bit take;
+        take = st_queue.size() > 0 && st_queue_at[0] < $realtime && !st_hold_q;
+        if (take)
+          take = !rand_pct(slice_st_gap_pct_q);
+        if (take) begin
           st_current = st_queue.pop_front();
+          void'(st_queue_at.pop_front());
           st_active = 1'b1;
           st_beat = 0;
           drive_store_beat();
@@ -163,7 +214,7 @@ module lce_tb_slice
       // -----------------------------------------------------------
       // a token bucket keeps the request rate within one every
       // slice_rd_spacing cycles, with slice_rd_burst requests ahead
-      if (rd_tokens < slice_rd_spacing * slice_rd_burst)
+      if (rd_tokens < slice_rd_spacing_q * slice_rd_burst_q)
         rd_tokens++;
       if (w_rd_valid && w_rd_ready) begin
         if (store_done_now && store_done_line == rd_line)
@@ -173,15 +224,20 @@ module lce_tb_slice
         if (reads_outstanding > 21)
           fail($sformatf("%0d reads accepted and not returned, more than the read queue and window hold", reads_outstanding));
         rd_active = 1'b0;
-        rd_tokens -= slice_rd_spacing;
+        rd_tokens -= slice_rd_spacing_q;
         id_next = (int'(rd_id) + 1) % 64;
       end
       if (!rd_active) begin
         int id;
+        bit take;
         id = free_id();
-        if (rd_queue.size() > 0 && id >= 0 && !rd_hold && rd_tokens + 1 >= slice_rd_spacing
-            && !rand_pct(slice_rd_gap_pct)) begin
+        take = rd_queue.size() > 0 && rd_queue_at[0] < $realtime && id >= 0 && !rd_hold_q
+               && rd_tokens + 1 >= slice_rd_spacing_q;
+        if (take)
+          take = !rand_pct(slice_rd_gap_pct_q);
+        if (take) begin
           rd_line = rd_queue.pop_front();
+          void'(rd_queue_at.pop_front());
           rd_id = 6'(id);
           rd_active = 1'b1;
           w_rd_valid <= 1'b1;
@@ -196,7 +252,7 @@ module lce_tb_slice
       // -----------------------------------------------------------
       if (rr_held && !(w_rr_valid && {w_rr_data, w_rr_id, w_rr_last} == rr_last_payload))
         fail("w_rr changed or dropped while waiting for ready");
-      if (rr_active && slice_rr_strict && !w_rr_valid)
+      if (rr_active && slice_rr_strict_q && !w_rr_valid)
         fail($sformatf("read return id %0d has a gap after beat %0d", rr_id, rr_beat - 1));
       if (w_rr_valid && w_rr_ready) begin
         last_activity = cycle;
@@ -230,7 +286,7 @@ module lce_tb_slice
       end
       rr_held = w_rr_valid && !w_rr_ready;
       rr_last_payload = {w_rr_data, w_rr_id, w_rr_last};
-      w_rr_ready <= rand_pct(slice_rr_ready_pct);
+      w_rr_ready <= rand_pct(slice_rr_ready_pct_q);
     end
   end
 

@@ -190,8 +190,10 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and coverage under `signoff` (lock, design, bench, coverage), model tests, flow through global placement with its checks, `signoff --early` on the placed database |
+| `make ci` | the test command: bench and coverage under `signoff` (lock, design, bench, coverage), the bench order check, model tests, flow through global placement with its checks, `signoff --early` on the placed database |
 | `make bench` | `signoff run signoff/lce.toml --only lock,design,bench` |
+| `make ci-bench-order` | scripts/bench_order_check.sh: the bench built plain and with line coverage, every port it drives or reads compared in every cycle of the twelve bench runs (its stimulus must not follow the simulator's process order) |
+| `scripts/seed_sweep.sh BENCH` | mean throughput figures of the four throughput runs over seeds 1 to 20, from a compiled bench |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make synth floorplan place cts route final` | the flow stages, a database after each (`FLOW_BUILD=` gives a separate build folder) |
