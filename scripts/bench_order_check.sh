@@ -42,7 +42,7 @@ for t in "${tests[@]}"; do
   name=$(echo "$t" | tr -d ' +=')
   for v in plain coverage; do
     (cd "$top" && prlimit --stack=1000000000 "$out/$v/bench" +verilator+seed+1 +test=$t +period_ns=0.943 \
-        +port_trace > "$out/$v.$name.log" 2>&1)
+        +port_trace +verilator+coverage+file+"$out/$v.$name.coverage.dat" > "$out/$v.$name.log" 2>&1)
     grep '^PORT ' "$out/$v.$name.log" | cut -c6- > "$out/$v.$name.trace"
     if [ ! -s "$out/$v.$name.trace" ]; then
       echo "bench_order_check: $v build left no trace for $t ($out/$v.$name.log)"; status=2
