@@ -68,20 +68,22 @@ edge of its clock while ``scan_en`` is high and has only an inverted output
 lockup latch sits wherever a chain passes between ``clk`` and ``ctl_clk``. It
 is clocked by the clock of the flop ahead of it and is transparent while that
 clock is low, so it holds the bit for half a period more and adds no shift
-cycle. The chains of run 11 are below, as traced from its final database.
+cycle. The chains of run 26 are below, as traced from its swap ECO's
+database, the database that signs off (the hand-off chain order file,
+grouped by scripts/chain_table.py, which generated this table).
 
 ======================  =====  ==============  ===================
 chains                  flops  lockup latches  bit at ``scan_out``
 ======================  =====  ==============  ===================
-0, 1, 4, 11, 12, 14     1,434  none            as shifted in
-3, 6, 8, 9              1,434  2 each          as shifted in
-5                       1,435  2               inverted
-2, 7, 10, 13, 15        1,435  none            inverted
+1, 7, 9, 11, 13, 15     1,632  none            as shifted in
+3, 5                    1,632  2 each          as shifted in
+0, 4, 6, 8, 10, 12, 14  1,631  none            inverted
+2                       1,631  2               inverted
 ======================  =====  ==============  ===================
 
-The 16 chains hold 22,950 flops and 10 lockup latches, and the longest is
+The 16 chains hold 26,104 flops and 6 lockup latches, and the longest is
 one flop longer than the shortest. A load takes as many shift cycles as the
-longest chain has flops, 1,435, which is 14.35 us at 10 ns. The counts are
+longest chain has flops, 1,632, which is 16.32 us at 10 ns. The counts are
 renewed with every release run, because the chains are stitched by placement.
 
 2.3 Chain order file

@@ -47,3 +47,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 25-tree-port-skew,global route (probe),0.0112,0.0,0.0025,0,,,
 24-clean-signoff,detailed route (clean make signoff; equal to run 23),-0.002,-0.002,-0.001,0,0,,140329
 24-clean-signoff,swap ECO inside make signoff (3 cells),0.006,0.0,0.005,0,,,140329
+26-clean-signoff-tree,tree stage (clean make signoff; equal to run 25),-0.010,,0.014,,,,
+26-clean-signoff-tree,global route with repair,0.0112,0.0,0.0025,0,,,
+26-clean-signoff-tree,detailed route (7 passes),-0.0218,,0.0002,,0,,
+26-clean-signoff-tree,swap ECO (15 cells) and sign-off slack,0.0069,0.0,0.0052,,,,

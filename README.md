@@ -9,9 +9,9 @@ full scan, March C- memory BIST under an IEEE 1149.1 TAP, and an AXI4-Lite regis
 port. The specification, the interface specification of the ports and registers, the
 design review, the integration notes and the production test description are in doc/.
 
-![Run 23 routed, standard cells coloured by unit](runs/23-routed-units.png)
+![Run 26 routed, standard cells coloured by unit](runs/26-routed-units.png)
 
-The picture is run 23's routed block, on the frozen RTL, 179 um wide and 269 um
+The picture is run 26's routed block (its swap ECO's database), on the frozen RTL, 179 um wide and 269 um
 tall: the six metadata macros along the north edge and the five merge macros along
 the south edge (cyan), the pins of each edge in black (west data and east data on the
 long edges, the register port, TAP, clocks and resets on the north edge, scan on the
@@ -54,9 +54,9 @@ global routing are identical, byte for byte, to run 22's, and its routed and fin
 databases, final netlist and swap ECO netlist to run 23's: detailed routing gave the
 same five marker counts (37,245 to 0) in 3 h 26 min on shared cores, and the swap
 ECO the same three swaps (setup +6.0 ps at SS, hold +5.1 ps at FF after it). Its
-sign-off command, hand-off views and own checks started at 06:55 and had not ended
-when this README was last written, so the run 23 ECO figures below stand for the
-same database.
+sign-off command stopped after four checks (lock, size, placement, structure, all
+passed) when the machine's working session ended, and its views and own checks with
+it; the run 23 ECO figures stand for the same database.
 Run 25 (runs/25-tree-port-skew.rst) probed two clock tree changes, kept in commit
 3965de0: a buffer for each SRAM clock pin in place of a place on a register leaf,
 and repeaters for the far sinks of long trunk nets. From run 22's placement, at
@@ -64,14 +64,50 @@ global routing, the `clk` port registers then lie from -36.4 to +38.9 ps of the
 mean arrival of all `clk` registers at SS (none over the 47.15 ps limit), where
 run 22 had -27.7 to +70.3 ps and 22 over, with setup +11.2 ps and hold +2.5 ps and
 no overflow; at the tree stage no clock pin is over 60 ps of slew at TT (run 22: 7,
-worst 78.6 ps). These are the project's own readings of an unrouted probe; no
-routed run has this tree yet. CI (`.ci/run`,
-which calls `make ci`) passed on a fresh clone of commit d344cc7, with an empty HOME
-and the flow on 4 threads (33 min, 4 passed, 0 failed); the commits after it change
-the README and the run records only.
+worst 78.6 ps). These were the project's own readings of an unrouted probe.
+
+Run 26 (runs/26-clean-signoff-tree.rst) is `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout of commit deac0b6, with the tree changes; during the run the worktree
+moved to commit 5411a35, whose later commits change only the testbench, CI and the
+documents, not the flow's inputs. Its databases equal run 25's at the tree stage
+(sha1) and its figures at global routing; detailed routing ended with no marker after
+seven passes in 2 h 33 min (42.0 GB peak, no swap); the swap ECO swapped 15 cells and
+took setup from -21.8 to +6.9 ps at SS and hold from +0.2 to +5.2 ps at FF. On the
+ECO's database the project's own readings put the `clk` port registers at -38.9 to
++36.8 ps from the mean of all `clk` registers at SS (none over 47.15 ps; run 23: 37
+over, up to +73.8 ps) and no clock pin over 60 ps of slew at TT (worst 32.6 ps; run
+23: 13, worst 94.3 ps). By 12:30 the sign-off command had passed lock, size,
+placement, structure, grid, design, equivalence, rtl, DRC, macros, LVS, parasitics,
+electrical, power, slack (84 of 84 items, every mode and corner), corners, crossings
+and static drop (VDD 1.68%, VSS 1.91% against 2.4%, estimates), with bench, coverage,
+mutants and gate-level open on throughput as listed; routing, clocks, sdc,
+constrained, exceptions, goals and the record were still running when this README
+was last written, as were the hand-off read-back and the own checks. So the sign-off
+of run 26 has no verdict here yet.
+
+The testbench's stimulus used to follow the order in which the simulator ran the
+processes that one clock edge wakes. That is why run 23's final netlist gave other
+throughput figures than the RTL and the synthesized netlist, which had stood open as
+a gate-level difference of unknown cause. Four causes were removed (commits 7b0100a,
+1b8efc9): one random stream shared by every process, queue entries and settings
+taken at the edge at which they changed, two draws in one expression, and draws in
+branches of conditionals that Verilator evaluates on both sides. A new check,
+scripts/bench_order_check.sh, builds the bench plain and with coverage and compares
+every port in every cycle of all twelve runs; it failed on the bench with only the
+first cause removed and passes now, and it runs in CI. The sign-off command's
+gate-level runs now repeat the RTL's figures exactly on both netlists. The figures
+moved within their seed-to-seed spread, and the mixed run now misses by 3 cycles in
+4,096 (specification, section 2.4).
+
+CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of commit 5411a35, with
+an empty HOME and the flow on 4 threads, beside run 26's sign-off (5 passed, 0
+failed); the commits after it change the documents, the run records and the pending
+rows only.
 
 The table gives the customer's targets against what has been measured. Bench figures
-are of commit de99553 with seed 1, and every other figure names its run: run 20 is
+are of the frozen RTL (commit de99553) with seed 1 and the bench of commit 1b8efc9,
+and every other figure names its run: run 26 is the clean `make signoff` of the tree
+changes and "run 26 ECO" its swap ECO's database; run 20 is
 the RTL of commit de99553 with the flow of commit a067f6c, whose figures to global
 routing run 22 (flow of commit 570dfb5) repeated exactly; run 23 is run 22's global
 route routed with the flow of commit 8fff225, and "run 23 ECO" its swap ECO of commit
@@ -79,22 +115,24 @@ d11a188; run 11 is the old RTL of commit 0f573ae.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| store throughput | 4.0 cycles a line | workload 4.019, peak 4.090, joins 4.205, mixed 4.000 (not met) | bench |
-| read return throughput | 4.0 cycles a line | workload 4.004, peak 4.033, joins 4.017, mixed 4.000 (not met) | bench |
+| store throughput | 4.0 cycles a line | workload 4.030, peak 4.035, joins 4.199, mixed 4.000 (not met); means of seeds 1 to 20: 4.029, 4.078, 4.261, 4.000 | bench |
+| read return throughput | 4.0 cycles a line | workload 4.000, peak 4.053, joins 4.045, mixed 4.003 (not met); means of seeds 1 to 20: 4.001, 4.054, 4.017, 4.003 | bench |
 | read return latency | 5 cycles | 3 | bench |
 | full-store latency | 7 cycles | 7 | bench |
 | placed timing bound | -47 ps | -177.9 ps at detailed placement, ideal clocks, TNS -34.8 ns (not met) | run 20 |
-| core clock at SS, 0.63 V, 100 C | 943 ps | +6.0 ps at sign-off in every mode (run 23 ECO); -1.9 ps on 1 endpoint before it (run 23) | run 23 ECO |
-| hold | 0 ps slack | +5.1 ps at FF at sign-off in every mode (run 23 ECO); -0.8 ps on 2 endpoints before it | run 23 ECO |
+| core clock at SS, 0.63 V, 100 C | 943 ps | +6.9 ps after the swap ECO, sign-off slack check passed in every mode (run 26 ECO); -21.8 ps before it (run 26) | run 26 ECO |
+| hold | 0 ps slack | +5.2 ps at FF after the swap ECO, sign-off slack check passed in every mode (run 26 ECO); +0.2 ps before it | run 26 ECO |
 | outline | 1.5 times as tall as wide, at most 48,000 um2 | 179.28 by 268.92 um, 48,212 um2 (not met) | run 20 |
 | utilization at the start | 48% | 48.08% | run 23 |
 | planned size | about 130,000 placed instances | 122,434 synthesized cells, 140,329 instances routed | run 23 |
 | SLVT share | at most 28% | 5.85% of instances | run 23 |
 | scan chains | 16, within 8 flops | 26,104 flops in 16 chains of 1,631 to 1,632, shift simulated on the final netlist | run 23, run 23 ECO |
 | hold buffers | under 8% of cell area | 4.05% | run 23 |
-| static IR drop | 2.4% at the workload's power | VDD 1.67%, VSS 1.92% (estimate: typical-only SRAM views) | run 23 |
-| DRC, LVS | clean | pass (LVS traced to cell pins, the kit has no device deck) | run 23, run 23 ECO |
-| detailed routing | no marker | 0 markers after 5 passes, 2 h 23 min, 42.2 GB router peak | run 23 |
+| static IR drop | 2.4% at the workload's power | VDD 1.68%, VSS 1.91% (estimate: typical-only SRAM views) | run 26 ECO |
+| DRC, LVS | clean | pass (LVS traced to cell pins, the kit has no device deck) | run 26 ECO |
+| clock port skew | 5% of the period (47.15 ps) | `clk` port registers -38.9 to +36.8 ps from the mean at SS, own reading; sign-off's check not ended | run 26 ECO |
+| clock slew at TT | 60 ps | worst 32.6 ps of 27,520 clock pins, own reading; sign-off's check not ended | run 26 ECO |
+| detailed routing | no marker | 0 markers after 7 passes, 2 h 33 min, 42.0 GB peak | run 26 |
 
 ## Changes since run 11
 
@@ -123,6 +161,7 @@ d11a188; run 11 is the old RTL of commit 0f573ae.
 | threshold-voltage ECO on the routed database (`make eco-swap`) | d11a188 | 3 swaps, no wire touched: sign-off slack from -1.9 / -0.8 ps to +6.0 / +5.1 ps (run 23 ECO) |
 | `make signoff` on the swap ECO's database (`make signoff-db`), sign-off command beside the hand-off views and own checks | 5919458 | the database that signs off is the one that `make signoff` builds; the views no longer add an hour to it (run 24) |
 | a buffer for each SRAM clock pin; repeaters for far trunk sinks | 3965de0 | port registers at global routing from -27.7 / +70.3 ps (22 over) to -36.4 / +38.9 ps (none over) at SS; TT clock slew at the tree stage from 78.6 to 32.1 ps at the worst (run 25, not routed) |
+| testbench stimulus free of the simulator's process order; bench order check in CI | 7b0100a, 1b8efc9, 5411a35 | RTL, synthesized and final netlists give the same throughput figures; run 23's gate-level difference explained |
 
 ## Closed and open
 
@@ -145,39 +184,41 @@ hand-off views, chain order and TAP map of the ECO's database, each read back.
 
 Open, each in signoff/pending with its figure and cause:
 
-- Throughput of the peak, joins and workload runs. Three rounds of RTL changes since run 11
-  took the peak from 4.694 / 4.236 to 4.090 / 4.033 cycles a line. What is
-  left is merge entries all taken: an entry lives about 54 cycles against the 64
-  that 16 entries cover at full rate, because old-line fetches wait on `e_rr` behind
-  read returns that the fabric's latency spread bunches while `w_rr` drains at
-  exactly its rate. Coverage and mutants wait for every bench run to pass, and the
-  gate-level runs fail on the same two runs. The synthesized netlist repeats the
-  RTL's figures and stall account exactly; the final netlist of run 23 gives others
-  (4.033 / 4.057 and 4.392 / 4.037, the same from all four starts), taking other
-  cycle-level decisions in the zero-delay simulation of its clock tree (peak run:
-  16 metadata misses against 15). Its cause is not found.
+- Throughput of the peak, joins, mixed and workload runs. Three rounds of RTL changes
+  since run 11 took the peak from 4.694 / 4.236 to about 4.04 to 4.09 cycles a line
+  (4.035 / 4.053 at seed 1 with the present bench). What is left is merge entries all
+  taken: an entry lives about 54 cycles against the 64 that 16 entries cover at full
+  rate, because old-line fetches wait on `e_rr` behind read returns that the fabric's
+  latency spread bunches while `w_rr` drains at exactly its rate. The mixed run misses
+  by 3 cycles in 4,096 (10 of 20 seeds pass). Coverage and mutants wait for every
+  bench run to pass, and the gate-level runs fail on the same three runs with exactly
+  the RTL's figures.
 - The outline, 0.4% over its goal (48,212 against 48,000 um2, run 20), after the west
   return staging's third line slot and the decompressor's select copies.
 - The placed timing bound: -177.9 ps at placement in run 20, whose tree stage and
-  global routing then met timing, as did run 23 after the swap ECO. The same
+  global routing then met timing, as did runs 23 and 26 after the swap ECO. The same
   decompressor structure placed from -18.3 to -134.5 ps in runs 19 to 21, so the
   bound reads the placer's spread as much as the RTL.
-- Clock port skew and clock slew at TT: the rows stand with run 11's figures and the
-  own readings of run 23 (port registers up to 73.8 ps after the mean at SS, 37 over
-  the limit; 13 clock pins over 60 ps at TT, worst 94.3 ps, all on leaves that also
-  drove SRAM clock pins). The tree changes of commit 3965de0 bring both within their
-  limits at global routing in run 25 (own readings), but no routed run has them yet.
-- The whole sign-off command on an ECO database, and a `make signoff` from a clean
-  checkout that ends: run 24 (commit 5919458, without the tree changes) was still
-  running when this README was written; see its record.
+- Clock port skew and clock slew at TT: the rows stand with run 11's figures until
+  the sign-off command's clocks check ends on run 26, whose own readings put both
+  within their limits (port registers -38.9 to +36.8 ps at SS, none over; worst clock
+  slew 32.6 ps at TT).
+- Run 26's sign-off: routing, clocks, sdc, constrained, exceptions, goals and the
+  record, the hand-off read-back and the own checks had not ended when this README was
+  last written, so `make signoff` has no verdict here and runs/signoff.csv is not
+  renewed; the clocks, sdc, constrained and exceptions checks have never ended on a
+  routed database of the frozen RTL.
 - The full ECO stage (`make eco`), which repairs with buffers and routes the changed
   nets: on run 23 its routing pass visits every tile and had done a fifth of the block
-  in about 21 minutes, so it was stopped. The swap ECO served run 23.
+  in about 21 minutes, so it was stopped. The swap ECO served runs 23 and 26.
 
-Next: read run 24's sign-off results; one `make signoff` from a clean checkout with
-the tree changes of commit 3965de0 (about 1 h to global routing, 2.5 h of routing,
-then about 2.5 h of sign-off whose clock and exception audits are single-threaded);
-and the merge entries' lifetime for the peak runs.
+Release 1.0 is not yet stated: it waits for run 26's sign-off results, which will be
+compared with this README.
+
+Next: read the rest of run 26's sign-off (its build folder's signoff/lce.out, the
+hand-off and own-check logs) and record it with runs/signoff.csv; if it holds, state release 1.0 on run 26 with its figures and
+remove the clock rows that it passes; then the merge entries' lifetime for the peak
+runs.
 
 ## Tools
 
