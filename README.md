@@ -101,8 +101,8 @@ moved within their seed-to-seed spread, and the mixed run now misses by 3 cycles
 
 CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of commit 5411a35, with
 an empty HOME and the flow on 4 threads, beside run 26's sign-off (5 passed, 0
-failed); the commits after it change the documents, the run records and the pending
-rows only.
+failed); the commits after it change the documents, the run records, the pending
+rows and add scripts/chain_table.py (not called by CI).
 
 The table gives the customer's targets against what has been measured. Bench figures
 are of the frozen RTL (commit de99553) with seed 1 and the bench of commit 1b8efc9,
