@@ -96,7 +96,7 @@ on the ECO's database).
 At 11:46 the sign-off command started on build/signoff-db (10 cores),
 beside the hand-off views and then the own checks. CI ran on a fresh clone
 of commit 5411a35 from 11:49 on 4 threads beside it (5 passed, 0 failed).
-At 12:30, when this record was written, its results were:
+At 12:55, when this record was last written, its results were:
 
 ===============  =====================================================================
 result           checks
@@ -112,10 +112,32 @@ still running    routing, clocks, sdc, constrained, exceptions, goals, levels,
 not applicable   frozen, rebuilt, antenna
 ===============  =====================================================================
 
-The hand-off views had been written (GDS, LEF, netlist, Liberty and SPEF
-for both corners, each mode's constraints, chain order); their read-back
-and the own checks had not yet run. The chain order gives 16 chains of
-1,631 to 1,632 flops (26,104 flops, 6 lockup latches), as run 23.
-The remaining results, ``make signoff``'s verdict and the ``--record``
-rows of runs/signoff.csv are not in this record: they were not out when
-the repository was last updated.
+By 12:55 the hand-off views and the own checks had ended, both passing.
+``make handoff-views``: GDS, LEF, netlist, Liberty and SPEF for both
+corners, each mode's stand-alone constraints, the chain order and the TAP
+map, then ``HANDOFF CHECK PASS``; each mode's read-back repeated the
+database's figures, for example func: setup +6.89 ps slow, hold +5.19 ps
+fast; shift: hold +5.11 ps fast (TAP MAP, GDS and SCAN ORDER checks
+passed). The chain order gives 16 chains of 1,631 to 1,632 flops (26,104
+flops, 6 lockup latches), as run 23. ``make own-checks`` ended with
+``OWN CHECKS PASS``: scan shift through all 16 chains (140 s), four-state
+reset (109 s), BIST through the TAP on the netlist (143 s) and the layout
+figures (123 s):
+
+================================  ==================  ===================
+figure                            run 26 ECO          run 23
+================================  ==================  ===================
+utilization                       48.08%              48.08%
+placed instances                  139,643             140,329
+SLVT share                        5.75%               5.85%
+hold buffers                      8,269, 3.79% area   8,959, 4.05% area
+scan chains                       16 of 1,631/1,632   16 of 1,631/1,632
+``clk`` port insertion at SS      359.3 to 435.0 ps,  370.7 to 474.9 ps,
+                                  mean 399.0 ps       mean 402.4 ps
+``ctl_clk`` port insertion        423.2 to 432.0 ps   424.4 to 432.4 ps
+``tck`` port insertion            70.8 to 84.7 ps     70.9 to 84.9 ps
+================================  ==================  ===================
+
+The sign-off command's remaining checks, ``make signoff``'s verdict and
+the ``--record`` rows of runs/signoff.csv are not in this record: they
+were not out when the repository was last updated.

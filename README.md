@@ -82,8 +82,10 @@ electrical, power, slack (84 of 84 items, every mode and corner), corners, cross
 and static drop (VDD 1.68%, VSS 1.91% against 2.4%, estimates), with bench, coverage,
 mutants and gate-level open on throughput as listed; routing, clocks, sdc,
 constrained, exceptions, goals and the record were still running when this README
-was last written, as were the hand-off read-back and the own checks. So the sign-off
-of run 26 has no verdict here yet.
+was last written, so the sign-off of run 26 has no verdict here yet. The hand-off
+views of the ECO's database were built and read back (`HANDOFF CHECK PASS`, each
+mode's figures equal to the database's), and the own checks passed on it (scan shift
+through all 16 chains, four-state reset, BIST through the TAP, layout figures).
 
 The testbench's stimulus used to follow the order in which the simulator ran the
 processes that one clock edge wakes. That is why run 23's final netlist gave other
@@ -123,11 +125,11 @@ d11a188; run 11 is the old RTL of commit 0f573ae.
 | core clock at SS, 0.63 V, 100 C | 943 ps | +6.9 ps after the swap ECO, sign-off slack check passed in every mode (run 26 ECO); -21.8 ps before it (run 26) | run 26 ECO |
 | hold | 0 ps slack | +5.2 ps at FF after the swap ECO, sign-off slack check passed in every mode (run 26 ECO); +0.2 ps before it | run 26 ECO |
 | outline | 1.5 times as tall as wide, at most 48,000 um2 | 179.28 by 268.92 um, 48,212 um2 (not met) | run 20 |
-| utilization at the start | 48% | 48.08% | run 23 |
-| planned size | about 130,000 placed instances | 122,434 synthesized cells, 140,329 instances routed | run 23 |
-| SLVT share | at most 28% | 5.85% of instances | run 23 |
-| scan chains | 16, within 8 flops | 26,104 flops in 16 chains of 1,631 to 1,632, shift simulated on the final netlist | run 23, run 23 ECO |
-| hold buffers | under 8% of cell area | 4.05% | run 23 |
+| utilization at the start | 48% | 48.08% | run 26 ECO |
+| planned size | about 130,000 placed instances | 122,434 synthesized cells, 139,643 instances routed | run 26 ECO |
+| SLVT share | at most 28% | 5.75% of instances | run 26 ECO |
+| scan chains | 16, within 8 flops | 26,104 flops in 16 chains of 1,631 to 1,632, shift simulated on the final netlist | run 26 ECO |
+| hold buffers | under 8% of cell area | 3.79% (8,269 buffers) | run 26 ECO |
 | static IR drop | 2.4% at the workload's power | VDD 1.68%, VSS 1.91% (estimate: typical-only SRAM views) | run 26 ECO |
 | DRC, LVS | clean | pass (LVS traced to cell pins, the kit has no device deck) | run 26 ECO |
 | clock port skew | 5% of the period (47.15 ps) | `clk` port registers -38.9 to +36.8 ps from the mean at SS, own reading; sign-off's check not ended | run 26 ECO |
@@ -204,8 +206,7 @@ Open, each in signoff/pending with its figure and cause:
   within their limits (port registers -38.9 to +36.8 ps at SS, none over; worst clock
   slew 32.6 ps at TT).
 - Run 26's sign-off: routing, clocks, sdc, constrained, exceptions, goals and the
-  record, the hand-off read-back and the own checks had not ended when this README was
-  last written, so `make signoff` has no verdict here and runs/signoff.csv is not
+  record had not ended when this README was last written, so `make signoff` has no verdict here and runs/signoff.csv is not
   renewed; the clocks, sdc, constrained and exceptions checks have never ended on a
   routed database of the frozen RTL.
 - The full ECO stage (`make eco`), which repairs with buffers and routes the changed
