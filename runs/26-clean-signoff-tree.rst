@@ -141,3 +141,24 @@ scan chains                       16 of 1,631/1,632   16 of 1,631/1,632
 The sign-off command's remaining checks, ``make signoff``'s verdict and
 the ``--record`` rows of runs/signoff.csv are not in this record: they
 were not out when the repository was last updated.
+
+4 Sign-off verdict
+------------------
+
+The sign-off command ended at 14:16 (``make signoff`` exit 1):
+``SIGNOFF FAIL lce (not signed off): 22 passed; failed: clocks; open:
+bench, coverage, mutants, gatesim, goals``. Routing (6 of 6, 5,862 s),
+exceptions (3 of 3), constrained (33 of 33) and sdc (40 of 40) passed, the
+last three for the first time on a routed database of the frozen RTL. The
+clocks check passed 44 of its 57 items; its 13 failures were all of one
+kind, "nothing fails under the pending row ...: remove the row", for the
+nine port skew rows and the four TT clock slew rows: with the tree changes
+the command found no port skew or clock slew miss in any mode or corner.
+Those rows are removed, so the clocks check is expected to pass on this
+database. Goals: 3 of 5, open on the workload's store figure (4.030) and
+the outline (48,212 um2), both listed. ``--record`` wrote 19 figures to
+runs/signoff.csv, copied here; the regenerated bump sources
+(signoff/lce.sources.toml, whose comment now names the die of the frozen
+RTL) are copied too. What keeps the block from sign-off is therefore
+throughput (bench, coverage, mutants, gate-level and the workload goal)
+and the outline.

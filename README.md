@@ -81,8 +81,12 @@ placement, structure, grid, design, equivalence, rtl, DRC, macros, LVS, parasiti
 electrical, power, slack (84 of 84 items, every mode and corner), corners, crossings
 and static drop (VDD 1.68%, VSS 1.91% against 2.4%, estimates), with bench, coverage,
 mutants and gate-level open on throughput as listed; routing, clocks, sdc,
-constrained, exceptions, goals and the record were still running when this README
-was last written, so the sign-off of run 26 has no verdict here yet. The hand-off
+constrained, exceptions, goals and the record ended at 14:16: routing, sdc,
+constrained and exceptions passed; the clocks check failed only because its nine port
+skew and four TT slew rows in signoff/pending had nothing under them (no port skew or
+clock slew miss in any mode or corner), so those rows are removed; goals stay open on
+the workload store figure and the outline. The verdict was `SIGNOFF FAIL` (22 passed;
+failed: clocks, for the stale rows; open: bench, coverage, mutants, gatesim, goals). The hand-off
 views of the ECO's database were built and read back (`HANDOFF CHECK PASS`, each
 mode's figures equal to the database's), and the own checks passed on it (scan shift
 through all 16 chains, four-state reset, BIST through the TAP, layout figures).
@@ -132,8 +136,8 @@ d11a188; run 11 is the old RTL of commit 0f573ae.
 | hold buffers | under 8% of cell area | 3.79% (8,269 buffers) | run 26 ECO |
 | static IR drop | 2.4% at the workload's power | VDD 1.68%, VSS 1.91% (estimate: typical-only SRAM views) | run 26 ECO |
 | DRC, LVS | clean | pass (LVS traced to cell pins, the kit has no device deck) | run 26 ECO |
-| clock port skew | 5% of the period (47.15 ps) | `clk` port registers -38.9 to +36.8 ps from the mean at SS, own reading; sign-off's check not ended | run 26 ECO |
-| clock slew at TT | 60 ps | worst 32.6 ps of 27,520 clock pins, own reading; sign-off's check not ended | run 26 ECO |
+| clock port skew | 5% of the period (47.15 ps) | `clk` port registers -38.9 to +36.8 ps from the mean at SS, own reading; no miss in the sign-off's clocks check | run 26 ECO |
+| clock slew at TT | 60 ps | worst 32.6 ps of 27,520 clock pins, own reading; no miss in the sign-off's clocks check | run 26 ECO |
 | detailed routing | no marker | 0 markers after 7 passes, 2 h 33 min, 42.0 GB peak | run 26 |
 
 ## Changes since run 11
@@ -201,25 +205,17 @@ Open, each in signoff/pending with its figure and cause:
   global routing then met timing, as did runs 23 and 26 after the swap ECO. The same
   decompressor structure placed from -18.3 to -134.5 ps in runs 19 to 21, so the
   bound reads the placer's spread as much as the RTL.
-- Clock port skew and clock slew at TT: the rows stand with run 11's figures until
-  the sign-off command's clocks check ends on run 26, whose own readings put both
-  within their limits (port registers -38.9 to +36.8 ps at SS, none over; worst clock
-  slew 32.6 ps at TT).
-- Run 26's sign-off: routing, clocks, sdc, constrained, exceptions, goals and the
-  record had not ended when this README was last written, so `make signoff` has no verdict here and runs/signoff.csv is not
-  renewed; the clocks, sdc, constrained and exceptions checks have never ended on a
-  routed database of the frozen RTL.
+- The clocks check with the stale rows removed has not been run again; run 26's
+  clocks check found no port skew or clock slew miss.
 - The full ECO stage (`make eco`), which repairs with buffers and routes the changed
   nets: on run 23 its routing pass visits every tile and had done a fifth of the block
   in about 21 minutes, so it was stopped. The swap ECO served runs 23 and 26.
 
-Release 1.0 is not yet stated: it waits for run 26's sign-off results, which will be
-compared with this README.
+Release 1.0 is not stated: the block is not signed off (throughput and outline).
 
-Next: read the rest of run 26's sign-off (its build folder's signoff/lce.out, the
-hand-off and own-check logs) and record it with runs/signoff.csv; if it holds, state release 1.0 on run 26 with its figures and
-remove the clock rows that it passes; then the merge entries' lifetime for the peak
-runs.
+Next: one `signoff run --only clocks` on run 26's ECO database with the clock rows
+removed; then the merge entries' lifetime for the peak runs, and release 1.0 on
+run 26 if it stays the best database.
 
 ## Tools
 
