@@ -141,6 +141,14 @@ export LCE_ROUTE_THREADS            = 14
 # the block, so it takes wider tiles still (flow/eco.tcl).
 export LCE_ECO_ROUTE_TILE           = 28
 
+# The buffer ECO (flow/eco.tcl) runs these repair steps in turn, hold to
+# this margin in ps. The sign-off database takes "slew hold" at 5 ps
+# (flow/flow.mk): run 28's routed misses were hold on 4 to 7 register
+# inputs and 5 slews, and the flow's hold readings on the routed database
+# were about 4 ps under sign-off's.
+export LCE_ECO_STEPS                ?= clock slew hold setup hold
+export LCE_ECO_HOLD_MARGIN          ?= 15
+
 # The threshold-voltage ECO (flow/eco_swap.tcl) works setup to 5 ps and
 # hold at FF to 2 ps, in ps as the constraints are.
 export LCE_SWAP_MARGIN              = 5

@@ -117,18 +117,18 @@ proc lce_eco_clear_wires {stage} {
 # ------------------------------------------------------------------
 global_route -start_incremental
 
-# A synchronizer's first stage ahead of a lockup latch changes place with the
-# flop before it; chains.txt is written again.
-source $::env(LCE_ROOT)/scripts/scan_sync_swap.tcl
-source $::env(LCE_ROOT)/flow/eco_clock.tcl
-lce_eco_clear_wires clock
-
-# test_mode is held by case analysis in the flow's constraints, and a held
-# net gets no slew repair, yet sign-off limits its slew in every mode.
-unset_case_analysis [get_ports test_mode]
-repair_design -verbose
-set_case_analysis 0 [get_ports test_mode]
-lce_eco_clear_wires slew
+# The repair steps run in the order that LCE_ECO_STEPS gives: clock (the
+# synchronizer swap and the clock leaf moves), slew, hold and setup. The
+# full list is that of run 23; a routed run whose misses are hold on a few
+# register inputs and slews takes "slew hold".
+set steps $::env(LCE_ECO_STEPS)
+set hold_margin $::env(LCE_ECO_HOLD_MARGIN)
+foreach step $steps {
+    if {$step ni {clock slew hold setup}} {
+        error "eco: unknown step $step in LCE_ECO_STEPS"
+    }
+}
+puts "eco steps: $steps, hold margin $hold_margin ps"
 
 # SRAM inputs get the tree stage's 35 ps of hold margin (flow/post_cts.tcl).
 set sram_clock_pins {}
@@ -137,22 +137,49 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
         lappend sram_clock_pins $pin
     }
 }
-set_clock_uncertainty -hold 28 $sram_clock_pins
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
-lce_eco_clear_wires hold
+foreach step $steps {
+    switch $step {
+        clock {
+            # A synchronizer's first stage ahead of a lockup latch changes
+            # place with the flop before it; chains.txt is written again.
+            source $::env(LCE_ROOT)/scripts/scan_sync_swap.tcl
+            source $::env(LCE_ROOT)/flow/eco_clock.tcl
+        }
+        slew {
+            # test_mode is held by case analysis in the flow's constraints,
+            # and a held net gets no slew repair, yet sign-off limits its
+            # slew in every mode.
+            unset_case_analysis [get_ports test_mode]
+            repair_design -verbose
+            set_case_analysis 0 [get_ports test_mode]
+        }
+        hold {
+            # As after the tree, one hold pass leaves endpoints behind, and
+            # setup repair can take back some of the margin.
+            set_clock_uncertainty -hold 28 $sram_clock_pins
+            repair_timing -hold -hold_margin $hold_margin -max_iterations 300 -verbose
+            unset_clock_uncertainty -hold $sram_clock_pins
+        }
+        setup {
+            # Removing a buffer merges the global routes of its two nets,
+            # and on the routes that global_route -start_incremental builds
+            # from a routed database's guides the merge stopped with
+            # GRT-0703 (run 12), so setup repair removes no buffer.
+            repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
+        }
+    }
+    lce_eco_clear_wires $step
+}
 
-# Removing a buffer merges the global routes of its two nets, and on the
-# routes that global_route -start_incremental builds from a routed
-# database's guides the merge stopped with GRT-0703 (run 12), so setup
-# repair removes no buffer.
-repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
-lce_eco_clear_wires setup
-
-# As after the tree, one hold pass leaves endpoints behind, and setup repair
-# can take back some of the margin.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
-unset_clock_uncertainty -hold $sram_clock_pins
+set file [open $reports/6_0_eco_after.rpt w]
+foreach corner $::env(CORNERS) {
+    set line [format "%-6s setup %8.1f ps  hold %8.1f ps" $corner \
+                  [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+    puts $file $line
+    puts "eco after repair: $line"
+}
+close $file
 
 # ------------------------------------------------------------------
 # legalization

@@ -93,14 +93,20 @@ ECO_SCRIPT  ?= eco.tcl
 
 .PHONY: eco eco-swap signoff-db
 
-# The database that signs off: the swap ECO of the routed run, in a build
-# folder of its own, so that the routed run stays as it was. With no
-# violation the ECO swaps nothing and the database equals the routed one.
-SIGNOFF_BUILD ?= $(FLOW_ROOT)/build/signoff-db
+# The database that signs off: the buffer ECO of the routed run with the
+# steps "slew hold" (hold buffers and slew repair, changed nets routed
+# again), then the swap ECO of that, each in a build folder of its own, so
+# that the routed run stays as it was. With no violation either ECO changes
+# nothing and the database equals the routed one.
+ECO_HOLD_BUILD ?= $(FLOW_ROOT)/build/eco-hold
+SIGNOFF_BUILD  ?= $(FLOW_ROOT)/build/signoff-db
 
 signoff-db: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco \
+	    ECO_FROM=$(FLOW_BUILD) FLOW_BUILD=$(ECO_HOLD_BUILD) \
+	    LCE_ECO_STEPS="slew hold" LCE_ECO_HOLD_MARGIN=5
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-swap \
-	    ECO_FROM=$(FLOW_BUILD) FLOW_BUILD=$(SIGNOFF_BUILD)
+	    ECO_FROM=$(ECO_HOLD_BUILD) FLOW_BUILD=$(SIGNOFF_BUILD)
 
 eco-swap:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco ECO_SCRIPT=eco_swap.tcl
