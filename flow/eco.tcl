@@ -288,13 +288,31 @@ puts "eco: access points of [llength $orphans] cells taken from placed twins"
 # until its checkerboard group is done, so in run 12 the pass passed 24 GB
 # at a tenth of the block. The passes run with the flow's wide tiles
 # (flow/route_passes.tcl), and ripup 3 routes only the nets without a wire
-# in the first two. In run 06, 3 markers at abutting SRAM pins outlasted
+# in the first. The second wide pass is left out: after the first every
+# net has a wire, so it routes nothing, yet it visits every tile (45 min on
+# run 28). In run 06, 3 markers at abutting SRAM pins outlasted
 # every pass, so the ECO stops after 16.
+# The wires that stay were routed under the tree's non-default rules, and
+# in an ECO session the router judged them against those rules where the
+# routing stage had not: on run 28 its first pass reported 3,840 markers,
+# 3,800 of them clock wires 27 nm from an M2 rail (36 nm by the rule's
+# double spacing, 18 nm by the kit's). The rules come off every net that
+# keeps its wire, so that the later passes reroute only near real markers
+# and leave the clock as it is.
+set ndr_off 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr ndr_off
+    }
+}
+puts "eco: non-default rules taken off $ndr_off routed nets"
+
 set_thread_count $::env(LCE_ROUTE_THREADS)
 set_debug_level DRT report 1
 source $::env(LCE_ROOT)/flow/route_passes.tcl
 detailed_route -output_drc $reports/6_0_eco_drc.rpt -single_step_dr -verbose 1 {*}$pin_access
-lce_route_passes $::env(LCE_ECO_ROUTE_TILE) 3 16
+lce_route_passes $::env(LCE_ECO_ROUTE_TILE) 3 16 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -64,11 +64,12 @@ set ::lce_route_schedule [list \
 # then the schedule, until no marker is left or for at most the given
 # number of passes. On a routed block those two passes take ripup 3, so
 # that they route only the nets without a wire.
-proc lce_route_passes {tile every_net_ripup {limit 65}} {
-    set passes [list \
+# every_net_passes (1 or 2) takes the first or both of the wide passes.
+proc lce_route_passes {tile every_net_ripup {limit 65} {every_net_passes 2}} {
+    set wide [list \
         [list $tile 0                       3 8 0 8 0.950 $every_net_ripup 1] \
-        [list $tile [expr {-2 * $tile / 7}] 3 8 8 8 0.950 $every_net_ripup 1] \
-        {*}$::lce_route_schedule]
+        [list $tile [expr {-2 * $tile / 7}] 3 8 8 8 0.950 $every_net_ripup 1]]
+    set passes [list {*}[lrange $wide 0 [expr {$every_net_passes - 1}]] {*}$::lce_route_schedule]
     set pass 0
     foreach step [lrange $passes 0 [expr {$limit - 1}]] {
         drt::step_dr {*}$step
