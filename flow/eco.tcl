@@ -313,6 +313,82 @@ set_debug_level DRT report 1
 source $::env(LCE_ROOT)/flow/route_passes.tcl
 detailed_route -output_drc $reports/6_0_eco_drc.rpt -single_step_dr -verbose 1 {*}$pin_access
 lce_route_passes $::env(LCE_ECO_ROUTE_TILE) 3 16 1
+
+# Markers that outlast the passes. A net that kept its wire has no guides,
+# so when the passes rip it up near a marker they cannot move it: on run
+# 28 a hold buffer's output short to a kept M2 wire stood through all 16
+# passes. Each net in a remaining marker loses its wire and gets guides
+# over the box of its pins, 1 um wider on each side, on M1 to M5, and the
+# router runs again on the nets without a wire. The stage fails if a marker
+# still stands after three such rounds.
+proc lce_marker_nets {file} {
+    set names {}
+    set f [open $file]
+    while {[gets $f line] >= 0} {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS} && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    close $f
+    return $names
+}
+
+proc lce_box_guides {net} {
+    global block
+    set tech [[$block getDataBase] getTech]
+    set unit [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set die [$block getDieArea]
+    set rect [odb::Rect]
+    $rect init [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $unit)}] \
+               [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $unit)}] \
+               [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $unit)}] \
+               [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $unit)}]
+    $net clearGuides
+    foreach name {M1 M2 M3 M4 M5} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+}
+
+for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
+    if {$round > 3} {
+        error "eco: [drt::detailed_route_num_drvs] markers after three rounds on the nets of the markers"
+    }
+    set names [lce_marker_nets $reports/6_0_eco_drc.rpt]
+    if {![llength $names]} {
+        error "eco: [drt::detailed_route_num_drvs] markers on no signal net"
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: marker net $name not in the block"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lce_box_guides $net
+    }
+    puts "eco: marker round $round routes [llength $names] nets again: $names"
+    detailed_route -output_drc $reports/6_0_eco_drc.rpt -single_step_dr -verbose 1 -no_pin_access
+    lce_route_passes $::env(LCE_ECO_ROUTE_TILE) 3 16 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
