@@ -264,13 +264,11 @@ foreach inst [$block getInsts] {
         lappend orphans [list $inst $key]
     }
 }
-set pin_access "-no_pin_access"
-foreach entry $orphans {
-    lassign $entry inst key
+proc lce_take_access {inst} {
+    global twins
+    set key [list [[$inst getMaster] getName] [$inst getOrient] [expr {[lindex [$inst getLocation] 0] % 36}]]
     if {![dict exists $twins $key]} {
-        puts "eco: no placed twin for [$inst getName] ([lindex $key 0]), pin access runs in full"
-        set pin_access ""
-        break
+        return 0
     }
     set twin [dict get $twins $key]
     $inst setPinAccessIdx [$twin getPinAccessIdx]
@@ -279,6 +277,17 @@ foreach entry $orphans {
         foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
             $iterm setAccessPoint [$point getMPin] $point
         }
+    }
+    return 1
+}
+
+set pin_access "-no_pin_access"
+foreach entry $orphans {
+    lassign $entry inst key
+    if {![lce_take_access $inst]} {
+        puts "eco: no placed twin for [$inst getName] ([lindex $key 0]), pin access runs in full"
+        set pin_access ""
+        break
     }
 }
 puts "eco: access points of [llength $orphans] cells taken from placed twins"
@@ -314,13 +323,17 @@ source $::env(LCE_ROOT)/flow/route_passes.tcl
 detailed_route -output_drc $reports/6_0_eco_drc.rpt -single_step_dr -verbose 1 {*}$pin_access
 lce_route_passes $::env(LCE_ECO_ROUTE_TILE) 3 16 1
 
-# Markers that outlast the passes. A net that kept its wire has no guides,
-# so when the passes rip it up near a marker they cannot move it: on run
-# 28 a hold buffer's output short to a kept M2 wire stood through all 16
-# passes. Each net in a remaining marker loses its wire and gets guides
-# over the box of its pins, 1 um wider on each side, on M1 to M5, and the
-# router runs again on the nets without a wire. The stage fails if a marker
-# still stands after three such rounds.
+# Markers that outlast the passes. On run 28 a hold buffer's output short
+# to a kept M2 wire stood through all 16 passes, and through three more
+# rounds that routed both nets again on guides over the box of their pins:
+# the buffer's place leaves no way between them. In each round the ECO's
+# own cells on a marker's nets move from the place that legalization gave
+# them, 2, then -2, then 4 rows, and are legalized again with every other
+# cell locked. Each net of a marker or of a moved cell loses its wire and
+# gets guides over the box of its pins, 1 um wider on each side, on M1 to
+# M5 (a net that kept its wire has no guides left), and the router runs
+# again on the nets without a wire. The stage fails if a marker still
+# stands after three rounds.
 proc lce_marker_nets {file} {
     set names {}
     set f [open $file]
@@ -367,6 +380,8 @@ proc lce_box_guides {net} {
     }
 }
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set origin [dict create]
 for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
     if {$round > 3} {
         error "eco: [drt::detailed_route_num_drvs] markers after three rounds on the nets of the markers"
@@ -374,6 +389,54 @@ for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
     set names [lce_marker_nets $reports/6_0_eco_drc.rpt]
     if {![llength $names]} {
         error "eco: [drt::detailed_route_num_drvs] markers on no signal net"
+    }
+    set moved {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $cells_before [$inst getName]] && $inst ni $moved} {
+                lappend moved $inst
+            }
+        }
+    }
+    if {[llength $moved]} {
+        set rows [lindex {2 -2 4} [expr {$round - 1}]]
+        set dy [expr {$rows * $row_height}]
+        foreach inst $moved {
+            if {![dict exists $origin [$inst getName]]} {
+                dict set origin [$inst getName] [$inst getLocation]
+            }
+            lassign [dict get $origin [$inst getName]] x y
+            $inst setLocation $x [expr {$y + $dy}]
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+        foreach inst $moved {
+            puts "eco: marker round $round moves [$inst getName] $rows rows to [$inst getLocation]"
+            if {![lce_take_access $inst]} {
+                set pin_access ""
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $names} {
+                    lappend names [$net getName]
+                }
+            }
+        }
     }
     foreach name $names {
         set net [$block findNet $name]
@@ -386,7 +449,7 @@ for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
         lce_box_guides $net
     }
     puts "eco: marker round $round routes [llength $names] nets again: $names"
-    detailed_route -output_drc $reports/6_0_eco_drc.rpt -single_step_dr -verbose 1 -no_pin_access
+    detailed_route -output_drc $reports/6_0_eco_drc.rpt -single_step_dr -verbose 1 {*}$pin_access
     lce_route_passes $::env(LCE_ECO_ROUTE_TILE) 3 16 1
 }
 filler_placement $::env(FILL_CELLS)
