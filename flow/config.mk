@@ -148,6 +148,9 @@ export LCE_ECO_ROUTE_TILE           = 28
 # were about 4 ps under sign-off's.
 export LCE_ECO_STEPS                ?= clock slew hold setup hold
 export LCE_ECO_HOLD_MARGIN          ?= 15
+# New cells take the access points of placed twins (1) or pin access runs
+# in full (0, flow/eco.tcl).
+export LCE_ECO_COPY_ACCESS          ?= 0
 
 # The threshold-voltage ECO (flow/eco_swap.tcl) works setup to 5 ps and
 # hold at FF to 2 ps, in ps as the constraints are.

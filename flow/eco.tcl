@@ -281,7 +281,17 @@ proc lce_take_access {inst} {
     return 1
 }
 
+# On run 28 one short between a new hold buffer's output and a kept net
+# stood at the same place through 16 passes and three rounds that moved the
+# buffer 2 and 4 rows away, with access points taken from twins. So by
+# default pin access runs in full (LCE_ECO_COPY_ACCESS = 0); the copy is
+# kept for a block where the 18 minutes matter more.
 set pin_access "-no_pin_access"
+if {!$::env(LCE_ECO_COPY_ACCESS)} {
+    set orphans {}
+    set pin_access ""
+    puts "eco: pin access runs in full"
+}
 foreach entry $orphans {
     lassign $entry inst key
     if {![lce_take_access $inst]} {
@@ -384,6 +394,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set origin [dict create]
 for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
     if {$round > 3} {
+        write_db $results/6_0_eco_failed.odb
         error "eco: [drt::detailed_route_num_drvs] markers after three rounds on the nets of the markers"
     }
     set names [lce_marker_nets $reports/6_0_eco_drc.rpt]
@@ -427,7 +438,7 @@ for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
         check_placement
         foreach inst $moved {
             puts "eco: marker round $round moves [$inst getName] $rows rows to [$inst getLocation]"
-            if {![lce_take_access $inst]} {
+            if {$pin_access ne "" && ![lce_take_access $inst]} {
                 set pin_access ""
             }
             foreach iterm [$inst getITerms] {
