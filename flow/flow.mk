@@ -90,6 +90,9 @@ ECO_RESULTS  = $(ECO_FROM)/results/asap7/lce/base
 # eco.tcl repairs with buffers and routes the changed nets; eco_swap.tcl
 # (make eco-swap) swaps threshold voltages only and keeps every wire.
 ECO_SCRIPT  ?= eco.tcl
+# The buffer ECO ahead of the swap ECO needs only its final report's
+# extraction, not a GDS.
+ECO_GDS     ?= do-gds
 
 .PHONY: eco eco-swap signoff-db
 
@@ -104,7 +107,7 @@ SIGNOFF_BUILD  ?= $(FLOW_ROOT)/build/signoff-db
 signoff-db: final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco \
 	    ECO_FROM=$(FLOW_BUILD) FLOW_BUILD=$(ECO_HOLD_BUILD) \
-	    LCE_ECO_STEPS="slew hold" LCE_ECO_HOLD_MARGIN=5
+	    LCE_ECO_STEPS="slew hold" LCE_ECO_HOLD_MARGIN=5 ECO_GDS=
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-swap \
 	    ECO_FROM=$(ECO_HOLD_BUILD) FLOW_BUILD=$(SIGNOFF_BUILD)
 
@@ -120,10 +123,16 @@ eco:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_0_routed.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_0_routed.spef
 	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
-	rm -f $(FLOW_RESULTS)/6_1_fill.odb
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_0_eco_round.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
+	for round in 2 3; do \
+	  test -s $(FLOW_RESULTS)/6_0_eco_round.odb || break; \
+	  mv $(FLOW_RESULTS)/6_0_eco_round.odb $(FLOW_RESULTS)/6_0_eco_round_in.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_markers.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_round$$round LCE_ECO_ROUND=$$round; \
+	done
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
-	$(ORFS) do-6_report do-gds
+	$(ORFS) do-6_report $(ECO_GDS)
 
 # ------------------------------------------------------------------
 # hand-off views, one session for each corner and each mode
