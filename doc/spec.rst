@@ -265,7 +265,11 @@ dispatching moves to the back of the queue, so that a read held behind a
 store or a merge entry does not stop the reads behind it. A read that the
 gathered store waits for changes places with the next read instead, so that
 it is back at the head after one other read and the store is not held for a
-whole turn of the queue. Reads are not ordered among themselves. Each queue entry keeps its
+whole turn of the queue, unless the store waits for that next read too: then
+it moves to the back. Each such move leaves one read fewer that the store
+waits for ahead of the first read that it does not wait for, so every read of
+another line reaches the head however many reads of the store's line stand
+before it. Reads are not ordered among themselves. Each queue entry keeps its
 own order flag against the store in the assembly buffer, and the store still
 waits for every older read of its line, wherever that read stands in the
 queue.
@@ -297,8 +301,8 @@ waits for the fabric round trip, and the store port keeps its rate. Stores
 dispatch in the order they were accepted, so a store held behind an entry
 that takes no more joins keeps later stores behind it, and a read held behind
 an entry does the same for later stores of its line. A held read moves to the
-back of the read queue (above), so reads of other lines pass it. Two reads are
-never held. This keeps a read to exactly the stores ordered before it, and
+back of the read queue (above), so reads of other lines pass it. A read never
+holds another read. This keeps a read to exactly the stores ordered before it, and
 keeps a later partial store from reaching memory ahead of an earlier full
 store.
 
@@ -1458,9 +1462,9 @@ five regions   metadata    40 rounds of partial stores to line 1 of four  every 
                            regions of one set, then to line 2 of a        without a transfer on any port
                            fifth and of the four, at a 20-cycle round
                            trip
-held read      ordering    partial store to A with a 300-cycle fetch, a   each read of B returns within 150 cycles of
-                           read of A, a full store to A, reads of eight   its acceptance
-                           lines B
+held read      ordering    partial store to A with a 300-cycle fetch,     each read of B returns within 150 cycles of
+                           one, two or three reads of A, a full store to  its acceptance
+                           A, reads of eight lines B
 =============  ==========  =============================================  ==============================================
 
 8.3 Workload

@@ -62,13 +62,25 @@ module lce_west_read (
   // it. Reads are not ordered among themselves, and each entry keeps its
   // own order flag against the store wherever it stands. A head that the
   // gathered store waits for changes places with the next entry only, so
-  // that it is back at the head after one other read.
+  // that it is back at the head after one other read, unless the store
+  // waits for that entry too: then the head moves to the back. Each such
+  // move leaves one read fewer that the store waits for ahead of the first
+  // read that it does not wait for, so that read reaches the head however
+  // many reads of the store's line stand before it.
   logic              head_holds_store;
+  logic              next_holds_store;
+  logic              next_same_line;
+  logic              next_changed;
+  logic              turn;
   logic              swap;
 
   assign head_holds_store = head_same_line && !entry_younger[0] && store_open;
-  assign rotate = head_settled && head_waited && !head_go && !head_holds_store && (count > 3'd1);
-  assign swap = head_settled && head_waited && !head_go && head_holds_store && (count > 3'd1);
+  // next_same_line is registered, so it is current for entry 1 one cycle
+  // after entry 1 changed; until then a head that holds the store waits.
+  assign next_holds_store = next_same_line && !entry_younger[1] && store_open;
+  assign turn = head_settled && head_waited && !head_go && (count > 3'd1);
+  assign rotate = turn && (!head_holds_store || (next_holds_store && !next_changed));
+  assign swap = turn && head_holds_store && !next_holds_store && !next_changed;
   assign shift = head_go || rotate;
 
   // A read taken with or after the last beat of a store that is not yet
@@ -139,12 +151,16 @@ module lce_west_read (
     if (!rst_n) begin
       store_behind   <= 1'b0;
       head_same_line <= 1'b0;
+      next_same_line <= 1'b0;
       head_changed   <= 1'b0;
+      next_changed   <= 1'b0;
       head_waited    <= 1'b0;
     end else begin
       store_behind   <= |older_hit;
       head_same_line <= (entry_addr[0] == store_addr);
+      next_same_line <= (entry_addr[1] == store_addr);
       head_changed   <= shift || swap || (push && (count == 3'd0));
+      next_changed   <= shift || swap || (push && (slot == 3'd1));
       head_waited    <= head_settled && !shift && !swap;
     end
   end

@@ -1593,8 +1593,10 @@ module lce_tb;
     second_request_sweep();
     drain_check("ordering end");
 
-    // reads of other lines pass a read held behind a merge entry
-    held_read_passed();
+    // reads of other lines pass one, two or three reads held behind a
+    // merge entry
+    for (int held = 1; held <= 3; held++)
+      held_read_passed(held, held - 1);
   endtask
 
   // ===============================================================
@@ -2480,10 +2482,13 @@ module lce_tb;
   // metadata lookup take a few cycles, the round trip 10, the return 5
   // and eight returns 32 cycles of w_rr, and a held read at the head of
   // the read queue costs them 2 cycles a turn. The held read's line
-  // comes back from the fabric 300 cycles after its fetch.
+  // comes back from the fabric 300 cycles after its fetch. `held` reads
+  // of that line are accepted before the full store that waits for them,
+  // and the case takes the lines of its own two regions, `case_index`
+  // pairs of regions above AREA_HELD.
   localparam int PASS_LIMIT = 150;
 
-  task automatic held_read_passed();
+  task automatic held_read_passed(input int held, input int case_index);
     logic [32:0] line;
     logic [32:0] others [$];
     line_t       value;
@@ -2491,10 +2496,12 @@ module lce_tb;
     int          guard;
     int          passed;
     longint      longest;
-    line = AREA_HELD + 33'd3;
+    logic [32:0] base;
+    base = AREA_HELD + 33'(32 * case_index);
+    line = base + 33'd3;
     preload(line, gen_line(GEN_RAW), CODE_RAW);
     for (int k = 0; k < 8; k++)
-      others.push_back(AREA_HELD + 33'(16 + k));
+      others.push_back(base + 33'(16 + k));
     foreach (others[k]) begin
       value = gen_line(any_kind());
       preload(others[k], value, choose_code(value, 4'hF));
@@ -2507,7 +2514,7 @@ module lce_tb;
     slice_st_gap_pct = 0;
     slice_rd_gap_pct = 0;
     hit_region(line + 33'd8);
-    hit_region(AREA_HELD + 33'd31);
+    hit_region(base + 33'd31);
 
     // partial store, its old line held by the fabric
     fab_slow_line = line;
@@ -2522,10 +2529,11 @@ module lce_tb;
     end
     fab_slow_on = 1'b0;
 
-    // a read of the line, held by its merge entry, then a full store
-    // that waits for that read, then reads of other lines
+    // reads of the line, held by its merge entry, then a full store
+    // that waits for those reads, then reads of other lines
     cycles(12);
-    push_read(line);
+    for (int k = 0; k < held; k++)
+      push_read(line);
     wait_read_accepted();
     rd_hold = 1'b1;
     foreach (others[k])
@@ -2552,15 +2560,15 @@ module lce_tb;
         if (passed_cycles[i] > longest)
           longest = passed_cycles[i];
         if (passed_cycles[i] > PASS_LIMIT)
-          fail($sformatf("read of line %h took %0d cycles from acceptance to its last beat behind a held read of line %h, limit %0d",
-                         passed_line[i], passed_cycles[i], line, PASS_LIMIT));
+          fail($sformatf("read of line %h took %0d cycles from acceptance to its last beat behind %0d held reads of line %h, limit %0d",
+                         passed_line[i], passed_cycles[i], held, line, PASS_LIMIT));
       end
     if (passed != 8)
-      fail($sformatf("reads passing a held read: %0d of 8 returns seen", passed));
-    note($sformatf("reads passing a held read: longest %0d cycles from acceptance to last beat", longest));
+      fail($sformatf("reads passing %0d held reads: %0d of 8 returns seen", held, passed));
+    note($sformatf("reads passing %0d held reads: longest %0d cycles from acceptance to last beat", held, longest));
     push_read(line);
     wait_settled(3000);
-    drain_check("reads passing a held read");
+    drain_check($sformatf("reads passing %0d held reads", held));
   endtask
 
 
