@@ -149,8 +149,12 @@ foreach step $steps {
         slew {
             # test_mode is held by case analysis in the flow's constraints,
             # and a held net gets no slew repair, yet sign-off limits its
-            # slew in every mode.
+            # slew in every mode. Slews that the routed wires make are
+            # split first (flow/eco_slew.tcl), while every net still has
+            # the routed extraction.
             unset_case_analysis [get_ports test_mode]
+            source $::env(LCE_ROOT)/flow/eco_slew.tcl
+            lce_split_slew_nets BUFx6f_ASAP7_75t_R
             repair_design -verbose
             set_case_analysis 0 [get_ports test_mode]
         }
