@@ -115,16 +115,31 @@ Open, each in signoff/pending with its figure and cause:
 
 Release 1.0 is not stated: the block is not signed off.
 
-## Scripts outside the build
+## The sign-off flow and scripts outside it
 
-`make signoff` runs the flow, the swap ECO (`make eco-swap`, flow/eco_swap.tcl), the
-sign-off command, the hand-off views and the own checks. The full ECO stage (`make eco`,
-flow/eco.tcl with flow/eco_clock.tcl), which repairs with buffers and routes only the
-changed nets, is not part of it and is not run by CI. Its scripts are unchanged since
-commit 30da04e, and `make eco ECO_FROM=... FLOW_BUILD=...` runs them at that commit or
-any later one. It was last run on run 23's routed database and stopped during its
-routing pass, which visited every tile (runs/23-routed-signoff.rst). The present layout
-does not need it.
+`make signoff` runs the flow to GDS, then `make signoff-db`: the buffer ECO (`make eco`,
+flow/eco.tcl with flow/eco_slew.tcl, flow/eco_route.tcl and flow/eco_markers.tcl) with
+the steps slew and hold at a 5 ps hold margin, from build/flow into build/eco-hold, and
+the swap ECO (`make eco-swap`, flow/eco_swap.tcl), from build/eco-hold into
+build/signoff-db. The sign-off command, the hand-off views and the own checks then read
+build/signoff-db. The buffer ECO splits nets whose routed wire puts a load pin over its
+slew limit, repairs slew and hold, legalizes the new and resized cells and routes only
+the nets that changed, in rounds: a round that leaves markers moves the ECO's own cells
+on the markers' nets and routes those nets again in a session of its own, and the stage
+fails if markers remain after the third round.
+
+Outside the build and CI:
+
+- The buffer ECO's clock and setup steps (flow/eco_clock.tcl with
+  scripts/scan_sync_swap.tcl and scripts/clock_leaf_split.tcl), which `make eco` runs
+  when LCE_ECO_STEPS names them (the stage's default is "clock slew hold setup hold").
+  They were last run on run 23's routed database with the scripts of commit 30da04e
+  (runs/23-routed-signoff.rst); at the present commit they have not been run.
+- The routing probes: scripts/route_probe.sh with route_probe.tcl and
+  route_eco_probe.tcl, route_global_probe.tcl, route_pdn_probe.py and
+  route_strap_probe.tcl, each run by hand on a database copy. They are unchanged since
+  commits b08236b (01cc920 for route_probe.tcl, 67f3979 for route_strap_probe.tcl), at
+  which runs 17 and 22 used them (runs/17-route-memory.rst, runs/22-clean-rebuild.rst).
 
 ## Tools
 
@@ -145,8 +160,8 @@ signed off.
 | `make model` | both Murphi models with rumur (outside CI) |
 | `make synth floorplan place cts route final` | the flow stages, a database after each (`FLOW_BUILD=` gives a separate build folder) |
 | `make eco-swap ECO_FROM=... FLOW_BUILD=...` | threshold-voltage swaps on the worst setup and hold paths of a routed run, in a build folder of its own, keeping every wire, then the final report and GDS |
-| `make eco ECO_FROM=... FLOW_BUILD=...` | clock leaf and port register moves, slew, hold and setup repair on a routed run, routing only the changed nets (outside `make signoff`, see above) |
-| `make signoff-db` | the flow to GDS, then `make eco-swap` from build/flow into build/signoff-db: the database that signs off |
+| `make eco ECO_FROM=... FLOW_BUILD=...` | the buffer ECO on a routed run, in a build folder of its own: the repair steps that LCE_ECO_STEPS names (clock, slew, hold, setup), routing only the changed nets, then the final report and GDS (`ECO_GDS=` leaves out the GDS) |
+| `make signoff-db` | the flow to GDS, then `make eco` with the steps slew and hold from build/flow into build/eco-hold, and `make eco-swap` from there into build/signoff-db: the database that signs off |
 | `make handoff` | `make signoff-db`, then `make handoff-views` on build/signoff-db |
 | `make handoff-views` | GDS, LEF, Liberty and SPEF for each corner, netlist, a stand-alone SDC for each mode, chain order and TAP map in FLOW_BUILD/handoff, then `make handoff-check` |
 | `make handoff-check` | each view read back by the tool that consumes it |
