@@ -58,3 +58,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 28-mended-rtl-signoff,detailed route pass 1 of a running stage,,,,,7605,,
 28-mended-rtl-signoff,detailed route (7 passes),-0.0312,,-0.0188,,0,,
 28-mended-rtl-signoff,swap ECO (20 cells; stopped on hold),0.0076,,-0.0188,,,,
+29-read-queue-signoff,detailed placement (RTL of commit 8bc0631),-0.0751,-1.91,-0.0069,,,48503,123609
+29-read-queue-signoff,global route with repair,-0.0066,-0.0066,0.0013,0,,,
+29-read-queue-signoff,detailed route (7 passes),-0.0129,,-0.0026,,0,,
+29-read-queue-signoff,buffer ECO (2 hold buffers) and swap ECO (10 cells),0.0053,,0.0056,,0,,

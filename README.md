@@ -9,9 +9,9 @@ full scan, March C- memory BIST under an IEEE 1149.1 TAP, and an AXI4-Lite regis
 port. The specification, the interface specification of the ports and registers, the
 design review, the integration notes and the production test description are in doc/.
 
-![Run 28 routed, standard cells coloured by unit](runs/28-routed-units.png)
+![Run 29 routed, standard cells coloured by unit](runs/29-routed-units.png)
 
-The picture is run 28's routed block (before any ECO), 179.82 um wide and 269.73 um tall: the six metadata
+The picture is run 29's routed block (before the ECOs), 179.82 um wide and 269.73 um tall: the six metadata
 macros along the north edge and the five merge macros along the south edge (cyan), the
 pins of each edge in black (west data and east data on the long edges, the register
 port, TAP, clocks and resets on the north edge, scan on the south edge), and the cells
@@ -21,48 +21,45 @@ BIST (olive), clock buffers (black) and repair buffers without a unit (grey). It
 
 ## Status
 
-The block is **not signed off**. The figures below are of commit c679dd3 (RTL) and its run 28.
+The block is **not signed off**. The figures below are of commit 8bc0631 (RTL) and its
+run 29, whose sign-off command has not run.
 
-The RTL is at commit c679dd3. Since the frozen RTL of commit de99553 it has four
+The RTL is at commit 8bc0631. Since the frozen RTL of commit de99553 it has five
 mends: the drain's flush, the BIST grant and the META_LOAD start wait for the west
 ports to close, a flush started for a drain that was cleared no longer counts for a
 later one, the merge table's old-code query asks first the entries whose code the
 metadata buffer holds (the lowest entry no longer blocks the others), and a held read
-that the gathered store waits for changes places with the next read, so reads of other
-lines pass it. The testbench has a directed case for each that fails on the frozen RTL
-(specification, section 8.2).
+that the gathered store waits for changes places with the next read, or moves to the
+back of the read queue when the store waits for the next read too, so that reads of
+other lines pass any number of held reads. The testbench has a directed case for each
+that fails on the RTL before its mend (specification, section 8.2).
 
-Run 28 (runs/28-mended-rtl-signoff.rst) is `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit c679dd3, with the power grid and bump feeds of commit 12dce66
-(one bump array at the requirements' 50 um pitch, VDD and VSS alternating; M8 and M9
-straps 1.8 um on 6 um) and the SRAM macros' check derates of commit b48979c.
-It passed global routing with setup +18.7 ps at SS and hold +0.4 ps, no overflow, and
-detailed routing ended with no marker after seven passes in 3 h 11 min. The routed
-database misses setup by 31.2 ps at SS on one SRAM's write data (with the macros' 1.10
-check derate) and hold by 18.8 ps at SS and 11.4 ps at FF on seven register inputs, the
-worst a port register of `e_rr_id` whose clock arrives late. The swap ECO's 20
-threshold-voltage swaps closed setup (+7.6 ps) but cannot add hold delay, so it stopped
-with an error and `make signoff` with it. The sign-off command was then run by hand on
-the routed database without the ECO, to read the rest of the layout. By 06:27 it had passed size, placement, structure, design, grid, equivalence, DRC,
-macros, rtl, LVS, crossings, power, parasitics, corners and static drop (VDD 1.27%, VSS
-1.29% against 2.4%, estimates), with bench, coverage, mutants and gate-level open on
-throughput as listed. Slack failed on the routed misses above (setup -31.2 ps in func
-and capture at SS; hold -14.7 ps at SS, -6.4 ps at TT and -7.7 ps at FF in every mode)
-and electrical on 5 pins 2.5 ps over the 320 ps slew limit at FF. Routing, clocks, sdc,
-constrained, exceptions, goals, levels and faults had not ended when the command was
-stopped at 06:46, to free the cores for CI before the session ended. The own checks
-passed on the routed database (`OWN CHECKS PASS`); the hand-off views were not built.
-Run 27
-(runs/27-mended-rtl-tree-stage.rst) was stopped after its tree stage, whose worst path
-ran through the old-code query's first form and was registered for run 28.
+Run 29 (runs/29-read-queue-signoff.rst) is `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 8bc0631, moved forward during detailed routing to commit
+d67ad48, whose only flow change is the buffer ECO's slew step. It has the power grid and
+bump feeds of commit 12dce66 (one bump array at the requirements' 50 um pitch, VDD and
+VSS alternating; M8 and M9 straps 1.8 um on 6 um) and the SRAM macros' check derates of
+commit b48979c. It passed global routing with no overflow and setup -6.6 ps at SS and
+hold +1.3 ps at FF (scripts/stage_timing.tcl), and detailed routing ended with no marker
+after seven passes in 3 h 3 min. The routed database misses setup by 12.9 ps at SS and
+hold by 2.6 ps at FF in the buffer ECO's own reading, with no pin over the slew limit.
+In `make signoff-db` the buffer ECO inserted 2 hold buffers and routed their 4 nets in
+one round (2 markers after the wide pass, none after the next), and the swap ECO's 10
+threshold-voltage swaps then gave setup +5.3 ps at SS and hold +5.6 ps at FF and +23.2
+ps at SS in its own reading. The sign-off command, the hand-off views and the own
+checks on the sign-off database had not ended when the working session ended, which
+stops every run: run 29 has no sign-off verdict, no hand-off views and no row in
+runs/signoff.csv.
+The own checks passed on the routed database before the ECOs (`OWN CHECKS PASS`).
 
 ## Targets and results
 
 The table gives the customer's targets against what has been measured. Bench figures
-are of the RTL of commit c679dd3 with seed 1, with the means of seeds 1 to 20
-(scripts/seed_sweep.sh). Every other figure is run 28's, or says that run 28 has not
-measured it yet. Timing and IR figures rest on the typical-only SRAM views, so they are
-estimates.
+are of the RTL of commit 8bc0631 with seed 1, with the means of seeds 1 to 20
+(scripts/seed_sweep.sh); they equal those of commit c679dd3. Every other figure is run
+29's, or run 28's where run 29 has not measured it. Run 29's timing figures are the
+flow's own readings, since its sign-off command has not run. Timing and IR figures
+rest on the typical-only SRAM views, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -70,20 +67,20 @@ estimates.
 | read return throughput | 4.0 cycles a line | workload 4.000, peak 4.053, joins 4.000, mixed 4.003 (not met); means 4.001, 4.052, 4.004, 4.003 | bench |
 | read return latency | 5 cycles | 3 | bench |
 | full-store latency (metadata hit) | 7 cycles | 7 | bench |
-| placed timing bound | -47 ps | -95.8 ps at detailed placement, ideal clocks, TNS -6.55 ns (not met) | run 28 |
-| core clock at SS, 0.63 V, 100 C | 943 ps | -31.2 ps routed, 6 SRAM write data pins (sign-off slack check, not met; estimate); +7.6 ps after 20 threshold-voltage swaps (own reading) | run 28 |
-| hold | 0 ps slack | routed: -14.7 ps at SS, -6.4 ps at TT, -7.7 ps at FF, 3 to 7 endpoints (sign-off slack check, not met; estimate) | run 28 |
-| outline | 1.5 times as tall as wide, at most 48,000 um2 | 179.82 by 269.73 um, 48,503 um2 (not met) | run 28 |
-| utilization at the start | 48% | 48.09% | run 28 |
-| planned size | about 130,000 placed instances | 123,646 synthesized cells, 141,560 instances routed | run 28 |
-| SLVT share | at most 28% | 5.13% of instances (routed, before any ECO) | run 28 |
-| scan chains | 16, within 8 flops | 16 chains of 1,632 to 1,633 flops, shift simulated through all 16 on the routed netlist | run 28 |
-| hold buffers | under 8% of cell area | 3.95% (8,736 buffers) | run 28 |
-| static IR drop | 2.4% at the workload's power | VDD 1.27%, VSS 1.29% with the 50 um bump array (estimate: typical-only SRAM power) | run 28 |
-| DRC, LVS | clean | pass on the routed database (LVS traced to cell pins, the kit has no device deck) | run 28 |
-| slew at FF | 320 ps | 5 pins over, worst 322.5 ps (sign-off electrical check, not met) | run 28 |
-| clock port skew | 5% of the period (47.15 ps) | `clk` port registers 361.8 to 435.1 ps at SS, -43.7 to +29.6 ps from the port registers' mean (own reading); the clocks check had not ended | run 28 |
-| detailed routing | no marker | 0 markers after 7 passes, 3 h 11 min, 44.5 GB peak | run 28 |
+| placed timing bound | -47 ps | -75.1 ps at detailed placement, ideal clocks, TNS -1.91 ns (not met) | run 29 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | -12.9 ps routed; +5.3 ps after the buffer ECO and 10 threshold-voltage swaps (flow's own reading; sign-off not run; estimate) | run 29 |
+| hold | 0 ps slack | routed: +23.2 ps at SS, -2.6 ps at FF on 2 endpoints; +5.6 ps at FF after 2 hold buffers (flow's own reading; sign-off not run; estimate) | run 29 |
+| outline | 1.5 times as tall as wide, at most 48,000 um2 | 179.82 by 269.73 um, 48,503 um2 (not met) | run 29 |
+| utilization at the start | 48% | 48.09% | run 29 |
+| planned size | about 130,000 placed instances | 123,609 synthesized cells, 141,357 instances routed | run 29 |
+| SLVT share | at most 28% | 5.47% of instances (routed, before the ECOs) | run 29 |
+| scan chains | 16, within 8 flops | 16 chains of 1,632 to 1,633 flops, shift simulated through all 16 on the routed netlist | run 29 |
+| hold buffers | under 8% of cell area | 3.84% (8,473 buffers, routed, before the ECOs) | run 29 |
+| static IR drop | 2.4% at the workload's power | VDD 1.27%, VSS 1.29% with the 50 um bump array (estimate: typical-only SRAM power); not measured on run 29 | run 28 |
+| DRC, LVS | clean | pass on run 28's routed database (LVS traced to cell pins, the kit has no device deck); not measured on run 29 | run 28 |
+| slew at FF | 320 ps | no pin over the limit on the routed database (the buffer ECO's reading with the routed extraction) | run 29 |
+| clock port skew | 5% of the period (47.15 ps) | `clk` port registers 367.3 to 449.6 ps at SS, -43.7 to +38.6 ps from their mean of 411.0 ps (own reading, routed) | run 29 |
+| detailed routing | no marker | 0 markers after 7 passes, 3 h 3 min, 42.8 GB peak | run 29 |
 
 ## Closed and open
 
@@ -93,8 +90,9 @@ runs, its directed cases and stall account, constraints for the func, shift, cap
 and bist modes, the flow to GDS with scan stitched after global placement and reordered
 by clock leaf after the tree, clock gates cloned beside their registers, the hand-off
 views with their read-back, and CI (`.ci/run`), which passed on a fresh clone of commit
-7e3c500 with an empty HOME and the flow on 4 threads, beside run 28's detailed routing
-(5 passed, 0 failed). It passed again on a fresh clone of commit c9bccff (5 passed, 0 failed), whose successors change only the README and the run 28 record.
+8bc0631 with an empty HOME and the flow on 4 threads, beside run 29's synthesis and
+placement (5 passed, 0 failed); its successors change only the buffer ECO, the documents,
+the run records and the pending rows.
 
 Open, each in signoff/pending with its figure and cause:
 
@@ -103,15 +101,14 @@ Open, each in signoff/pending with its figure and cause:
   that 16 entries cover at full rate. Coverage and mutants wait for every bench run to
   pass, and the gate-level runs fail on the same three runs.
 - The outline, 1.0% over its goal (48,503 against 48,000 um2).
-- The placed timing bound, -95.8 ps in run 28.
-- Routed hold on run 28: three to seven register inputs behind the east ports miss by
-  up to 14.7 ps (worst `e_rr_id[3]` to its port register), which needs hold buffers
-  (the full ECO stage, `make eco`) or a tree change. The swap ECO cannot add delay, so
-  it stops, and `make signoff` with it: run 28's swap ECO database, its sign-off, its
-  hand-off views and its record row in runs/signoff.csv are missing.
-- Routed setup of -31.2 ps on six write data pins of one SRAM with the check derate,
-  closed by the swap ECO's 20 swaps in its own reading, and 5 pins 2.5 ps over the slew
-  limit at FF.
+- The placed timing bound, -75.1 ps in run 29.
+- Run 29's sign-off: the sign-off command has not run on it, so its slack,
+  electrical, clocks, routing and other layout checks, its hand-off views and its record
+  row are missing. In the flow's own reading the sign-off database meets setup (+5.3 ps
+  at SS) and hold (+5.6 ps at FF), with no pin over the slew limit; the rows of
+  signoff/pending keep these items open until the command has read it.
+- Static drop, DRC and LVS were last measured by the sign-off command on run 28's
+  routed database, and pass there.
 
 Release 1.0 is not stated: the block is not signed off.
 
