@@ -169,14 +169,49 @@ scan chains                       16 of 1,632/1,633   16 of 1,632/1,633
 The ``clk`` port registers lie -43.7 to +38.6 ps from their mean, inside
 5% of the period (47.15 ps).
 
-6 Not done
+6 Sign-off, as far as it went
+-----------------------------
+
+The sign-off command started on build/signoff-db at about 20:35 (beside
+the hand-off views, on 10 jobs). By 20:55 it had given:
+
+===============  =====================================================================
+result           checks
+===============  =====================================================================
+pass             size, structure, placement, grid, design, crossings, equiv (6 of 6),
+                 lvs (7 of 7), macros, power, parasitics, corners
+pass but for     slack (84 of 85) and electrical (25 of 26): the one failing item of
+its pending row  each is the pending row (lce:slack:*, lce:electrical:slew/*) under
+                 which nothing fails any more; the rows are removed
+open             bench (14 of 17), coverage, mutants, gatesim (18 of 24): the peak,
+                 joins and mixed runs on throughput, as listed; the held-read cases
+                 pass on both netlists
+not ended        drc, ir, routing, clocks, sdc, constrained, exceptions, goals,
+                 levels, faults, record
+not applicable   rebuilt, frozen, antenna, and lock (the worktree stands outside the
+                 checkout's parent folder, so it has no lock to compare)
+===============  =====================================================================
+
+Worst slack of the sign-off timing, in the func, capture and bist modes
+alike (shift has the same hold figures and setup above +835 ps):
+
+======  ==========  =========
+corner  setup       hold
+======  ==========  =========
+SS      +5.3 ps     +23.2 ps
+TT      +141.1 ps   +14.2 ps
+FF      +200.7 ps   +4.9 ps
+======  ==========  =========
+
+These rest on the typical-only SRAM views, so they are estimates.
+
+7 Not done
 ----------
 
-The sign-off command, the hand-off views and the own checks on the sign-off
-database (build/signoff-db) follow the swap ECO inside ``make signoff``.
-They had not ended when the working session ended, which stops every run,
-so run 29 has no sign-off verdict, no hand-off views and no row in
-runs/signoff.csv; the figures above are the flow's own readings.
+The sign-off command's remaining checks, the hand-off views, the own checks
+on the sign-off database and the record row had not ended when the working
+session ended, which stops every run, so run 29 has no sign-off verdict and
+no row in runs/signoff.csv.
 
 The picture runs/29-routed-units.png is the routed database before the
 ECOs (scripts/unit_picture.py).

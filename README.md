@@ -22,7 +22,7 @@ BIST (olive), clock buffers (black) and repair buffers without a unit (grey). It
 ## Status
 
 The block is **not signed off**. The figures below are of commit 8bc0631 (RTL) and its
-run 29, whose sign-off command has not run.
+run 29, whose sign-off command had read part of its checks when the working session ended.
 
 The RTL is at commit 8bc0631. Since the frozen RTL of commit de99553 it has five
 mends: the drain's flush, the BIST grant and the META_LOAD start wait for the west
@@ -46,10 +46,15 @@ hold by 2.6 ps at FF in the buffer ECO's own reading, with no pin over the slew 
 In `make signoff-db` the buffer ECO inserted 2 hold buffers and routed their 4 nets in
 one round (2 markers after the wide pass, none after the next), and the swap ECO's 10
 threshold-voltage swaps then gave setup +5.3 ps at SS and hold +5.6 ps at FF and +23.2
-ps at SS in its own reading. The sign-off command, the hand-off views and the own
-checks on the sign-off database had not ended when the working session ended, which
-stops every run: run 29 has no sign-off verdict, no hand-off views and no row in
-runs/signoff.csv.
+ps at SS in its own reading. The sign-off command started on the sign-off database at about 20:35; by 20:55 it had
+passed slack in every mode and corner (worst setup +5.3 ps at SS, worst hold +4.9 ps at
+FF; estimates), electrical (no slew, capacitance or fanout over a limit), size,
+structure, placement, grid, design, crossings, equivalence, LVS, macros, power,
+parasitics and corners, with bench, coverage, mutants and gate-level open on throughput
+as listed. Its remaining checks (DRC, static drop, routing, clocks, sdc, constrained,
+exceptions, goals, levels, faults), the hand-off views, the own checks on the sign-off
+database and the record row had not ended when the working session ended, which stops
+every run, so run 29 has no verdict.
 The own checks passed on the routed database before the ECOs (`OWN CHECKS PASS`).
 
 ## Targets and results
@@ -57,8 +62,8 @@ The own checks passed on the routed database before the ECOs (`OWN CHECKS PASS`)
 The table gives the customer's targets against what has been measured. Bench figures
 are of the RTL of commit 8bc0631 with seed 1, with the means of seeds 1 to 20
 (scripts/seed_sweep.sh); they equal those of commit c679dd3. Every other figure is run
-29's, or run 28's where run 29 has not measured it. Run 29's timing figures are the
-flow's own readings, since its sign-off command has not run. Timing and IR figures
+29's, or run 28's where run 29 has not measured it. Run 29's sign-off command had not
+ended its DRC, static drop, routing and clocks checks. Timing and IR figures
 rest on the typical-only SRAM views, so they are estimates.
 
 | target | limit | measured | source |
@@ -68,8 +73,8 @@ rest on the typical-only SRAM views, so they are estimates.
 | read return latency | 5 cycles | 3 | bench |
 | full-store latency (metadata hit) | 7 cycles | 7 | bench |
 | placed timing bound | -47 ps | -75.1 ps at detailed placement, ideal clocks, TNS -1.91 ns (not met) | run 29 |
-| core clock at SS, 0.63 V, 100 C | 943 ps | -12.9 ps routed; +5.3 ps after the buffer ECO and 10 threshold-voltage swaps (flow's own reading; sign-off not run; estimate) | run 29 |
-| hold | 0 ps slack | routed: +23.2 ps at SS, -2.6 ps at FF on 2 endpoints; +5.6 ps at FF after 2 hold buffers (flow's own reading; sign-off not run; estimate) | run 29 |
+| core clock at SS, 0.63 V, 100 C | 943 ps | +5.3 ps on the sign-off database, every mode (sign-off slack check, pass; estimate); -12.9 ps on the routed database before the ECOs | run 29 |
+| hold | 0 ps slack | +4.9 ps at FF, +14.2 ps at TT, +23.2 ps at SS on the sign-off database, every mode (sign-off slack check, pass; estimate); -2.6 ps at FF before the ECO's 2 hold buffers | run 29 |
 | outline | 1.5 times as tall as wide, at most 48,000 um2 | 179.82 by 269.73 um, 48,503 um2 (not met) | run 29 |
 | utilization at the start | 48% | 48.09% | run 29 |
 | planned size | about 130,000 placed instances | 123,609 synthesized cells, 141,357 instances routed | run 29 |
@@ -77,8 +82,8 @@ rest on the typical-only SRAM views, so they are estimates.
 | scan chains | 16, within 8 flops | 16 chains of 1,632 to 1,633 flops, shift simulated through all 16 on the routed netlist | run 29 |
 | hold buffers | under 8% of cell area | 3.84% (8,473 buffers, routed, before the ECOs) | run 29 |
 | static IR drop | 2.4% at the workload's power | VDD 1.27%, VSS 1.29% with the 50 um bump array (estimate: typical-only SRAM power); not measured on run 29 | run 28 |
-| DRC, LVS | clean | pass on run 28's routed database (LVS traced to cell pins, the kit has no device deck); not measured on run 29 | run 28 |
-| slew at FF | 320 ps | no pin over the limit on the routed database (the buffer ECO's reading with the routed extraction) | run 29 |
+| DRC, LVS | clean | LVS passes on run 29's sign-off database (traced to cell pins, the kit has no device deck); DRC passes on run 28's routed database and had not ended on run 29 | runs 28, 29 |
+| slew at FF | 320 ps | no pin over the limit (sign-off electrical check, pass) | run 29 |
 | clock port skew | 5% of the period (47.15 ps) | `clk` port registers 367.3 to 449.6 ps at SS, -43.7 to +38.6 ps from their mean of 411.0 ps (own reading, routed) | run 29 |
 | detailed routing | no marker | 0 markers after 7 passes, 3 h 3 min, 42.8 GB peak | run 29 |
 
@@ -102,13 +107,12 @@ Open, each in signoff/pending with its figure and cause:
   pass, and the gate-level runs fail on the same three runs.
 - The outline, 1.0% over its goal (48,503 against 48,000 um2).
 - The placed timing bound, -75.1 ps in run 29.
-- Run 29's sign-off: the sign-off command has not run on it, so its slack,
-  electrical, clocks, routing and other layout checks, its hand-off views and its record
-  row are missing. In the flow's own reading the sign-off database meets setup (+5.3 ps
-  at SS) and hold (+5.6 ps at FF), with no pin over the slew limit; the rows of
-  signoff/pending keep these items open until the command has read it.
-- Static drop, DRC and LVS were last measured by the sign-off command on run 28's
-  routed database, and pass there.
+- Run 29's sign-off verdict: slack and electrical pass on its sign-off database, but the
+  command's DRC, static drop, routing, clocks, sdc, constrained, exceptions, goals,
+  levels and faults checks, the hand-off views, the own checks on that database and the
+  record row had not ended when the working session ended.
+- Static drop and DRC were last measured by the sign-off command on run 28's routed
+  database, and pass there.
 
 Release 1.0 is not stated: the block is not signed off.
 
