@@ -173,7 +173,8 @@ The ``clk`` port registers lie -43.7 to +38.6 ps from their mean, inside
 -----------------------------
 
 The sign-off command started on build/signoff-db at about 20:35 (beside
-the hand-off views, on 10 jobs). By 20:55 it had given:
+the hand-off views, on 10 jobs). By 20:55 it had given the results below;
+drc (3 of 3) and rtl (6 of 6) then passed by 21:38.
 
 ===============  =====================================================================
 result           checks
@@ -186,7 +187,7 @@ its pending row  each is the pending row (lce:slack:*, lce:electrical:slew/*) un
 open             bench (14 of 17), coverage, mutants, gatesim (18 of 24): the peak,
                  joins and mixed runs on throughput, as listed; the held-read cases
                  pass on both netlists
-not ended        drc, ir, routing, clocks, sdc, constrained, exceptions, goals,
+not ended        ir, routing, clocks, sdc, constrained, exceptions, goals,
                  levels, faults, record
 not applicable   rebuilt, frozen, antenna, and lock (the worktree stands outside the
                  checkout's parent folder, so it has no lock to compare)

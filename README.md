@@ -50,9 +50,9 @@ ps at SS in its own reading. The sign-off command started on the sign-off databa
 passed slack in every mode and corner (worst setup +5.3 ps at SS, worst hold +4.9 ps at
 FF; estimates), electrical (no slew, capacitance or fanout over a limit), size,
 structure, placement, grid, design, crossings, equivalence, LVS, macros, power,
-parasitics and corners, with bench, coverage, mutants and gate-level open on throughput
-as listed. Its remaining checks (DRC, static drop, routing, clocks, sdc, constrained,
-exceptions, goals, levels, faults), the hand-off views, the own checks on the sign-off
+parasitics and corners, and by 21:38 DRC and rtl, with bench, coverage, mutants and
+gate-level open on throughput as listed. Its remaining checks (static drop, routing,
+clocks, sdc, constrained, exceptions, goals, levels, faults), the hand-off views, the own checks on the sign-off
 database and the record row had not ended when the working session ended, which stops
 every run, so run 29 has no verdict.
 The own checks passed on the routed database before the ECOs (`OWN CHECKS PASS`).
@@ -63,7 +63,7 @@ The table gives the customer's targets against what has been measured. Bench fig
 are of the RTL of commit 8bc0631 with seed 1, with the means of seeds 1 to 20
 (scripts/seed_sweep.sh); they equal those of commit c679dd3. Every other figure is run
 29's, or run 28's where run 29 has not measured it. Run 29's sign-off command had not
-ended its DRC, static drop, routing and clocks checks. Timing and IR figures
+ended its static drop, routing and clocks checks. Timing and IR figures
 rest on the typical-only SRAM views, so they are estimates.
 
 | target | limit | measured | source |
@@ -82,7 +82,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | scan chains | 16, within 8 flops | 16 chains of 1,632 to 1,633 flops, shift simulated through all 16 on the routed netlist | run 29 |
 | hold buffers | under 8% of cell area | 3.84% (8,473 buffers, routed, before the ECOs) | run 29 |
 | static IR drop | 2.4% at the workload's power | VDD 1.27%, VSS 1.29% with the 50 um bump array (estimate: typical-only SRAM power); not measured on run 29 | run 28 |
-| DRC, LVS | clean | LVS passes on run 29's sign-off database (traced to cell pins, the kit has no device deck); DRC passes on run 28's routed database and had not ended on run 29 | runs 28, 29 |
+| DRC, LVS | clean | pass on run 29's sign-off database (LVS traced to cell pins, the kit has no device deck) | run 29 |
 | slew at FF | 320 ps | no pin over the limit (sign-off electrical check, pass) | run 29 |
 | clock port skew | 5% of the period (47.15 ps) | `clk` port registers 367.3 to 449.6 ps at SS, -43.7 to +38.6 ps from their mean of 411.0 ps (own reading, routed) | run 29 |
 | detailed routing | no marker | 0 markers after 7 passes, 3 h 3 min, 42.8 GB peak | run 29 |
@@ -95,9 +95,9 @@ runs, its directed cases and stall account, constraints for the func, shift, cap
 and bist modes, the flow to GDS with scan stitched after global placement and reordered
 by clock leaf after the tree, clock gates cloned beside their registers, the hand-off
 views with their read-back, and CI (`.ci/run`), which passed on a fresh clone of commit
-8bc0631 with an empty HOME and the flow on 4 threads, beside run 29's synthesis and
-placement (5 passed, 0 failed); its successors change only the buffer ECO, the documents,
-the run records and the pending rows.
+7a655dc with an empty HOME and the flow on 4 threads, beside run 29's sign-off (5
+passed, 0 failed), and before that on commit 8bc0631; its successors change only the
+documents and the pending rows.
 
 Open, each in signoff/pending with its figure and cause:
 
@@ -108,11 +108,11 @@ Open, each in signoff/pending with its figure and cause:
 - The outline, 1.0% over its goal (48,503 against 48,000 um2).
 - The placed timing bound, -75.1 ps in run 29.
 - Run 29's sign-off verdict: slack and electrical pass on its sign-off database, but the
-  command's DRC, static drop, routing, clocks, sdc, constrained, exceptions, goals,
+  command's static drop, routing, clocks, sdc, constrained, exceptions, goals,
   levels and faults checks, the hand-off views, the own checks on that database and the
   record row had not ended when the working session ended.
-- Static drop and DRC were last measured by the sign-off command on run 28's routed
-  database, and pass there.
+- Static drop was last measured by the sign-off command on run 28's routed database,
+  and passes there.
 
 Release 1.0 is not stated: the block is not signed off.
 
