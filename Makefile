@@ -41,7 +41,9 @@ model:
 # The whole level from a clean checkout: flow to GDS, the swap ECO (the
 # database that signs off), then side by side the sign-off command and, in
 # turn, the hand-off views and the project's own checks, all on the ECO's
-# database. Every step runs, and the target fails if any did.
+# database. Every step runs, and the target fails if any did. The sign-off
+# command exits 0 with the verdict SIGNOFF OPEN (every miss on the pending
+# list), so the target reads the verdict line: only SIGNOFF PASS passes it.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_OUT  := build/signoff/lce
@@ -55,6 +57,8 @@ signoff: signoff-db sources
 	wait; cat $(SIGNOFF_OUT).out; \
 	test "$$(cat $(SIGNOFF_OUT).rc 2>/dev/null)" = 0 || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	if ! grep -qE "^SIGNOFF PASS( |$$)" $(SIGNOFF_OUT).out; then \
+	  echo "MAKE SIGNOFF OPEN: the sign-off command's verdict is not SIGNOFF PASS (not signed off)"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
 
 # ------------------------------------------------------------------

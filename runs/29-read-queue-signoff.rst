@@ -169,29 +169,73 @@ scan chains                       16 of 1,632/1,633   16 of 1,632/1,633
 The ``clk`` port registers lie -43.7 to +38.6 ps from their mean, inside
 5% of the period (47.15 ps).
 
-6 Sign-off, as far as it went
------------------------------
+6 Sign-off
+----------
 
-The sign-off command started on build/signoff-db at about 20:35 (beside
-the hand-off views, on 10 jobs). By 20:55 it had given the results below;
-drc (3 of 3) and rtl (6 of 6) then passed by 21:38.
+The first sign-off command on build/signoff-db (started about 20:35,
+beside the hand-off views, on 10 jobs) had passed slack, electrical, DRC
+and rtl among others when the working session ended, which stopped it
+and the hand-off views before a verdict. Its slack and electrical
+results removed the pending rows lce:slack:*, lce:electrical:slew/* and
+routed_hold.
 
-===============  =====================================================================
-result           checks
-===============  =====================================================================
-pass             size, structure, placement, grid, design, crossings, equiv (6 of 6),
-                 lvs (7 of 7), macros, power, parasitics, corners
-pass but for     slack (84 of 85) and electrical (25 of 26): the one failing item of
-its pending row  each is the pending row (lce:slack:*, lce:electrical:slew/*) under
-                 which nothing fails any more; the rows are removed
-open             bench (14 of 17), coverage, mutants, gatesim (18 of 24): the peak,
-                 joins and mixed runs on throughput, as listed; the held-read cases
-                 pass on both netlists
-not ended        ir, routing, clocks, sdc, constrained, exceptions, goals,
-                 levels, faults, record
-not applicable   rebuilt, frozen, antenna, and lock (the worktree stands outside the
-                 checkout's parent folder, so it has no lock to compare)
-===============  =====================================================================
+The step was then run again on the saved build/signoff-db from the
+checkout at commit 2777347 (whose later commits change only the
+documents and pending rows): the sign-off command with ``--record`` on 10
+jobs from 22:21 to about 00:12 (the routing check last, 6,644 s), and
+beside it ``make handoff-views`` and then ``make own-checks`` on the same
+database. The recipe of ``make signoff`` was run; its hand-off and own
+checks steps were run again by hand on the same database, since the
+first call was made with ``make -n``, under which make runs a recipe line
+that calls ``$(MAKE)`` but only prints the sub-makes' commands. The
+sign-off command's lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size, structure, placement, design, grid, crossings (13 of 13),
+         macros (11 of 11), equiv (6 of 6), power (5 of 5), parasitics,
+         electrical (25 of 25), slack (84 of 84), corners (17 of 17),
+         lvs (7 of 7), drc (3 of 3), rtl (6 of 6), ir (2 of 2),
+         exceptions (3 of 3), clocks (44 of 44), constrained (33 of 33),
+         sdc (40 of 40), routing (6 of 6)
+   OPEN  coverage     1 of 2 items passed
+   OPEN  bench        14 of 17 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      18 of 24 items passed
+   OPEN  goals        3 of 5 items passed
+         fail bench_store_cycles_per_line: 4.02 (at most 4)
+         fail die_area_um2: 48503 (at most 48000)
+   N/A   rebuilt, frozen, antenna, levels, faults, record
+   SIGNOFF OPEN lce (not signed off): 23 passed; open: bench, coverage,
+         mutants, gatesim, goals
+
+Every check of the layout passes. What is open is each on the pending
+list: the peak, joins and mixed runs on throughput (bench, and gatesim on
+both netlists with exactly the RTL's figures), coverage and mutants,
+which wait for every bench run to pass, the workload's store figure
+4.020 cycles a line and the die area 48,503 um2. The record wrote 19
+figures to runs/signoff.csv.
+
+Figures of the sign-off command (estimates, since they rest on the
+typical-only SRAM views):
+
+=====================  ======================================================
+item                   figure
+=====================  ======================================================
+setup                  +5.3 ps at SS, ``fetch_first[0]`` of the merge table
+                       to ``e_req_addr[12]``; +141.1 ps at TT, +200.7 ps at FF
+hold                   +4.9 ps at FF, +14.2 ps at TT, +23.2 ps at SS
+static drop            VDD 1.295% (9.07 mV), VSS 1.309% (9.16 mV), against
+                       2.4%, worst at ``lce_macro_clock_15``; 135 VDD and
+                       125 VSS bump points
+``clk`` port skew      43.1 ps at SS, 38.2 ps at TT, 38.7 ps at FF against
+                       47.15 ps (4,426 port registers; mean 410.6 ps at SS)
+clock slew             34.3 ps at TT against 60 ps
+routing                0 of 141,989 signal nets open, 0 shorts, 0
+                       violations, none above M7; 1.226 m of wire
+power                  104.8 mW on the workload run at TT
+=====================  ======================================================
 
 Worst slack of the sign-off timing, in the func, capture and bist modes
 alike (shift has the same hold figures and setup above +835 ps):
@@ -204,15 +248,30 @@ TT      +141.1 ps   +14.2 ps
 FF      +200.7 ps   +4.9 ps
 ======  ==========  =========
 
-These rest on the typical-only SRAM views, so they are estimates.
+The hand-off views (``make handoff-views``) were written in one session
+for each corner and each mode and read back (``HANDOFF CHECK PASS``): the
+read-back of each mode's constraints on the views equals the database's
+worst slack (func, capture and bist: setup +5.26 ps at slow, hold +5.43
+ps at fast; shift +835.79 ps and +6.86 ps), the abstract has 2,429 signal
+pins alike in LEF, Liberty and netlist, and the GDS, the TAP map and the
+scan order pass.
 
-7 Not done
-----------
+``make own-checks`` on the sign-off database passed (``OWN CHECKS
+PASS``): scan shift through all 16 chains, four-state reset and BIST
+through the TAP on its final netlist, utilization 48.09%, 141,359 placed
+instances, SLVT 5.48%, 8,475 hold buffers (3.84% of cell area), 16
+chains of 1,632 to 1,633 flops, ``clk`` port insertion 367.5 to 449.7
+ps, mean 411.1 ps, at SS.
 
-The sign-off command's remaining checks, the hand-off views, the own checks
-on the sign-off database and the record row had not ended when the working
-session ended, which stops every run, so run 29 has no sign-off verdict and
-no row in runs/signoff.csv.
+7 Verdict
+---------
+
+Run 29 is not signed off: the sign-off command's verdict is SIGNOFF OPEN,
+with every failing item on the pending list, and all of them functional
+throughput or the die area. Slack and slew are closed in every mode and
+corner, and every check of the layout passes. ``make signoff`` now reads
+the verdict line and fails on SIGNOFF OPEN; before, it passed on the
+command's exit code, which is 0 for OPEN.
 
 The picture runs/29-routed-units.png is the routed database before the
 ECOs (scripts/unit_picture.py).

@@ -62,3 +62,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 29-read-queue-signoff,global route with repair,-0.0066,-0.0066,0.0013,0,,,
 29-read-queue-signoff,detailed route (7 passes),-0.0129,,-0.0026,,0,,
 29-read-queue-signoff,buffer ECO (2 hold buffers) and swap ECO (10 cells),0.0053,,0.0056,,0,,
+29-read-queue-signoff,sign-off command on the sign-off database (every mode and corner),0.0053,0.0,0.0049,,0,48503,

@@ -21,8 +21,13 @@ BIST (olive), clock buffers (black) and repair buffers without a unit (grey). It
 
 ## Status
 
-The block is **not signed off**. The figures below are of commit 8bc0631 (RTL) and its
-run 29, whose sign-off command had read part of its checks when the working session ended.
+The block is **not signed off**: run 29's sign-off command gives SIGNOFF OPEN. Every
+check of the layout passes in every mode and corner; what is open is functional
+throughput on three bench runs (with coverage, mutants and the gate-level runs that
+wait on them), the workload's store figure and the die area, each listed in
+signoff/pending. The figures below are of commit 8bc0631 (RTL) and its run 29, whose
+sign-off step ran at commit 2777347 (later commits change only the documents, the
+pending rows and the sign-off target's reading of the verdict).
 
 The RTL is at commit 8bc0631. Since the frozen RTL of commit de99553 it has five
 mends: the drain's flush, the BIST grant and the META_LOAD start wait for the west
@@ -45,26 +50,23 @@ after seven passes in 3 h 3 min. The routed database misses setup by 12.9 ps at 
 hold by 2.6 ps at FF in the buffer ECO's own reading, with no pin over the slew limit.
 In `make signoff-db` the buffer ECO inserted 2 hold buffers and routed their 4 nets in
 one round (2 markers after the wide pass, none after the next), and the swap ECO's 10
-threshold-voltage swaps then gave setup +5.3 ps at SS and hold +5.6 ps at FF and +23.2
-ps at SS in its own reading. The sign-off command started on the sign-off database at about 20:35; by 20:55 it had
-passed slack in every mode and corner (worst setup +5.3 ps at SS, worst hold +4.9 ps at
-FF; estimates), electrical (no slew, capacitance or fanout over a limit), size,
-structure, placement, grid, design, crossings, equivalence, LVS, macros, power,
-parasitics and corners, and by 21:38 DRC and rtl, with bench, coverage, mutants and
-gate-level open on throughput as listed. Its remaining checks (static drop, routing,
-clocks, sdc, constrained, exceptions, goals, levels, faults), the hand-off views, the own checks on the sign-off
-database and the record row had not ended when the working session ended, which stops
-every run, so run 29 has no verdict.
-The own checks passed on the routed database before the ECOs (`OWN CHECKS PASS`).
+threshold-voltage swaps then gave setup +5.3 ps at SS and hold +5.6 ps at FF. The
+first sign-off step on that database was stopped by the end of a working session; it
+was run again on the saved database (about 1 h 50 min on 10 jobs). The sign-off
+command passed 23 checks, among them slack (worst setup +5.3 ps at SS, worst hold +4.9
+ps at FF; estimates), electrical, DRC, LVS, equivalence, crossings, static drop,
+clocks, routing, sdc, constrained and exceptions; the hand-off views were written and
+read back (`HANDOFF CHECK PASS`), and the own checks passed on the sign-off database
+(`OWN CHECKS PASS`). runs/signoff.csv is that run's record.
 
 ## Targets and results
 
 The table gives the customer's targets against what has been measured. Bench figures
 are of the RTL of commit 8bc0631 with seed 1, with the means of seeds 1 to 20
 (scripts/seed_sweep.sh); they equal those of commit c679dd3. Every other figure is run
-29's, or run 28's where run 29 has not measured it. Run 29's sign-off command had not
-ended its static drop, routing and clocks checks. Timing and IR figures
-rest on the typical-only SRAM views, so they are estimates.
+29's: the sign-off command's on the sign-off database where it measures the target,
+else the flow's or the own checks'. Timing, power and IR figures rest on the
+typical-only SRAM views, so they are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -78,14 +80,14 @@ rest on the typical-only SRAM views, so they are estimates.
 | outline | 1.5 times as tall as wide, at most 48,000 um2 | 179.82 by 269.73 um, 48,503 um2 (not met) | run 29 |
 | utilization at the start | 48% | 48.09% | run 29 |
 | planned size | about 130,000 placed instances | 123,609 synthesized cells, 141,357 instances routed | run 29 |
-| SLVT share | at most 28% | 5.47% of instances (routed, before the ECOs) | run 29 |
-| scan chains | 16, within 8 flops | 16 chains of 1,632 to 1,633 flops, shift simulated through all 16 on the routed netlist | run 29 |
-| hold buffers | under 8% of cell area | 3.84% (8,473 buffers, routed, before the ECOs) | run 29 |
-| static IR drop | 2.4% at the workload's power | VDD 1.27%, VSS 1.29% with the 50 um bump array (estimate: typical-only SRAM power); not measured on run 29 | run 28 |
+| SLVT share | at most 28% | 5.48% of instances (own checks, sign-off database) | run 29 |
+| scan chains | 16, within 8 flops | 16 chains of 1,632 to 1,633 flops, shift simulated through all 16 on the sign-off database's netlist | run 29 |
+| hold buffers | under 8% of cell area | 3.84% (8,475 buffers, own checks, sign-off database) | run 29 |
+| static IR drop | 2.4% at the workload's power | VDD 1.30%, VSS 1.31% with the 50 um bump array at 104.8 mW (sign-off ir check, pass; estimate: typical-only SRAM power) | run 29 |
 | DRC, LVS | clean | pass on run 29's sign-off database (LVS traced to cell pins, the kit has no device deck) | run 29 |
 | slew at FF | 320 ps | no pin over the limit (sign-off electrical check, pass) | run 29 |
-| clock port skew | 5% of the period (47.15 ps) | `clk` port registers 367.3 to 449.6 ps at SS, -43.7 to +38.6 ps from their mean of 411.0 ps (own reading, routed) | run 29 |
-| detailed routing | no marker | 0 markers after 7 passes, 3 h 3 min, 42.8 GB peak | run 29 |
+| clock port skew | 5% of the period (47.15 ps) | `clk` 43.1 ps at SS, 38.2 at TT, 38.7 at FF (sign-off clocks check, pass); clock slew 34.3 ps against 60 | run 29 |
+| detailed routing | no marker | 0 markers after 7 passes, 3 h 3 min, 42.8 GB peak; sign-off routing check: no open, short or rule violation | run 29 |
 
 ## Closed and open
 
@@ -95,9 +97,10 @@ runs, its directed cases and stall account, constraints for the func, shift, cap
 and bist modes, the flow to GDS with scan stitched after global placement and reordered
 by clock leaf after the tree, clock gates cloned beside their registers, the hand-off
 views with their read-back, and CI (`.ci/run`), which passed on a fresh clone of commit
-7a655dc with an empty HOME and the flow on 4 threads, beside run 29's sign-off (5
-passed, 0 failed), and before that on commit 8bc0631; its successors change only the
-documents and the pending rows.
+7a655dc with an empty HOME and the flow on 4 threads (5 passed, 0 failed). In run 29
+every check of the layout passes in the sign-off command: slack and slew in every mode
+and corner, DRC, LVS, equivalence, crossings, static drop, clocks, routing and the
+constraint checks, and the own checks pass on the sign-off database.
 
 Open, each in signoff/pending with its figure and cause:
 
@@ -106,13 +109,8 @@ Open, each in signoff/pending with its figure and cause:
   that 16 entries cover at full rate. Coverage and mutants wait for every bench run to
   pass, and the gate-level runs fail on the same three runs.
 - The outline, 1.0% over its goal (48,503 against 48,000 um2).
-- The placed timing bound, -75.1 ps in run 29.
-- Run 29's sign-off verdict: slack and electrical pass on its sign-off database, but the
-  command's static drop, routing, clocks, sdc, constrained, exceptions, goals,
-  levels and faults checks, the hand-off views, the own checks on that database and the
-  record row had not ended when the working session ended.
-- Static drop was last measured by the sign-off command on run 28's routed database,
-  and passes there.
+- The placed timing bound, -75.1 ps in run 29 (the own stage check; the routed and
+  signed-off timing meets).
 
 Release 1.0 is not stated: the block is not signed off.
 
@@ -127,7 +125,11 @@ build/signoff-db. The buffer ECO splits nets whose routed wire puts a load pin o
 slew limit, repairs slew and hold, legalizes the new and resized cells and routes only
 the nets that changed, in rounds: a round that leaves markers moves the ECO's own cells
 on the markers' nets and routes those nets again in a session of its own, and the stage
-fails if markers remain after the third round.
+fails if markers remain after the third round. The target prints `MAKE SIGNOFF PASS`
+only when every step ran and the sign-off command's verdict is `SIGNOFF PASS`; on
+`SIGNOFF OPEN`, which the command gives with exit code 0 when every miss is on the
+pending list, it prints `MAKE SIGNOFF OPEN` and fails. To run the sign-off step alone
+on a saved sign-off database: `make -o signoff-db -o sources signoff`.
 
 Outside the build and CI:
 
