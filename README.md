@@ -97,7 +97,8 @@ runs, its directed cases and stall account, constraints for the func, shift, cap
 and bist modes, the flow to GDS with scan stitched after global placement and reordered
 by clock leaf after the tree, clock gates cloned beside their registers, the hand-off
 views with their read-back, and CI (`.ci/run`), which passed on a fresh clone of commit
-7a655dc with an empty HOME and the flow on 4 threads (5 passed, 0 failed). In run 29
+b12f3c5 with an empty HOME and the flow on 4 threads (5 passed, 0 failed); its
+successors change only the README. In run 29
 every check of the layout passes in the sign-off command: slack and slew in every mode
 and corner, DRC, LVS, equivalence, crossings, static drop, clocks, routing and the
 constraint checks, and the own checks pass on the sign-off database.
